@@ -1,0 +1,142 @@
+========================
+Edremit-PB design review
+========================
+
+The plan was reviewed independently against the statement of work before design work began. Each finding below was
+shown with a concrete failing case. Rows R1 to R16 come from that review, and rows S1 to S4 from a second review of
+the fixed plan. Each fix is part of the Edremit-PB design plan and the Edremit-PB interface specification. Bench
+runs are the ``+test=NAME`` runs of the top-level testbench, and an item marked planned does not exist yet.
+
+.. list-table:: Findings
+   :header-rows: 1
+   :widths: 5 37 9 27 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - A dequeue of backlogged queue 5 writes its new head while an enqueue to empty queue 9 writes its first head.
+       The head table has one write port, and with single cells going to empty queues this happens every other
+       cycle, so one side stalls below full rate.
+     - serious
+     - Enqueues to empty queues keep the first cell in flops and no longer write the head table (see S1).
+     - bench ``heads``, ``pb_pipeline.m``
+   * - R2
+     - Free pointers were taken at edge 2 and the partition chosen at edge 4. Three writes in consecutive cycles copy
+       the same prefetched address of ``u_part0`` and land on one cell. Popping early instead needs a refused
+       pointer pushed back while the same list takes a freed address.
+     - serious
+     - Only the two candidate partitions are carried from edge 2, ranked by free count net of writes in flight.
+       At edge 4 only the chosen list pops.
+     - ``pb_messages.m`` (ownership, planned), bench ``full`` and ``workload``
+   * - R3
+     - The buffer is full, five reads of one queue free five cells in ``u_part2``, and four writes are accepted. At
+       edge 4 the only partition with space is being read, and a stall would run from the link loop to 1,500 flop
+       enables in one cycle.
+     - serious
+     - ``wr_ready`` needs two partitions with a free cell for every write in flight, so a write never waits.
+     - bench ``full``
+   * - R4
+     - Banks 3 and 7 of ``u_part0`` are failed and the core resets alone. Its copy of the mask is cleared and never
+       sent again, so later ``u_part0`` cells are decoded without erasures and come back wrong.
+     - serious
+     - The core requests the settings after its reset, and ``wr_ready`` and ``dq_ready`` wait for them and for
+       the free lists.
+     - bench ``core_reset``
+   * - R5
+     - With the response select at the east end, three 514-bit responses and the 521-bit write bus pass the west
+       edge of ``u_part3``, 94% of the strip's M4 and M6 tracks and 104% over the two-port macros.
+     - serious
+     - The responses merge in an OR chain along the strip, and the strip grows to 70 um.
+     - top global route without overflow (planned)
+   * - R6
+     - ``rst_n`` falls just before an edge while the registered ``wr_ready`` is still high, so a cell is accepted
+       as the input register resets. ``pready`` is high two ``pclk`` edges before the register file leaves reset.
+     - moderate
+     - ``wr_ready``, ``dq_ready`` and ``pready`` are gated by their domain's synchronized reset.
+     - bench ``core_reset`` and ``apb_reset``, four-state reset simulation (planned)
+   * - R7
+     - At four lanes the mask reached the decoder as a static setting. Reads issued at full rate before a mask change
+       arrive at a decoder that now needs two cycles for each.
+     - moderate
+     - Each read request carries its partition's mask.
+     - bench ``mask_change``
+   * - R8
+     - An APB reset alone cleared the mask, so banks that had really failed were used again.
+     - moderate
+     - The core keeps its settings, and the register file reloads them from the core.
+     - bench ``apb_reset``
+   * - R9
+     - ``desc_in`` has no ready, so descriptors in flight and those arriving during a core reset were dropped.
+     - moderate
+     - The descriptor stages have no reset and keep their latency through any reset.
+     - bench ``core_reset``, four-state reset simulation with a reset of five cycles (planned)
+   * - R10
+     - The partition's pins were planned on M7, above its M6 routing limit.
+     - moderate
+     - South-edge pins on M3 and M5 only.
+     - ``scripts/check_floorplan`` (pin layers, planned), partition global route without overflow (planned)
+   * - R11
+     - ``rclk`` and ``wclk`` of a two-port each cost 1.345 pJ an edge, 6.5 mW when clocked every cycle against the
+       estimate of 1.5 mW, so the IR split was set without the top's real load.
+     - moderate
+     - SRAM power is the larger of Liberty's figure and the estimate, and the drop is split 0.5% and 2.5%.
+     - signoff power and ir at both levels (planned)
+   * - R12
+     - Link entries share rows in pairs and free list entries in eights. An enqueue writing the entry of address 40
+       and a dequeue reading that of address 41 meet on row 20 without an entry-level bypass.
+     - minor
+     - The macro models keep unmasked bits and return the old row on a same-edge read, and bypasses compare rows.
+     - queue manager unit test (``make unit``), bench ``workload``
+   * - R13
+     - The code was called narrow-sense, which means roots alpha and alpha^2, while all formulas use roots 1 and
+       alpha.
+     - minor
+     - The code is defined by S0 = S1 = 0.
+     - encoder unit test with the reference model's code vectors (``make unit``)
+   * - R14
+     - With bank i zeroed a good row has S1' = alpha^i c_i, so the one-erasure check flagged good cells. Cells with
+       two erasures had no status, and ``rd_error`` would have flagged every workload cell.
+     - minor
+     - The check is S1' + alpha^i S0' = 0, and ``rd_unchecked`` marks two-erasure cells.
+     - bench ``errors``
+   * - R15
+     - The ownership rule left out a write in flight, and did not allow a freed address back in its list before
+       its bank read.
+     - minor
+     - Both states are in the rule, with the reason why the second is safe.
+     - ``pb_messages.m`` (planned)
+   * - R16
+     - The partition budgets of 550 ps outside and 260 ps inside sum to 810 ps, above the 808 ps left after
+       uncertainty.
+     - minor
+     - 550 ps outside and 240 ps inside, 790 ps in all.
+     - first flat timing run of both levels (planned)
+   * - S1
+     - Dequeues alternate between two backlogged queues while two empty queues receive single cells in consecutive
+       cycles. That needs four head table writes in two cycles, more than the pending head write can hold.
+     - serious
+     - First-cell flops per queue, so only dequeues write the head table.
+     - bench ``heads``, ``pb_pipeline.m``
+   * - S2
+     - The asynchronous assertion of a reset reaches synchronously reset flops and the ready outputs at an untimed
+       moment.
+     - moderate
+     - Two plain retiming flops after each reset synchronizer.
+     - four-state reset simulation (planned), bench ``core_reset``, ``apb_reset`` and ``both_reset``
+   * - S3
+     - After overlapping resets the core and the register file each wait for the other's settings, and neither
+       becomes ready.
+     - serious
+     - Settings-valid flags on both sides, and the defaults when neither is valid.
+     - bench ``both_reset``
+   * - S4
+     - A register write in the first cycle after an APB reset is overwritten when the settings reload from the core.
+     - moderate
+     - ``pready`` stays low until the reload or the defaults are in place, so the write lands after them.
+     - bench ``apb_reset``
+
+The Murphi models are in ``model/murphi`` and run with ``make model``, and the unit tests run with ``make unit``.
+Both targets are planned, as are the flow runs and checks marked above.

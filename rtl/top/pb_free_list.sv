@@ -1,0 +1,173 @@
+// Free cell addresses of one partition, a FIFO of 256 entries packed eight to a
+// row of a 64x64 register file. A two-entry prefetch queue in front of the
+// register file is refilled one entry a cycle, so a pop is served every cycle
+// while count is above 0. After reset the rows are written with 0 to 255, one
+// row a cycle, and ready rises once the last row is written.
+module pb_free_list
+  import pb_pkg::*;
+(
+  input  logic                 clk,
+  input  logic                 rst_n,
+
+  input  logic                 push,
+  input  logic [ADDR_BITS-1:0] push_addr,
+
+  input  logic                 pop,
+  output logic [ADDR_BITS-1:0] pop_addr,
+
+  output logic [8:0]           count,
+  output logic                 ready
+);
+
+  localparam int ENTRIES = 256;
+  localparam int PREFETCH = 2;
+
+  logic [7:0] write_index;
+  logic [7:0] fetch_index;
+  logic [8:0] stored;
+  logic [8:0] total;
+  logic [1:0] queued;
+  logic       fetch_valid;
+  logic [2:0] fetch_byte;
+  logic [ADDR_BITS-1:0] queue_data [PREFETCH];
+
+  logic        mem_wen;
+  logic [5:0]  mem_waddr;
+  logic [63:0] mem_wmask;
+  logic [63:0] mem_wdata;
+  logic [63:0] mem_rdata;
+  logic [63:0] refill_row;
+
+  logic [ADDR_BITS-1:0] fetched;
+  logic [1:0]           occupied;
+
+  // next state for no pop (index 0) and for a pop (index 1)
+  logic [1:0]           kept [2];
+  logic                 fetch [2];
+  logic [1:0]           queued_next [2];
+  logic [8:0]           stored_next [2];
+  logic [8:0]           total_next [2];
+  logic [7:0]           fetch_index_next [2];
+  logic [8:0]           count_next [2];
+  logic [ADDR_BITS-1:0] head_next [2];
+  logic [ADDR_BITS-1:0] second_next [2];
+
+  // entry storage
+  pb_regfile_64x64 u_entries (
+    .clk   (clk),
+    .ren   (stored != 9'd0),
+    .raddr ({1'b0, fetch_index[7:3]}),
+    .rdata (mem_rdata),
+    .wen   (mem_wen),
+    .waddr (mem_waddr),
+    .wmask (mem_wmask),
+    .wdata (mem_wdata)
+  );
+
+  // refill row of eight consecutive addresses
+  always_comb begin
+    for (int slot = 0; slot < 8; slot++) begin
+      refill_row[8*slot +: 8] = {write_index[7:3], 3'(slot)};
+    end
+  end
+
+  // write port: refill rows, then single pushed entries by byte mask
+  always_comb begin
+    if (!ready) begin
+      mem_wen = rst_n;
+      mem_waddr = {1'b0, write_index[7:3]};
+      mem_wmask = '1;
+      mem_wdata = refill_row;
+    end else begin
+      mem_wen = push;
+      mem_waddr = {1'b0, write_index[7:3]};
+      mem_wmask = 64'hFF << (8 * write_index[2:0]);
+      mem_wdata = {8{push_addr}};
+    end
+  end
+
+  // A fetch takes only the entry at fetch_index out of the row it reads, and that
+  // entry was written at an earlier edge, so a push into the same row at the same
+  // edge (whose read returns the old row) needs no bypass.
+  assign fetched = mem_rdata[8*fetch_byte +: 8];
+  assign occupied = queued + 2'(fetch_valid);
+
+  // Both outcomes are prepared from registers, and pop, which comes late from
+  // the steering choice, only selects between them.
+  always_comb begin
+    for (int taken = 0; taken < 2; taken++) begin
+      kept[taken] = queued - 2'(taken);
+      fetch[taken] = (stored != 9'd0) && (taken == 1 || occupied < 2'(PREFETCH));
+      queued_next[taken] = kept[taken] + 2'(fetch_valid);
+      stored_next[taken] = stored + 9'(push) - 9'(fetch[taken]);
+      total_next[taken] = total + 9'(push) - 9'(taken);
+      fetch_index_next[taken] = fetch_index + 8'(fetch[taken]);
+
+      // Entries past the prefetch queue count only while the queue and the fetch
+      // in flight are full, because only then can every later cycle serve a pop.
+      if (queued_next[taken] + 2'(fetch[taken]) == 2'(PREFETCH)) begin
+        count_next[taken] = total_next[taken];
+      end else begin
+        count_next[taken] = 9'(queued_next[taken]);
+      end
+
+      if (kept[taken] == 2'd0) begin
+        head_next[taken] = fetched;
+      end else if (taken == 1) begin
+        head_next[taken] = queue_data[1];
+      end else begin
+        head_next[taken] = queue_data[0];
+      end
+      second_next[taken] = (kept[taken] == 2'd1) ? fetched : queue_data[1];
+    end
+  end
+
+  // prefetch queue
+  always_ff @(posedge clk) begin
+    queue_data[0] <= head_next[pop];
+    queue_data[1] <= second_next[pop];
+  end
+
+  // pointers and counts
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ready <= 1'b0;
+      write_index <= 8'd0;
+      fetch_index <= 8'd0;
+      stored <= 9'd0;
+      total <= 9'd0;
+      queued <= 2'd0;
+      fetch_valid <= 1'b0;
+      fetch_byte <= 3'd0;
+      count <= 9'd0;
+    end else if (!ready) begin
+      write_index <= write_index + 8'd8;
+      stored <= stored + 9'd8;
+      total <= total + 9'd8;
+      if (write_index[7:3] == 5'd31) begin
+        ready <= 1'b1;
+      end
+    end else begin
+      write_index <= write_index + 8'(push);
+      fetch_index <= fetch_index_next[pop];
+      stored <= stored_next[pop];
+      total <= total_next[pop];
+      queued <= queued_next[pop];
+      fetch_valid <= fetch[pop];
+      fetch_byte <= fetch_index[2:0];
+      count <= count_next[pop];
+    end
+  end
+
+  assign pop_addr = queue_data[0];
+
+  // list invariants
+  assert property (@(posedge clk) disable iff (!rst_n) !pop || count != 9'd0);
+  assert property (@(posedge clk) disable iff (!rst_n) !pop || ready);
+  assert property (@(posedge clk) disable iff (!rst_n) !push || ready);
+  assert property (@(posedge clk) disable iff (!rst_n) !push || total < 9'(ENTRIES));
+  assert property (@(posedge clk) disable iff (!rst_n) count == 9'd0 || queued != 2'd0);
+  assert property (@(posedge clk) disable iff (!rst_n) occupied <= 2'(PREFETCH));
+  assert property (@(posedge clk) disable iff (!rst_n) total == stored + 9'(occupied));
+
+endmodule

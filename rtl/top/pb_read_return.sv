@@ -1,0 +1,281 @@
+// Dequeue port, response merge, return buffer and read port.
+// Every accepted dequeue gets a tag from the queue manager three cycles later, and
+// its response (or none, for an empty queue) reaches the east end a fixed time
+// after that, so responses are written to the return buffer in acceptance order.
+// dq_ready is given only while a return buffer place is free for every dequeue
+// accepted and not yet handed over on rd_, so rd_ready back-pressure loses nothing.
+module pb_read_return
+  import pb_pkg::*;
+(
+  input  logic                                clk,
+  input  logic                                rst_n,
+  input  logic                                scan_en,
+
+  // dequeue port
+  input  logic                                dq_valid,
+  output logic                                dq_ready,
+  input  logic [QUEUE_BITS-1:0]               dq_queue,
+
+  // accepted dequeue to the queue manager
+  output logic                                dq_accept_valid,
+  output logic [QUEUE_BITS-1:0]               dq_accept_queue,
+
+  input  logic                                core_ready,
+  input  logic                                degraded,
+
+  // tag from the queue manager's access register
+  input  logic                                tag_valid,
+  input  logic                                tag_empty,
+  input  logic [PART_BITS-1:0]                tag_part,
+  input  logic [QUEUE_BITS-1:0]               tag_queue,
+  input  logic                                tag_start,
+  input  logic                                tag_end,
+  input  logic [BYTES_BITS-1:0]               tag_bytes,
+
+  // partition responses, 0 when not valid
+  input  logic [PARTS-1:0]                    rsp_valid,
+  input  logic [PARTS-1:0][CELL_BITS-1:0]     rsp_data,
+  input  logic [PARTS-1:0]                    rsp_error,
+  input  logic [PARTS-1:0]                    rsp_unchecked,
+
+  // read port
+  output logic                                rd_valid,
+  input  logic                                rd_ready,
+  output logic [CELL_BITS-1:0]                rd_data,
+  output logic [QUEUE_BITS-1:0]               rd_queue,
+  output logic                                rd_start,
+  output logic                                rd_end,
+  output logic [BYTES_BITS-1:0]               rd_bytes,
+  output logic                                rd_empty,
+  output logic                                rd_error,
+  output logic                                rd_unchecked,
+
+  output logic [PARTS-1:0]                    error_event
+);
+
+  // Dequeues in flight from acceptance to the rd_ handshake at full rate, plus one
+  // for the registered dq_ready: 12 at eight lanes, 13 below.
+  localparam int ENTRIES = PART_LATENCY + 8;
+
+  // The rd_ output register is the last place, so the array holds one fewer.
+  localparam int DEPTH = ENTRIES - 1;
+
+  // pointers and counts, up to 15 places
+  localparam int WIDTH = 4;
+
+  // tag stages, from the access register to the partition response register
+  localparam int TAG_STAGES = PART_LATENCY + 1;
+
+  localparam int FIELD_BITS = QUEUE_BITS + BYTES_BITS + 5;
+  localparam int ENTRY_BITS = CELL_BITS + FIELD_BITS;
+
+  logic                        ready_q;
+  logic                        accept;
+  logic                        handover;
+  logic [WIDTH-1:0]            credits_used;
+  logic [WIDTH-1:0]            credits_next;
+
+  logic [TAG_STAGES-1:0]       stage_valid;
+  logic [TAG_STAGES-1:0]       stage_empty;
+  logic [PART_BITS-1:0]        stage_part [TAG_STAGES];
+  logic [QUEUE_BITS-1:0]       stage_queue [TAG_STAGES];
+  logic [TAG_STAGES-1:0]       stage_start;
+  logic [TAG_STAGES-1:0]       stage_end;
+  logic [BYTES_BITS-1:0]       stage_bytes [TAG_STAGES];
+
+  logic                        write;
+  logic                        write_empty;
+  logic [PART_BITS-1:0]        write_part;
+  logic [CELL_BITS-1:0]        merged_data;
+  logic [FIELD_BITS-1:0]       merged_fields;
+  logic [PARTS-1:0]            expected_valid;
+
+  logic [WIDTH-1:0]            write_ptr;
+  logic [WIDTH-1:0]            read_ptr;
+  logic [WIDTH-1:0]            stored;
+  logic [ENTRY_BITS-1:0]       entry [DEPTH];
+  logic [ENTRY_BITS-1:0]       head;
+
+  logic                        rd_valid_q;
+  logic                        load;
+  logic                        rd_gclk;
+
+  // dequeue input register
+  assign dq_ready = ready_q & rst_n;
+  assign accept = dq_valid & dq_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      dq_accept_valid <= 1'b0;
+      dq_accept_queue <= '0;
+    end else begin
+      dq_accept_valid <= accept;
+      if (accept) begin
+        dq_accept_queue <= dq_queue;
+      end
+    end
+  end
+
+  // credits
+  assign handover = rd_valid & rd_ready;
+  assign credits_next = credits_used + WIDTH'(accept) - WIDTH'(handover);
+
+  // dq_ready for the next edge assumes no handover at that edge, because rd_ready
+  // is not known yet. While degraded, a dequeue taken now keeps dq_ready low for
+  // one cycle.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credits_used <= '0;
+      ready_q <= 1'b0;
+    end else begin
+      credits_used <= credits_next;
+      ready_q <= core_ready & (credits_next < WIDTH'(ENTRIES)) & !(degraded & accept);
+    end
+  end
+
+  // tag delay to meet the partition response
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage_valid <= '0;
+      stage_empty <= '0;
+      stage_start <= '0;
+      stage_end <= '0;
+      for (int s = 0; s < TAG_STAGES; s++) begin
+        stage_part[s] <= '0;
+        stage_queue[s] <= '0;
+        stage_bytes[s] <= '0;
+      end
+    end else begin
+      stage_valid <= {stage_valid[TAG_STAGES-2:0], tag_valid};
+      stage_empty <= {stage_empty[TAG_STAGES-2:0], tag_empty};
+      stage_start <= {stage_start[TAG_STAGES-2:0], tag_start};
+      stage_end <= {stage_end[TAG_STAGES-2:0], tag_end};
+      stage_part[0] <= tag_part;
+      stage_queue[0] <= tag_queue;
+      stage_bytes[0] <= tag_bytes;
+      for (int s = 1; s < TAG_STAGES; s++) begin
+        stage_part[s] <= stage_part[s-1];
+        stage_queue[s] <= stage_queue[s-1];
+        stage_bytes[s] <= stage_bytes[s-1];
+      end
+    end
+  end
+
+  assign write = stage_valid[TAG_STAGES-1];
+  assign write_empty = stage_empty[TAG_STAGES-1];
+  assign write_part = stage_part[TAG_STAGES-1];
+
+  // response merge
+  always_comb begin
+    merged_data = '0;
+    for (int p = 0; p < PARTS; p++) begin
+      merged_data = merged_data | rsp_data[p];
+    end
+  end
+
+  // An empty response carries its queue and nothing else.
+  assign merged_fields = {
+    stage_queue[TAG_STAGES-1],
+    stage_start[TAG_STAGES-1] & !write_empty,
+    stage_end[TAG_STAGES-1] & !write_empty,
+    stage_bytes[TAG_STAGES-1] & {BYTES_BITS{!write_empty}},
+    write_empty,
+    |rsp_error,
+    |rsp_unchecked
+  };
+
+  // Exactly the tagged partition answers, in the cycle the tag arrives. A partition
+  // leaves reset one edge after the top, so this holds only outside reset.
+  assign expected_valid = (write & !write_empty) ? (PARTS'(1) << write_part) : '0;
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (rsp_valid == expected_valid);
+      assert (!(write && (stored == WIDTH'(DEPTH))));
+    end
+  end
+
+  // error events for the counters
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      error_event <= '0;
+    end else begin
+      error_event <= rsp_error & {PARTS{write}};
+    end
+  end
+
+  // return buffer
+  assign load = (stored != '0) & (!rd_valid | rd_ready);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_ptr <= '0;
+      read_ptr <= '0;
+      stored <= '0;
+    end else begin
+      if (write) begin
+        write_ptr <= (write_ptr == WIDTH'(DEPTH - 1)) ? '0 : write_ptr + 1'b1;
+      end
+      if (load) begin
+        read_ptr <= (read_ptr == WIDTH'(DEPTH - 1)) ? '0 : read_ptr + 1'b1;
+      end
+      stored <= stored + WIDTH'(write) - WIDTH'(load);
+    end
+  end
+
+  for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+    logic                  entry_gclk;
+    logic [ENTRY_BITS-1:0] entry_q;
+
+    pb_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (write && (write_ptr == WIDTH'(e))),
+      .test_enable (scan_en),
+      .gclk        (entry_gclk)
+    );
+
+    always_ff @(posedge entry_gclk) begin
+      entry_q <= {merged_fields, merged_data};
+    end
+
+    assign entry[e] = entry_q;
+  end
+
+  assign head = entry[read_ptr];
+
+  // read port register
+  pb_clock_gate u_rd_gate (
+    .clk         (clk),
+    .enable      (load),
+    .test_enable (scan_en),
+    .gclk        (rd_gclk)
+  );
+
+  always_ff @(posedge rd_gclk) begin
+    rd_data <= head[CELL_BITS-1:0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rd_valid_q <= 1'b0;
+      rd_queue <= '0;
+      rd_start <= 1'b0;
+      rd_end <= 1'b0;
+      rd_bytes <= '0;
+      rd_empty <= 1'b0;
+      rd_error <= 1'b0;
+      rd_unchecked <= 1'b0;
+    end else begin
+      if (load) begin
+        rd_valid_q <= 1'b1;
+        {rd_queue, rd_start, rd_end, rd_bytes, rd_empty, rd_error, rd_unchecked} <= head[CELL_BITS +: FIELD_BITS];
+      end else if (rd_ready) begin
+        rd_valid_q <= 1'b0;
+      end
+    end
+  end
+
+  // rd_valid falls with the synchronized reset, like the readies
+  assign rd_valid = rd_valid_q & rst_n;
+
+endmodule

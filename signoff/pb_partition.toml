@@ -1,0 +1,51 @@
+# Partition sign-off, from the ORFS run in build/pb_partition
+include = "signoff/pb_partition.limits.toml"
+design = "designs/pb_partition.json"
+
+[files]
+synth = "build/pb_partition/results/asap7/pb_partition/base/1_2_yosys.v"
+odb = "build/pb_partition/results/asap7/pb_partition/base/6_final.odb"
+gds = "build/pb_partition/results/asap7/pb_partition/base/6_final.gds"
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/macro/fakeram_256x64.sv"]
+
+# Register files of the top, which the bench builds around this partition
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/macro/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macro/fakeregfile_128x64.sv"]
+
+# Both modes read the one SDC, which takes the mode from SIGNOFF_MODE
+[[mode]]
+name = "func"
+sdc = ["constraints/pb_partition.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pb_partition.sdc"]
+
+# Port budgets: 550 ps outside at the south edge, 450 ps on each side of the descriptor stage
+[[timing.port]]
+name = ["desc_in_*", "desc_out_*"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.55]
+output_ns = [0.0, 0.55]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+against = "mean"
+
+# Scan flops are swapped in after floorplan and stitched after global placement
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched in the layout after global placement"

@@ -1,0 +1,158 @@
+// Port monitors on both clocks
+
+// handshake results for the drivers
+bit wr_taken = 1'b0;
+bit dq_taken = 1'b0;
+
+// reset bookkeeping, in edges of each domain's own clock
+int  core_reset_edges = 0;
+int  core_release_edges = 0;
+bit  core_started = 1'b0;
+int  apb_reset_edges = 0;
+int  apb_release_edges = 0;
+
+// set by a run while wr_ready and dq_ready must stay low
+bit  expect_closed = 1'b0;
+
+// read port state
+bit           rd_ready_low_seen = 1'b0;
+bit           rd_stalled = 1'b0;
+logic [530:0] rd_stalled_payload = '0;
+longint       last_response_edge = 0;
+
+// throughput window
+bit  window_open = 1'b0;
+int  window_cycles = 0;
+int  window_writes = 0;
+int  window_reads = 0;
+
+// descriptor bus, input as sampled on the last edges, newest first
+logic [256:0] desc_history [DESC_LATENCY + 1] = '{default: '0};
+int           desc_checked = 0;
+
+function automatic logic [530:0] rd_payload();
+  return {rd_data, rd_queue, rd_start, rd_end, rd_bytes, rd_empty, rd_error, rd_unchecked};
+endfunction
+
+always @(posedge clk) begin : core_monitor
+  bit rd_checks;
+
+  edge_count++;
+  if (!rst_n) begin
+    core_reset_edges++;
+    core_release_edges = 0;
+  end else begin
+    core_reset_edges = 0;
+    core_release_edges++;
+    core_started = 1'b1;
+  end
+
+  // Ready outputs follow the synchronized reset, which lags rst_n by two edges, so a
+  // transfer is still legal on the first two edges of a reset and never after.
+  if (core_reset_edges >= 3 || expect_closed) begin
+    if (wr_ready !== 1'b0 || dq_ready !== 1'b0) begin
+      fail($sformatf("ports open while they must be closed: wr_ready %b dq_ready %b, %0d edges into core reset%s",
+                     wr_ready, dq_ready, core_reset_edges,
+                     expect_closed ? ", settings not valid yet" : ""));
+    end
+  end
+  if (core_reset_edges >= 4 && rd_valid !== 1'b0) begin
+    fail($sformatf("rd_valid %b during core reset", rd_valid));
+  end
+
+  // control outputs known once out of reset
+  if (core_release_edges > 8) begin
+    if ($isunknown({wr_ready, dq_ready, rd_valid})) begin
+      fail("unknown control output: wr_ready, dq_ready or rd_valid");
+    end
+    if (rd_valid && $isunknown({rd_queue, rd_start, rd_end, rd_bytes, rd_empty, rd_error, rd_unchecked})) begin
+      fail("unknown response field while rd_valid");
+    end
+  end
+
+  // descriptor bus, fixed latency through any reset
+  for (int stage = DESC_LATENCY; stage > 0; stage--) begin
+    desc_history[stage] = desc_history[stage - 1];
+  end
+  desc_history[0] = {desc_in_valid, desc_in_data};
+  if (edge_count > DESC_LATENCY) begin
+    if (desc_out_valid !== desc_history[DESC_LATENCY][256]) begin
+      fail($sformatf("desc_out_valid %b, expected %b from %0d edges earlier", desc_out_valid,
+                     desc_history[DESC_LATENCY][256], DESC_LATENCY));
+    end
+    if (desc_history[DESC_LATENCY][256] && desc_out_data !== desc_history[DESC_LATENCY][255:0]) begin
+      fail($sformatf("desc_out_data mismatch: expected %h, got %h", desc_history[DESC_LATENCY][255:0], desc_out_data));
+    end
+    desc_checked++;
+  end
+
+  // write and dequeue transfers
+  if (wr_valid && wr_ready === 1'b1) begin
+    sb_write(int'(wr_queue), wr_data, wr_start, wr_end, wr_bytes);
+    wr_taken = 1'b1;
+    if (window_open) begin
+      window_writes++;
+    end
+  end
+  if (dq_valid && dq_ready === 1'b1) begin
+    sb_dequeue(int'(dq_queue));
+    dq_taken = 1'b1;
+  end
+
+  // responses
+  if (core_started && rd_ready !== 1'b1) begin
+    rd_ready_low_seen = 1'b1;
+  end
+  rd_checks = core_started && core_reset_edges <= 3;
+  if (rd_checks) begin
+    if (rd_valid === 1'b1 && pending.size() == 0) begin
+      fail("rd_valid without an accepted dequeue");
+    end
+    if (rd_stalled && core_reset_edges == 0) begin
+      if (rd_valid !== 1'b1) begin
+        fail("rd_valid fell before rd_ready took the response");
+      end else if (rd_payload() !== rd_stalled_payload) begin
+        fail("response changed while rd_ready was low");
+      end
+    end
+    if (rd_valid === 1'b1 && rd_ready) begin
+      sb_response();
+      last_response_edge = edge_count;
+      if (window_open) begin
+        window_reads++;
+      end
+    end
+    rd_stalled = rd_valid === 1'b1 && !rd_ready;
+    rd_stalled_payload = rd_payload();
+  end else begin
+    rd_stalled = 1'b0;
+  end
+
+  if (window_open) begin
+    window_cycles++;
+  end
+
+  // the reset has reached every flop by now
+  if (core_reset_edges == 3) begin
+    sb_core_reset();
+  end
+end
+
+always @(posedge pclk) begin : apb_monitor
+  if (!presetn) begin
+    apb_reset_edges++;
+    apb_release_edges = 0;
+  end else begin
+    apb_reset_edges = 0;
+    apb_release_edges++;
+  end
+  if (apb_reset_edges >= 3 && pready !== 1'b0) begin
+    fail($sformatf("pready %b, %0d pclk edges into APB reset", pready, apb_reset_edges));
+  end
+  if (apb_release_edges > 4 && $isunknown(pready)) begin
+    fail("unknown pready");
+  end
+  if (apb_release_edges > 4 && psel && penable && pready && $isunknown(pslverr)) begin
+    fail("unknown pslverr at a completed transfer");
+  end
+end

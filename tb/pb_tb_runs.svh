@@ -1,0 +1,660 @@
+// One task per run
+
+// sustained throughput
+task automatic run_workload();
+  real write_percent;
+  real read_percent;
+
+  set_two_failed_each(1'b0);
+  wait_in_force();
+
+  // backlog, then warm-up at full rate
+  traffic(300, 100, 0, 0, 15, 100, 0);
+  traffic(200, 100, 100, 0, 15, 100, 0);
+
+  // steady window
+  window_open = 1'b1;
+  traffic(2400, 100, 100, 0, 15, 100, 0);
+  window_open = 1'b0;
+
+  write_percent = 100.0 * real'(window_writes) / real'(window_cycles);
+  read_percent = 100.0 * real'(window_reads) / real'(window_cycles);
+  $display("window of %0d cycles: %0d writes, %0d responses", window_cycles, window_writes, window_reads);
+  $display("FIGURE write_pct %.2f", write_percent);
+  $display("FIGURE read_pct %.2f", read_percent);
+  if (window_writes < window_cycles) begin
+    fail($sformatf("write throughput %.2f%% is below the 100%% target", write_percent));
+  end
+  if (window_reads < window_cycles) begin
+    fail($sformatf("read throughput %.2f%% is below the 100%% target", read_percent));
+  end
+endtask
+
+// random valids and back-pressure
+task automatic run_backpressure();
+  bit dq_fell;
+  int queue;
+  int bank;
+
+  case (pick(0, 2))
+    0: set_two_failed_each(1'b0);
+    1: begin
+      bank = pick(0, 9);
+      set_all(10'd1 << bank, 1'b1, 4'(bank), random_pattern());
+    end
+    default: set_all(10'd0, 1'b1, 4'(pick(0, 9)), random_pattern());
+  endcase
+  wait_in_force();
+  hold_offers = 1'b0;
+
+  traffic(1500, 70, 70, 0, 15, 50, 10);
+
+  // The return buffer holds a dozen responses, so a long stall must close dq_ready.
+  dq_fell = 1'b0;
+  repeat (80) begin
+    @(negedge clk);
+    offer_write(chance(50), pick(0, 15));
+    queue = pick_backlogged(0, 15);
+    offer_dequeue(1'b1, (queue < 0) ? pick(0, 15) : queue);
+    rd_ready = 1'b0;
+    if (dq_ready === 1'b0) begin
+      dq_fell = 1'b1;
+    end
+  end
+  if (!dq_fell) begin
+    fail("dq_ready stayed high through 80 cycles of rd_ready low");
+  end
+
+  traffic(1500, 90, 90, 0, 7, 30, 5);
+  traffic(1000, 100, 100, 0, 31, 85, 20);
+  hold_offers = 1'b1;
+endtask
+
+task automatic error_phase(input string name);
+  $display("errors: %s", name);
+  wait_in_force();
+  traffic(300, 70, 70, 0, 15, 100, 5);
+  drain_all();
+  check_counters(name);
+endtask
+
+// injection cases
+task automatic run_errors();
+  int first;
+  int second;
+
+  set_all(10'd0, 1'b1, 4'(pick(0, 7)), random_pattern());
+  error_phase("no failed bank, data bank injected");
+
+  set_all(10'd0, 1'b1, 4'(pick(8, 9)), {$urandom | 32'd1, 32'd0});
+  error_phase("no failed bank, check bank injected");
+
+  set_all(10'd0, 1'b1, 4'(pick(0, 7)), 64'd1 << pick(0, 63));
+  error_phase("no failed bank, one bit flipped");
+
+  first = pick(0, 9);
+  set_all(10'd1 << first, 1'b1, 4'(first), random_pattern());
+  error_phase("one failed bank, injected");
+
+  do begin
+    second = pick(0, 9);
+  end while (second == first);
+  set_all(10'd1 << first, 1'b1, 4'(second), random_pattern());
+  error_phase("one failed bank, another bank injected");
+
+  set_all(bank_pair(first, second), 1'b1, 4'(first), random_pattern());
+  error_phase("two failed banks, first one injected");
+  set_all(bank_pair(first, second), 1'b1, 4'(second), random_pattern());
+  error_phase("two failed banks, second one injected");
+
+  set_all(10'd0, 1'b0, 4'(pick(0, 7)), random_pattern());
+  error_phase("injection pattern set but disabled");
+
+  // Each partition returns a different outcome, so every error is tied to one counter.
+  first = pick(0, 7);
+  do begin
+    second = pick(0, 7);
+  end while (second == first);
+  set_part(0, 10'd0, 1'b1, 4'(first), random_pattern());
+  set_part(1, 10'd1 << first, 1'b1, 4'(first), random_pattern());
+  set_part(2, bank_pair(first, second), 1'b1, 4'(second), random_pattern());
+  set_part(3, 10'd1 << second, 1'b1, 4'(first), random_pattern());
+  error_phase("a different case in each partition");
+endtask
+
+// one queue at full rate
+task automatic run_same_queue();
+  int queue;
+
+  set_two_failed_each(1'b0);
+  wait_in_force();
+  queue = pick(0, QUEUES - 1);
+  $display("same_queue: queue %0d", queue);
+
+  // Each dequeue meets the cell written exactly two edges before it.
+  repeat (400) begin
+    @(negedge clk);
+    offer_write(1'b1, queue);
+    offer_dequeue(1'b1, queue);
+  end
+
+  // backlog, both sides at full rate, then reads only until the queue is empty
+  repeat (150) begin
+    @(negedge clk);
+    offer_write(1'b1, queue);
+    offer_dequeue(1'b0, queue);
+  end
+  repeat (400) begin
+    @(negedge clk);
+    offer_write(1'b1, queue);
+    offer_dequeue(1'b1, queue);
+  end
+  while (stored[queue].size() > 0) begin
+    @(negedge clk);
+    offer_write(1'b0, queue);
+    offer_dequeue(1'b1, queue);
+  end
+  repeat (3) begin
+    @(negedge clk);
+    offer_dequeue(1'b1, queue);
+  end
+
+  traffic(600, 60, 60, queue, queue, 100, 20);
+endtask
+
+// backlogged queues and single cells
+task automatic run_heads();
+  int backlog_turn;
+  int write_turn;
+  int queue;
+  int singles [$];
+
+  backlog_turn = 0;
+  write_turn = 0;
+
+  set_two_failed_each(1'b0);
+  wait_in_force();
+
+  repeat (120) begin
+    @(negedge clk);
+    offer_write(1'b1, write_turn);
+    write_turn ^= 1;
+  end
+
+  // singles on consecutive edges, every gap and order
+  for (int gap = 0; gap < 8; gap++) begin
+    for (int order = 0; order < 2; order++) begin
+      for (int step = 0; step < 14; step++) begin
+        @(negedge clk);
+        if (step == 0) begin
+          offer_write(1'b1, 2);
+        end else if (step == 1) begin
+          offer_write(1'b1, 3);
+        end else begin
+          offer_write(1'b1, write_turn);
+          write_turn ^= 1;
+        end
+        if (step == gap + 2) begin
+          offer_dequeue(1'b1, (order == 0) ? 2 : 3);
+        end else if (step == gap + 3) begin
+          offer_dequeue(1'b1, (order == 0) ? 3 : 2);
+        end else begin
+          offer_dequeue(1'b1, backlog_turn);
+          backlog_turn ^= 1;
+        end
+      end
+    end
+  end
+
+  // the same at random, with singles on queues 2 to 9
+  repeat (2000) begin
+    @(negedge clk);
+    if (stored[0].size() < 16) begin
+      offer_write(1'b1, 0);
+    end else if (stored[1].size() < 16) begin
+      offer_write(1'b1, 1);
+    end else begin
+      singles.delete();
+      for (int single = 2; single < 10; single++) begin
+        if (stored[single].size() == 0) begin
+          singles.push_back(single);
+        end
+      end
+      if (singles.size() > 0 && chance(75)) begin
+        offer_write(1'b1, singles[$urandom % singles.size()]);
+      end else begin
+        offer_write(1'b1, write_turn);
+        write_turn ^= 1;
+      end
+    end
+
+    queue = pick_backlogged(2, 9);
+    if (queue >= 0 && chance(60)) begin
+      offer_dequeue(1'b1, queue);
+    end else if (chance(5)) begin
+      offer_dequeue(1'b1, pick(2, 9));
+    end else begin
+      offer_dequeue(1'b1, backlog_turn);
+      backlog_turn ^= 1;
+    end
+  end
+endtask
+
+// empty dequeues
+task automatic run_empty();
+  int bank;
+  int queue;
+  int other;
+
+  bank = pick(0, 9);
+  set_all(10'd1 << bank, 1'b1, 4'(bank), random_pattern());
+  wait_in_force();
+
+  // A cell written at edge E is missed by a dequeue at E + 1 and found by one at E + 2.
+  repeat (20) begin
+    queue = pick(0, QUEUES - 1);
+    other = (queue + pick(1, QUEUES - 1)) % QUEUES;
+    for (int step = 0; step < 5; step++) begin
+      @(negedge clk);
+      offer_write(step == 0, queue);
+      offer_dequeue(1'b1, (step == 0) ? other : queue);
+    end
+    drain_all();
+  end
+
+  traffic(2500, 30, 70, 0, QUEUES - 1, 100, 50);
+  $display("empty: %0d empty responses", empty_reads);
+endtask
+
+// full buffer
+task automatic run_full();
+  int low_cycles;
+  int waited;
+  int filled;
+  int recovered;
+  int accepted;
+
+  set_two_failed_each(1'b0);
+  wait_in_force();
+
+  low_cycles = 0;
+  waited = 0;
+  while (low_cycles < 32) begin
+    @(negedge clk);
+    offer_write(1'b1, pick(0, 7));
+    low_cycles = (wr_ready === 1'b0) ? low_cycles + 1 : 0;
+    waited++;
+    if (waited > 3 * CELLS) begin
+      fail($sformatf("full: wr_ready still high after %0d cells", stored_total()));
+    end
+  end
+  filled = stored_total();
+  $display("full: wr_ready fell with %0d cells stored", filled);
+  if (filled > CELLS) begin
+    fail($sformatf("full: %0d cells accepted, the buffer holds %0d", filled, CELLS));
+  end
+  // Steering keeps the partitions level, so only the writes in flight stay unplaced.
+  if (filled < CELLS - 64) begin
+    fail($sformatf("full: wr_ready fell with only %0d of %0d cells stored", filled, CELLS));
+  end
+
+  recovered = -1;
+  accepted = cells_written;
+  for (int cycle = 0; cycle < 600; cycle++) begin
+    @(negedge clk);
+    offer_write(1'b1, pick(1, 7));
+    offer_dequeue(visible_cells(0, edge_count + 1) > 0, 0);
+    if (recovered < 0 && wr_ready === 1'b1) begin
+      recovered = cycle;
+    end
+  end
+  if (recovered < 0) begin
+    fail("full: wr_ready never rose while queue 0 was read");
+  end
+  $display("full: wr_ready rose %0d cycles after reads began, %0d more cells accepted", recovered,
+           cells_written - accepted);
+endtask
+
+// p0 to p2 with two failed banks and a data bank injected, p3 with a check bank
+// injected and none failed, so p3's cells come back whole with rd_error.
+task automatic reset_settings();
+  set_two_failed_each(1'b1);
+  set_part(3, 10'd0, 1'b1, 4'(pick(8, 9)), random_pattern());
+  wait_in_force();
+endtask
+
+// core reset under offers
+task automatic core_reset_in_traffic(input int cycles, input bit hold_responses);
+  bit done;
+  int queue;
+  int full_queue;
+
+  full_queue = pick_backlogged(0, 15);
+  done = 1'b0;
+  fork
+    begin
+      core_reset_pulse(cycles);
+      done = 1'b1;
+    end
+    begin
+      while (!done) begin
+        @(negedge clk);
+        offer_write(1'b1, pick(0, 15));
+        queue = pick_backlogged(0, 15);
+        offer_dequeue(1'b1, (queue < 0) ? pick(0, 15) : queue);
+        rd_ready = !hold_responses;
+      end
+    end
+  join
+
+  // first cycle after the reset
+  stop_writes();
+  stop_dequeues();
+  offer_write(1'b1, pick(0, 15));
+  offer_dequeue(1'b1, (full_queue < 0) ? 0 : full_queue);
+  rd_ready = 1'b1;
+  wait_open(3000, "core reset");
+endtask
+
+task automatic run_core_reset();
+  reset_settings();
+  traffic(400, 80, 80, 0, 15, 100, 5);
+  drain_all();
+  check_counters("before core reset");
+
+  traffic(300, 80, 80, 0, 15, 100, 5);
+  core_reset_in_traffic(12, 1'b0);
+  traffic(600, 80, 80, 0, 15, 100, 5);
+  drain_all();
+  check_counters("after core reset");
+
+  // again with responses waiting in the return buffer
+  traffic(200, 80, 80, 0, 15, 100, 0);
+  traffic(20, 80, 100, 0, 15, 0, 0);
+  core_reset_in_traffic(20, 1'b1);
+  traffic(600, 80, 80, 0, 15, 100, 5);
+  drain_all();
+  check_counters("after a core reset with responses held");
+endtask
+
+// APB reset in mid-traffic
+task automatic run_apb_reset();
+  int          written;
+  int          dequeued;
+  logic [31:0] value;
+  logic [3:0]  bank;
+
+  reset_settings();
+  traffic(400, 80, 80, 0, 15, 100, 5);
+  drain_all();
+  check_counters("before APB reset");
+
+  fork
+    traffic(1600, 80, 80, 0, 15, 100, 5);
+    begin
+      repeat (150) @(negedge clk);
+      written = cells_written;
+      dequeued = dequeues_accepted;
+      apb_reset_pulse(6);
+      if (cells_written == written || dequeues_accepted == dequeued) begin
+        fail("the core stopped taking cells or dequeues during an APB reset");
+      end
+
+      // A write in the first cycle after the reset waits for the reload, then wins over it.
+      bank = register_file.inject_bank[3];
+      apb_write(register_address(REG_FAIL_MASK, 3), {22'd0, 10'd1 << bank});
+      $display("apb_reset: first write waited %0d cycles", apb_wait_states);
+      if (apb_wait_states == 0) begin
+        fail("the first write after an APB reset completed without waiting for the reload");
+      end
+      check_all_registers("after APB reset");
+
+      // a read in the first cycle after another reset
+      repeat (40) @(negedge clk);
+      apb_reset_pulse(3);
+      apb_check(register_address(REG_FAIL_MASK, 0), "first read after APB reset");
+      check_all_registers("after second APB reset");
+    end
+  join
+  drain_all();
+  check_counters("after APB reset");
+endtask
+
+// overlapping resets
+task automatic both_resets(input int order);
+  bit          done;
+  int          queue;
+  logic [31:0] value;
+
+  done = 1'b0;
+  fork
+    begin
+      case (order)
+        0: begin
+          @(negedge clk);
+          rst_n = 1'b0;
+          repeat (3) @(posedge clk);
+          presetn = 1'b0;
+          expect_closed = 1'b1;
+          register_file = '0;
+          settings_reset('0);
+          repeat (20) @(posedge clk);
+          rst_n = 1'b1;
+          repeat (3) @(posedge pclk);
+          #1.3;
+          presetn = 1'b1;
+          expect_closed = 1'b0;
+        end
+        1: begin
+          @(negedge pclk);
+          presetn = 1'b0;
+          register_file = '0;
+          @(posedge pclk);
+          #2.1;
+          rst_n = 1'b0;
+          repeat (3) @(posedge clk);
+          expect_closed = 1'b1;
+          repeat (2) @(posedge pclk);
+          #0.7;
+          presetn = 1'b1;
+          expect_closed = 1'b0;
+          repeat (10) @(posedge clk);
+          #(period_ns * 0.4);
+          rst_n = 1'b1;
+        end
+        default: begin
+          @(negedge pclk);
+          presetn = 1'b0;
+          register_file = '0;
+          @(posedge pclk);
+          #4.4;
+          rst_n = 1'b0;
+          repeat (3) @(posedge clk);
+          expect_closed = 1'b1;
+          repeat (20) @(posedge clk);
+          #(period_ns * 0.2);
+          rst_n = 1'b1;
+          repeat (3) @(posedge pclk);
+          #3.1;
+          presetn = 1'b1;
+          expect_closed = 1'b0;
+        end
+      endcase
+      done = 1'b1;
+    end
+    begin
+      while (!done) begin
+        @(negedge clk);
+        offer_write(1'b1, pick(0, 15));
+        queue = pick_backlogged(0, 15);
+        offer_dequeue(1'b1, (queue < 0) ? pick(0, 15) : queue);
+      end
+    end
+    begin
+      @(posedge presetn);
+      apb_check(register_address(REG_FAIL_MASK, pick(0, PARTS - 1)), "first read after both resets");
+    end
+  join
+
+  wait_open(4000, "both resets");
+  check_all_registers("after both resets");
+endtask
+
+task automatic run_both_reset();
+  for (int order = 0; order < 3; order++) begin
+    $display("both_reset: order %0d", order);
+    set_two_failed_each(1'b0);
+    wait_in_force();
+    traffic(300, 80, 80, 0, 15, 100, 5);
+    both_resets(order);
+    traffic(400, 80, 80, 0, 15, 100, 5);
+    drain_all();
+    check_counters("after both resets");
+  end
+endtask
+
+// mask changes under traffic
+task automatic run_mask_change();
+  int         bank;
+  int         second;
+  int         third;
+  logic [9:0] masks [7];
+  int         parts [7];
+
+  bank = pick(0, 7);
+  do begin
+    second = pick(0, 7);
+  end while (second == bank);
+  do begin
+    third = pick(0, 9);
+  end while (third == bank || third == second);
+  set_all(bank_pair(bank, second), 1'b1, 4'(bank), random_pattern());
+  wait_in_force();
+
+  // a mask per step, for one partition or for all (PARTS)
+  masks = '{10'd0, 10'd1 << bank, bank_pair(bank, third), bank_pair(bank, second), 10'd0,
+            10'd1 << bank, bank_pair(bank, third)};
+  parts = '{PARTS, PARTS, 1, PARTS, 2, 0, PARTS};
+
+  traffic(300, 100, 0, 0, 15, 100, 0);
+  fork
+    traffic(2600, 100, 100, 0, 15, 100, 0);
+    begin
+      for (int step = 0; step < 7; step++) begin
+        repeat ((step == 5) ? 10 : pick(200, 320)) @(negedge clk);
+        for (int part = 0; part < PARTS; part++) begin
+          if (parts[step] == PARTS || parts[step] == part) begin
+            apb_write(register_address(REG_FAIL_MASK, part), {22'd0, masks[step]});
+          end
+        end
+      end
+    end
+  join
+  $display("mask_change: %0d setting changes, %0d cells read", state_value.size() - 1, cells_read);
+endtask
+
+// register map and counters
+task automatic run_regs();
+  logic [11:0] address;
+  logic [31:0] value;
+  logic [31:0] previous;
+  int          part;
+  register_t   kind;
+  logic [11:0] unmapped [$];
+
+  check_all_registers("reset values");
+  check_counters("reset values");
+
+  // unmapped addresses read 0 and refuse writes
+  unmapped = '{12'h004, 12'h008, 12'h0FC, 12'h114, 12'h118, 12'h11C, 12'h134, 12'h15C,
+               12'h180, 12'h1A0, 12'h200, 12'h7F0, 12'hFFC};
+  repeat (12) begin
+    do begin
+      address = 12'($urandom) & 12'hFFC;
+    end while (register_kind(address, part) != REG_NONE);
+    unmapped.push_back(address);
+  end
+  foreach (unmapped[index]) begin
+    apb_read(unmapped[index], value);
+    apb_write(unmapped[index], $urandom);
+  end
+
+  // read-only registers refuse writes
+  apb_write(register_address(REG_ID, 0), $urandom);
+  for (part = 0; part < PARTS; part++) begin
+    apb_write(register_address(REG_ERR_COUNT, part), $urandom);
+  end
+  check_all_registers("after refused writes");
+  check_counters("after refused writes");
+
+  // random writes to every read-write register, refused values included
+  repeat (80) begin
+    part = pick(0, PARTS - 1);
+    case (pick(0, 3))
+      0: begin
+        kind = REG_FAIL_MASK;
+        value = '0;
+        repeat (pick(0, 4)) begin
+          value[pick(0, 9)] = 1'b1;
+        end
+      end
+      1: begin
+        kind = REG_INJ_CTRL;
+        value = $urandom;
+      end
+      2: begin
+        kind = REG_INJ_PAT_LO;
+        value = $urandom;
+      end
+      default: begin
+        kind = REG_INJ_PAT_HI;
+        value = $urandom;
+      end
+    endcase
+    apb_write(register_address(kind, part), value);
+    apb_check(register_address(kind, part), "after a write");
+  end
+  check_all_registers("after random writes");
+
+  // each partition's counter, with injection in that partition alone
+  for (int target = 0; target < PARTS; target++) begin
+    set_all(10'd0, 1'b0, 4'd0, 64'd0);
+    set_part(target, 10'd0, 1'b1, 4'(pick(0, 9)), random_pattern());
+    wait_in_force();
+    traffic(250, 70, 70, 0, 15, 100, 5);
+    drain_all();
+    check_counters($sformatf("errors in partition %0d", target));
+  end
+
+  // counter reads under traffic
+  previous = 0;
+  fork
+    traffic(900, 80, 80, 0, 15, 100, 5);
+    begin
+      repeat (8) begin
+        repeat (60) @(negedge clk);
+        apb_read(register_address(REG_ERR_COUNT, PARTS - 1), value);
+        if (value < previous || int'(value) > counter_seen[PARTS - 1] + errors_part[PARTS - 1] + pending.size()) begin
+          fail($sformatf("ERR_COUNT_%0d reads %0d under traffic, after %0d, with %0d counted", PARTS - 1,
+                         value, previous, counter_seen[PARTS - 1] + errors_part[PARTS - 1]));
+        end
+        previous = value;
+      end
+    end
+  join
+endtask
+
+task automatic report_run();
+  $display("%s: %0d cells written, %0d dequeues, %0d cells read (%0d empty, %0d rd_error, %0d rd_unchecked), %0d descriptors checked",
+           test_name, cells_written, dequeues_accepted, cells_read, empty_reads, error_reads, unchecked_reads,
+           desc_checked);
+  if (stored_total() != 0 || pending.size() != 0) begin
+    fail($sformatf("%0d cells and %0d responses left at the end", stored_total(), pending.size()));
+  end
+  if (!rd_ready_low_seen && dequeues_accepted > 0) begin
+    $display("FIGURE read_latency_cycles %0d", max_latency);
+    if (max_latency > READ_LATENCY_LIMIT) begin
+      fail($sformatf("read latency %0d cycles exceeds %0d", max_latency, READ_LATENCY_LIMIT));
+    end
+  end
+endtask
