@@ -1,0 +1,92 @@
+# Partition constraints, one set for all four instances
+
+# Mode
+# Sign-off names the mode (func or shift). The flow names none, so it times the functional clock with the
+# test inputs free, and repair then sees the scan paths as well.
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+} else {
+  set mode flow
+}
+if {$mode ni {flow func shift}} {
+  error "pb_partition.sdc: unknown mode $mode"
+}
+
+# An object list that must not be empty, so that a name which matches nothing stops the flow
+proc partition_ports {patterns} {
+  set found {}
+  foreach pattern $patterns {
+    set matched [get_ports -quiet $pattern]
+    if {[llength $matched] == 0} {
+      error "pb_partition.sdc: no port matches $pattern"
+    }
+    lappend found {*}$matched
+  }
+  return $found
+}
+
+# Clock
+set period [dict get {flow 833 func 833 shift 10000} $mode]
+create_clock -name clk -period $period [partition_ports clk]
+set_clock_uncertainty -setup 25 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# Test inputs
+if {$mode eq "flow"} {
+  # scan_en and test_mode change only between shift and capture, which run at the 10 ns shift clock, so
+  # their paths get twelve functional cycles for setup, and hold stays at the launch edge.
+  set_multicycle_path -setup 12 -from [partition_ports {scan_en test_mode}]
+  set_multicycle_path -hold 11 -from [partition_ports {scan_en test_mode}]
+} else {
+  # Each sign-off mode holds scan_en and test_mode at its own value: 0 in func, 1 in shift.
+  set_case_analysis [expr {$mode eq "shift"}] [partition_ports {scan_en test_mode}]
+}
+
+# Interfaces
+set south_inputs [partition_ports {rst_n scan_en test_mode scan_in* wr_* rd_* cfg_*}]
+set south_outputs [partition_ports {scan_out* rsp_*}]
+set west_inputs [partition_ports desc_in_*]
+set east_outputs [partition_ports desc_out_*]
+
+set named [expr {[llength $south_inputs] + [llength $west_inputs]}]
+if {$named != [llength [all_inputs -no_clocks]]} {
+  error "pb_partition.sdc: $named of [llength [all_inputs -no_clocks]] inputs have a budget"
+}
+set named [expr {[llength $south_outputs] + [llength $east_outputs]}]
+if {$named != [llength [all_outputs]]} {
+  error "pb_partition.sdc: $named of [llength [all_outputs]] outputs have a budget"
+}
+
+# Drivers and loads, as at the top
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The bank model has a typical view only, so its arcs get 10% at both corners.
+set banks [get_lib_cells -quiet */fakeram_256x64]
+if {[llength $banks] == 0} {
+  error "pb_partition.sdc: no Liberty view of fakeram_256x64 is loaded"
+}
+set_timing_derate -early 0.90 -cell_delay $banks
+set_timing_derate -late 1.10 -cell_delay $banks
+
+# Port budgets, against the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# South edge, to and from the top strip
+set_input_delay {*}$outside -max 550 $south_inputs
+set_input_delay {*}$outside -min 0 $south_inputs
+set_output_delay {*}$outside -max 550 $south_outputs
+set_output_delay {*}$outside -min 0 $south_outputs
+
+# Descriptor feedthrough, in on the west edge and out on the east edge
+set_input_delay {*}$outside -max 450 $west_inputs
+set_input_delay {*}$outside -min 0 $west_inputs
+set_output_delay {*}$outside -max 450 $east_outputs
+set_output_delay {*}$outside -min 0 $east_outputs

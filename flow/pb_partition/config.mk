@@ -1,0 +1,87 @@
+# Partition flow settings, by stage
+
+export PLATFORM = asap7
+export DESIGN_NAME = pb_partition
+export DESIGN_NICKNAME = pb_partition
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+PART_FLOW := $(PROJECT_ROOT)/flow/pb_partition
+FLOW_SCRIPTS := $(PROJECT_ROOT)/flow/scripts
+
+# Sources
+PART_RTL ?= $(PROJECT_ROOT)/rtl/part
+export VERILOG_FILES = $(PROJECT_ROOT)/rtl/pkg/pb_pkg.sv \
+                       $(PROJECT_ROOT)/rtl/wrap/pb_sram_256x64.sv \
+                       $(PROJECT_ROOT)/rtl/wrap/pb_clock_gate.sv \
+                       $(sort $(wildcard $(PART_RTL)/*.sv))
+export SDC_FILE = $(PROJECT_ROOT)/constraints/pb_partition.sdc
+export PART_SDC_FILE = $(SDC_FILE)
+
+# Banks
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+# Corners: setup at SS, hold at SS and FF
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Threshold voltages: the first gives the flops, ties and clock buffers
+export ASAP7_USE_VT = LVT RVT
+
+# Synthesis
+# The stock adder map gives slow FA/HA chains on this kit, and the generic ABC pass in 'synth' only
+# blurs what the Liberty mapping sees. Synthesis is flat: with the modules kept, the partition had
+# 7% more cells and its decoder's worst path to the response register had 92 ps less slack after
+# placement (1.6 against 93.5 ps).
+export SYNTH_HDL_FRONTEND = slang
+export ABC_CLOCK_PERIOD_IN_PS = 833
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export SYNTH_HIERARCHICAL = 0
+
+# Floorplan
+export PRE_FLOORPLAN_TCL = $(PART_FLOW)/outline.tcl
+export FOOTPRINT_TCL = $(PART_FLOW)/pins.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
+export PART_UTILIZATION = 52
+export PART_SOUTH_BAND = 20
+export PART_MARGIN = 2.16
+
+# Macro placement
+export MACRO_PLACEMENT_TCL = $(PART_FLOW)/macros.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_SCRIPTS)/check_macros.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+
+# Power grid
+# Strap width, spacing, pitch and offset of the first strap's centre from the core edge. The pins and the
+# east bank column keep clear of them. At an offset of 2.7 the west column's pin edge (16.72) is clear too.
+export PDN_TCL = $(PART_FLOW)/pdn.tcl
+export PART_M5_STRAPS = 0.12 0.072 5.4 2.7
+export PART_M6_STRAPS = 0.288 0.096 5.4 0.513
+export POST_PDN_TCL = $(FLOW_SCRIPTS)/check_supply.tcl
+
+# Routing layers: signals on M1 to M6, so the top keeps M7 and up
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M6
+
+# Placement
+# The placer's congestion estimate kept it in routability passes for minutes, while global routing of
+# the same placement had no overflow on any layer, so placement is driven by timing only.
+export PLACE_DENSITY = 0.55
+export GPL_ROUTABILITY_DRIVEN = 0
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export PART_SCAN_CHAINS = 6
+export PART_SCAN_MAX_LENGTH = 1000
+export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/check_place.tcl
+
+# Clock tree
+# The port budgets follow the tree, so the SDC is read again once it is built, ahead of repair.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 10
