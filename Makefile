@@ -1,0 +1,42 @@
+# Edremit-PB build and checks
+
+SHELL := /bin/bash
+export FLOW_HOME ?= /opt/orfs/flow
+PYTHON ?= python3
+
+include flow/pb_partition/flow.mk
+include flow/edremit_pb/flow.mk
+
+.PHONY: test unit model model-check bench mutants early check ci signoff views clean
+
+# what CI runs on every landing
+test: model-check unit bench mutants pb_partition-ci edremit_pb-ci
+
+model-check:
+	$(PYTHON) model/pb_model.py --check
+	PYTHONDONTWRITEBYTECODE=1 $(PYTHON) -m pytest -q -p no:cacheprovider --basetemp=build/model/pytest tests/model
+
+unit:
+	tests/unit/part/run.sh
+	tests/unit/top_qm/run.sh
+	tests/unit/top_io/run.sh
+
+# Murphi models, outside CI
+model:
+	model/murphi/run.sh
+
+bench:
+	signoff run signoff/pb_partition.toml --only lock,design,bench
+	signoff run signoff/edremit_pb.toml --only lock,design,bench
+
+mutants:
+	signoff run signoff/pb_partition.toml --only mutants
+	signoff run signoff/edremit_pb.toml --only mutants
+
+# every level from a clean checkout to GDS, then sign-off
+signoff: pb_partition-final edremit_pb-place
+	signoff run signoff/pb_partition.toml
+	signoff run signoff/edremit_pb.toml
+
+clean:
+	rm -rf build/*
