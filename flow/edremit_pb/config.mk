@@ -1,0 +1,113 @@
+# Top flow settings, by stage
+
+export PLATFORM = asap7
+export DESIGN_NAME = edremit_pb
+export DESIGN_NICKNAME = edremit_pb
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+TOP_FLOW := $(PROJECT_ROOT)/flow/edremit_pb
+FLOW_SCRIPTS := $(PROJECT_ROOT)/flow/scripts
+
+# Sources
+# The partitions come in as macros from their own database, so their RTL is left out here.
+export VERILOG_FILES = $(PROJECT_ROOT)/rtl/pkg/pb_pkg.sv \
+                       $(PROJECT_ROOT)/rtl/wrap/pb_regfile_64x64.sv \
+                       $(PROJECT_ROOT)/rtl/wrap/pb_regfile_128x64.sv \
+                       $(PROJECT_ROOT)/rtl/wrap/pb_clock_gate.sv \
+                       $(PROJECT_ROOT)/rtl/wrap/pb_sync.sv \
+                       $(PROJECT_ROOT)/rtl/wrap/pb_reset_sync.sv \
+                       $(PROJECT_ROOT)/rtl/part/pb_desc_stage.sv \
+                       $(sort $(wildcard $(PROJECT_ROOT)/rtl/top/*.sv))
+export SDC_FILE = $(PROJECT_ROOT)/constraints/edremit_pb.sdc
+
+# Macros: the partition's abstract and timing views, and the register files. Without the partition's
+# views (as in CI, where the partition is placed but not finished) only synthesis runs, with the
+# partition a black box that takes its ports from its RTL.
+PART_VIEWS ?= $(PROJECT_ROOT)/build/pb_partition/results/asap7/pb_partition/base
+REGFILE_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+ifneq ($(wildcard $(PART_VIEWS)/pb_partition.lef),)
+PART_LEF = $(PART_VIEWS)/pb_partition.lef
+PART_SLOW_LIB = $(PART_VIEWS)/pb_partition_slow.lib
+PART_FAST_LIB = $(PART_VIEWS)/pb_partition_fast.lib
+else
+# The front end elaborates the whole partition before it makes it a black box, so it reads all of its
+# RTL, and the bank macro's Liberty.
+export VERILOG_FILES += $(PROJECT_ROOT)/rtl/wrap/pb_sram_256x64.sv \
+                        $(filter-out %/pb_desc_stage.sv,$(sort $(wildcard $(PROJECT_ROOT)/rtl/part/*.sv)))
+export SYNTH_BLACKBOXES = pb_partition
+export SYNTH_CANONICALIZE_TCL = $(TOP_FLOW)/black_box.tcl
+PART_BLACK_BOX_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+endif
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef \
+                         $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PART_LEF)
+export ADDITIONAL_LIBS = $(REGFILE_LIBS) $(PART_SLOW_LIB) $(PART_BLACK_BOX_LIBS)
+export GDS_ALLOW_EMPTY = fake.*
+
+# Corners: setup at SS, hold at SS and FF
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(REGFILE_LIBS) $(PART_SLOW_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(REGFILE_LIBS) $(PART_FAST_LIB)
+
+# Threshold voltages as in the partition: the first gives the flops, ties and clock buffers
+export ASAP7_USE_VT = LVT RVT
+
+# Synthesis
+# The stock adder map gives slow FA/HA chains on this kit, and the generic ABC pass in 'synth' only
+# blurs what the Liberty mapping sees.
+export SYNTH_HDL_FRONTEND = slang
+export ABC_CLOCK_PERIOD_IN_PS = 833
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+
+# Floorplan
+# The outline follows the partition's abstract: four partitions in a row with their channels, the
+# descriptor stage columns at both ends, and the strip of top logic and register files below.
+export PRE_FLOORPLAN_TCL = $(TOP_FLOW)/outline.tcl
+export TOP_MARGIN = 2.16
+export TOP_STRIP = 70
+export TOP_CHANNEL = 5
+export TOP_END_COLUMN = 6
+export TOP_NORTH_MARGIN = 2.16
+export TOP_INGRESS_WIDTH = 40
+export FOOTPRINT_TCL = $(TOP_FLOW)/pins.tcl
+export TOP_M5_STRAPS = 0.12 0.072 5.4
+export POST_FLOORPLAN_TCL = $(TOP_FLOW)/scan_swap.tcl
+
+# Macro placement
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/macros.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_SCRIPTS)/check_macros.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export POST_TAPCELL_TCL = $(TOP_FLOW)/rows.tcl
+
+# Power grid
+# The supply check runs after detailed placement, once the tie cells that floorplan repair left off the
+# rows are legal.
+export PDN_TCL = $(TOP_FLOW)/pdn.tcl
+
+# Routing layers: signals on M1 to M7, M8 and M9 for power only
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7
+
+# Placement
+# Routability-driven inflation diverged twice on the strip (overflow stuck near 0.6, then GPL-0305), so the
+# placer spreads by density alone and global routing judges the congestion.
+export PLACE_DENSITY = 0.55
+export GPL_ROUTABILITY_DRIVEN = 0
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/scan_stitch.tcl
+export TOP_SCAN_FIRST = 24
+export TOP_SCAN_CHAINS = 16
+export TOP_SCAN_MAX_LENGTH = 1000
+export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/check_constraints.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/check_place.tcl
+
+# Clock tree
+# The port budgets follow the tree, so the shared post-tree hook reads the SDC again, ahead of repair. It
+# takes the SDC's path from PART_SDC_FILE, since SDC_FILE is unset at that stage.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
+export PART_SDC_FILE = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 10

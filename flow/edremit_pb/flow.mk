@@ -1,0 +1,77 @@
+# Top flow targets, ORFS runs into build/edremit_pb
+
+TOP_MK := $(lastword $(MAKEFILE_LIST))
+TOP_ROOT := $(abspath $(dir $(TOP_MK))/../..)
+TOP_WORK ?= $(TOP_ROOT)/build/edremit_pb
+TOP_VARIANT ?= base
+TOP_THREADS ?= 4
+TOP_RESULTS = $(TOP_WORK)/results/asap7/edremit_pb/$(TOP_VARIANT)
+
+# The partition's views, from its own flow unless PART_VIEWS names another folder
+PART_VIEWS ?= $(TOP_ROOT)/build/pb_partition/results/asap7/pb_partition/base
+
+# DFFHQx4 has no scan twin, and the platform sets this list with '=', so it is given here.
+TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+           DESIGN_CONFIG=$(TOP_ROOT)/flow/edremit_pb/config.mk \
+           WORK_HOME=$(TOP_WORK) FLOW_VARIANT=$(TOP_VARIANT) \
+           NUM_CORES=$(TOP_THREADS) DONT_USE_CELLS='$(TOP_DONT_USE)' \
+           PART_VIEWS=$(PART_VIEWS)
+
+.PHONY: edremit_pb-views edremit_pb-synth edremit_pb-netlist edremit_pb-floorplan edremit_pb-place edremit_pb-congestion \
+        edremit_pb-early edremit_pb-timing edremit_pb-picture edremit_pb-ci edremit_pb-clean
+
+# The top needs the partition's abstract and its slow and fast timing views
+edremit_pb-views:
+	@for view in pb_partition.lef pb_partition_slow.lib pb_partition_fast.lib; do \
+	  test -f $(PART_VIEWS)/$$view || { echo "edremit_pb: $(PART_VIEWS)/$$view is missing"; exit 1; }; \
+	done
+
+# Synthesis needs no partition views: without them the partition is a black box.
+edremit_pb-synth:
+	$(TOP_ORFS) synth
+
+edremit_pb-floorplan: edremit_pb-views
+	$(TOP_ORFS) floorplan
+
+edremit_pb-place: edremit_pb-views
+	$(TOP_ORFS) place
+
+# Global-route overflow of the placed design, before the clock tree
+edremit_pb-congestion:
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/edremit_pb/congestion.tcl \
+	  RUN_LOG_NAME_STEM=congestion TOP_ODB=$(TOP_RESULTS)/3_place.odb
+
+# Constraints of both modes on the synthesized netlist, as CI runs it
+edremit_pb-netlist:
+	$(TOP_ORFS) $(TOP_RESULTS)/1_2_yosys.v
+
+edremit_pb-early: edremit_pb-netlist
+	cd $(TOP_ROOT) && signoff run signoff/edremit_pb.toml --early $(TOP_RESULTS)/1_2_yosys.v -D part=$(PART_VIEWS)
+
+# Placed timing at the slow corner
+edremit_pb-timing:
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/edremit_pb/report_placed.tcl \
+	  RUN_LOG_NAME_STEM=report_placed TOP_ODB=$(TOP_RESULTS)/3_place.odb
+
+# Layout picture of the placed design
+TOP_PICTURE_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+                   $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
+                   $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_64x64.lef \
+                   $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef $(PART_VIEWS)/pb_partition.lef
+edremit_pb-picture:
+	TOP_ODB=$(TOP_RESULTS)/3_place.odb TOP_DEF=$(TOP_WORK)/edremit_pb_placed.def \
+	  openroad -no_splash -exit -threads $(TOP_THREADS) $(TOP_ROOT)/flow/edremit_pb/picture.tcl
+	TOP_DEF=$(TOP_WORK)/edremit_pb_placed.def TOP_PICTURE=$(TOP_WORK)/edremit_pb_placed.png \
+	  TOP_LEFS="$(TOP_PICTURE_LEFS)" TOP_LAYER_PROPERTIES=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
+	  klayout -zz -r $(TOP_ROOT)/flow/edremit_pb/picture.py
+
+# What CI runs on every landing: the top is not placed there
+edremit_pb-ci: edremit_pb-early
+
+edremit_pb-clean:
+	rm -rf $(TOP_WORK)/results/asap7/edremit_pb/$(TOP_VARIANT) \
+	       $(TOP_WORK)/logs/asap7/edremit_pb/$(TOP_VARIANT) \
+	       $(TOP_WORK)/reports/asap7/edremit_pb/$(TOP_VARIANT) \
+	       $(TOP_WORK)/objects/asap7/edremit_pb/$(TOP_VARIANT)
