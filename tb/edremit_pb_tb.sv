@@ -6,6 +6,7 @@ module edremit_pb_tb;
   localparam int PARTS = 4;
   localparam int QUEUES = 64;
   localparam int CELLS = 1024;
+  localparam int FILL_MIN = 1000;
   localparam int DESC_LATENCY = 6;
   localparam int READ_LATENCY_LIMIT = 12;
   localparam real PCLK_PERIOD_NS = 10.0;

@@ -217,6 +217,22 @@ task automatic set_two_failed_each(input bit data_bank_injection);
   end
 endtask
 
+// A different outcome in each partition, so every response shows where its cell was:
+// p0 rd_error with a wrong data bank, p1 rd_error with the data whole, p2 rd_unchecked,
+// p3 a clean cell.
+task automatic set_identifying();
+  int first;
+  int second;
+  first = pick(0, 9);
+  do begin
+    second = pick(0, 9);
+  end while (second == first);
+  set_part(0, 10'd0, 1'b1, 4'(pick(0, 7)), random_pattern());
+  set_part(1, 10'd0, 1'b1, 4'(pick(8, 9)), random_pattern());
+  set_part(2, bank_pair(first, second), 1'b1, 4'(second), random_pattern());
+  set_part(3, 10'd1 << first, 1'b1, 4'(first), random_pattern());
+endtask
+
 // The counters may lag by 16 pclk cycles, so they are compared only once every
 // response has left and that time has passed.
 task automatic check_counters(input string where);

@@ -26,6 +26,10 @@ int  window_cycles = 0;
 int  window_writes = 0;
 int  window_reads = 0;
 
+// edges with wr_ready high, kept while a run checks the admission rule
+bit     track_ready = 1'b0;
+longint ready_edges [$];
+
 // descriptor bus, input as sampled on the last edges, newest first
 logic [256:0] desc_history [DESC_LATENCY + 1] = '{default: '0};
 int           desc_checked = 0;
@@ -87,6 +91,9 @@ always @(posedge clk) begin : core_monitor
   end
 
   // write and dequeue transfers
+  if (track_ready && wr_ready === 1'b1) begin
+    ready_edges.push_back(edge_count);
+  end
   if (wr_valid && wr_ready === 1'b1) begin
     sb_write(int'(wr_queue), wr_data, wr_start, wr_end, wr_bytes);
     wr_taken = 1'b1;

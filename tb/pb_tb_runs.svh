@@ -80,8 +80,10 @@ endtask
 
 // injection cases
 task automatic run_errors();
-  int first;
-  int second;
+  int         first;
+  int         second;
+  logic [9:0] mask;
+  logic [9:0] masks [$];
 
   set_all(10'd0, 1'b1, 4'(pick(0, 7)), random_pattern());
   error_phase("no failed bank, data bank injected");
@@ -120,6 +122,34 @@ task automatic run_errors();
   set_part(2, bank_pair(first, second), 1'b1, 4'(second), random_pattern());
   set_part(3, 10'd1 << second, 1'b1, 4'(first), random_pattern());
   error_phase("a different case in each partition");
+
+  // Every legal mask, four partitions at a time. A single failed bank i meets a fault
+  // in one byte (i mod 8) of another bank, so each codeword's own check must flag it.
+  masks.delete();
+  for (int bank = 0; bank < 10; bank++) begin
+    masks.push_back(10'd1 << bank);
+  end
+  for (first = 0; first < 10; first++) begin
+    for (second = first + 1; second < 10; second++) begin
+      masks.push_back(bank_pair(first, second));
+    end
+  end
+  for (int start = 0; start < masks.size(); start += PARTS) begin
+    for (int part = 0; part < PARTS; part++) begin
+      mask = (start + part < masks.size()) ? masks[start + part] : 10'd0;
+      if ($countones(mask) == 1) begin
+        first = $clog2(mask);
+        second = (first + pick(1, 9)) % 10;
+        set_part(part, mask, 1'b1, 4'(second), 64'(pick(1, 255)) << (8 * (first % 8)));
+      end else if (mask == 10'd0) begin
+        set_part(part, mask, 1'b1, 4'(pick(0, 9)), 64'(pick(1, 255)) << (8 * pick(0, 7)));
+      end else begin
+        set_part(part, mask, 1'b1, 4'(pick(0, 9)), random_pattern());
+      end
+    end
+    error_phase($sformatf("mask sweep, masks %03h %03h %03h %03h", register_file.mask[0], register_file.mask[1],
+                          register_file.mask[2], register_file.mask[3]));
+  end
 endtask
 
 // one queue at full rate
@@ -266,37 +296,86 @@ task automatic run_empty();
   $display("empty: %0d empty responses", empty_reads);
 endtask
 
-// full buffer
-task automatic run_full();
+// Writes every cycle into an empty buffer until wr_ready has stayed low for 32
+// cycles. The n-th accepted write goes to queue plan[n] where the plan has one,
+// else to a random queue of 0 to 7.
+task automatic fill_buffer(input int plan [$], output int first_id, output int filled);
   int low_cycles;
   int waited;
-  int filled;
-  int recovered;
-  int accepted;
+  int index;
+  int first_fall;
 
-  set_two_failed_each(1'b0);
-  wait_in_force();
-
+  first_id = cells_written;
+  first_fall = -1;
   low_cycles = 0;
   waited = 0;
   while (low_cycles < 32) begin
     @(negedge clk);
-    offer_write(1'b1, pick(0, 7));
+    index = cells_written - first_id;
+    offer_write(1'b1, (index < plan.size() && plan[index] >= 0) ? plan[index] : pick(0, 7));
     low_cycles = (wr_ready === 1'b0) ? low_cycles + 1 : 0;
+    if (first_fall < 0 && wr_ready === 1'b0) begin
+      first_fall = cells_written - first_id;
+    end
     waited++;
     if (waited > 3 * CELLS) begin
       fail($sformatf("full: wr_ready still high after %0d cells", stored_total()));
     end
   end
+  // The last offer is withdrawn, so that its queue from the plan is not used later.
+  stop_writes();
   filled = stored_total();
-  $display("full: wr_ready fell with %0d cells stored", filled);
+  $display("full: wr_ready fell after %0d writes, %0d cells stored once it stayed low", first_fall, filled);
   if (filled > CELLS) begin
     fail($sformatf("full: %0d cells accepted, the buffer holds %0d", filled, CELLS));
   end
-  // Steering keeps the partitions level, so only the writes in flight stay unplaced.
-  if (filled < CELLS - 64) begin
-    fail($sformatf("full: wr_ready fell with only %0d of %0d cells stored", filled, CELLS));
+  if (first_fall < FILL_MIN) begin
+    fail($sformatf("full: wr_ready fell after %0d writes into an empty buffer, at least %0d expected", first_fall,
+                   FILL_MIN));
   end
+endtask
+
+// full buffer
+task automatic run_full();
+  int recovered;
+  int accepted;
+  int queue;
+  int first_id;
+  int second_id;
+  int placement [$];
+  int filled;
+  int repeated;
+  longint from_edge;
+
+  set_identifying();
+  wait_in_force();
+  from_edge = edge_count + 1;
+  track_ready = 1'b1;
+
+  placement.delete();
+  fill_buffer(placement, first_id, filled);
+
+  // Single dequeues with writes offered throughout. Each frees one cell, so at times
+  // only one partition has free cells, and wr_ready must then stay low.
+  for (int step = 0; step < 120; step++) begin
+    queue = pick_backlogged(0, 7);
+    @(negedge clk);
+    offer_write(1'b1, pick(1, 7));
+    offer_dequeue(queue >= 0, (queue < 0) ? 0 : queue);
+    do begin
+      @(negedge clk);
+      offer_write(1'b1, pick(1, 7));
+    end while (dq_valid && !dq_taken);
+    stop_dequeues();
+    repeat (pick(8, 24)) begin
+      @(negedge clk);
+      offer_write(1'b1, pick(1, 7));
+    end
+    if (stored_total() > CELLS) begin
+      fail($sformatf("full: %0d cells stored, the buffer holds %0d", stored_total(), CELLS));
+    end
+  end
+  $display("full: %0d cells stored after single dequeues", stored_total());
 
   recovered = -1;
   accepted = cells_written;
@@ -313,6 +392,33 @@ task automatic run_full();
   end
   $display("full: wr_ready rose %0d cycles after reads began, %0d more cells accepted", recovered,
            cells_written - accepted);
+  drain_all();
+
+  // The first fill, now read back, shows where each write of a fill from empty went.
+  // The second fill repeats its timing and sends the cells of partition p to queue p,
+  // so reading queue 0 keeps every read on u_part0. The check below needs only the
+  // partitions that the reads show, so a different placement weakens the case but
+  // raises no false failure.
+  for (int id = first_id; id < first_id + filled; id++) begin
+    placement.push_back(cell_part[id]);
+  end
+  fill_buffer(placement, second_id, filled);
+  accepted = cells_written;
+  for (int cycle = 0; cycle < 400; cycle++) begin
+    @(negedge clk);
+    offer_write(1'b1, pick(4, 7));
+    offer_dequeue(visible_cells(0, edge_count + 1) > 0, 0);
+  end
+  $display("full: %0d cells accepted while queue 0 was read", cells_written - accepted);
+  drain_all();
+  repeated = 0;
+  for (int index = 0; index < placement.size() && index < filled; index++) begin
+    repeated += int'(cell_part[second_id + index] == placement[index]);
+  end
+  $display("full: second fill placed %0d of %0d cells as the first", repeated, placement.size());
+
+  track_ready = 1'b0;
+  check_ready_rule(from_edge, edge_count);
 endtask
 
 // p0 to p2 with two failed banks and a data bank injected, p3 with a check bank

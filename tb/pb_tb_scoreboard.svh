@@ -6,6 +6,7 @@ typedef struct packed {
   logic         last;
   logic [6:0]   bytes;
   logic [63:0]  accept_edge;
+  logic [31:0]  id;
 } cell_t;
 
 typedef struct packed {
@@ -48,6 +49,13 @@ int errors_total = 0;
 int errors_part [PARTS] = '{default: 0};
 int errors_ambiguous = 0;
 int counter_seen [PARTS] = '{default: 0};
+
+// Every cell by its id: acceptance edge, dequeue edge (-1 while stored) and the
+// partition that its outcome points to (-1 while unread or not unique). A run whose
+// settings give each partition its own outcome learns where every cell was placed.
+longint cell_write_edge [$];
+longint cell_dequeue_edge [$];
+int     cell_part [$];
 
 function automatic longint in_force_ps();
   return longint'((40.0 * period_ns + 10.0 * PCLK_PERIOD_NS) * 1000.0);
@@ -95,6 +103,10 @@ function automatic void sb_write(input int queue, input logic [511:0] data, inpu
   item.last = last;
   item.bytes = bytes;
   item.accept_edge = edge_count;
+  item.id = cells_written;
+  cell_write_edge.push_back(edge_count);
+  cell_dequeue_edge.push_back(-1);
+  cell_part.push_back(-1);
   stored[queue].push_back(item);
   cells_written++;
 endfunction
@@ -108,6 +120,7 @@ function automatic void sb_dequeue(input int queue);
   if (stored[queue].size() > 0 && longint'(stored[queue][0].accept_edge) + 2 <= edge_count) begin
     response.content = stored[queue].pop_front();
     response.empty = 1'b0;
+    cell_dequeue_edge[response.content.id] = edge_count;
   end else begin
     response.empty = 1'b1;
   end
@@ -139,6 +152,7 @@ function automatic void check_cell(input response_t entry);
   int        last;
   bit        matched;
   bit [PARTS-1:0] error_parts;
+  bit [PARTS-1:0] matched_parts;
   outcome_t  outcome;
   outcome_t  got;
   string     text;
@@ -159,6 +173,7 @@ function automatic void check_cell(input response_t entry);
   got.unchecked = rd_unchecked;
   matched = 1'b0;
   error_parts = '0;
+  matched_parts = '0;
   for (int mask_state = first; mask_state <= last; mask_state++) begin
     for (int inject_state = mask_state; inject_state <= last; inject_state++) begin
       for (int part = 0; part < PARTS; part++) begin
@@ -168,6 +183,7 @@ function automatic void check_cell(input response_t entry);
                              state_value[inject_state].inject_pattern[part]);
         if (outcome === got) begin
           matched = 1'b1;
+          matched_parts[part] = 1'b1;
           error_parts[part] = got.error;
         end
       end
@@ -188,6 +204,10 @@ function automatic void check_cell(input response_t entry);
       text = {text, $sformatf(" %0d newer settings also allowed", last - first)};
     end
     fail(text);
+  end
+
+  if ($onehot(matched_parts)) begin
+    cell_part[entry.content.id] = $clog2(matched_parts);
   end
 
   if (got.error) begin
@@ -257,4 +277,77 @@ function automatic void sb_core_reset();
     errors_part[part] = 0;
     counter_seen[part] = 0;
   end
+endfunction
+
+// wr_ready may be high at edge t only while two partitions each have a free cell. The
+// bench counts every write accepted before t as placed and every dequeue accepted up to
+// t as freed, which can only overstate the free cells, so the check holds whatever the
+// placement latency. It needs the partition of every cell written in the window.
+function automatic void check_ready_rule(input longint from_edge, input longint to_edge);
+  int span;
+  int held [PARTS];
+  int writes_at [];
+  int frees_at [];
+  int next_ready;
+  int open_parts;
+  int part;
+  int slot;
+  longint edge_at;
+
+  span = int'(to_edge - from_edge) + 1;
+  writes_at = new[span * PARTS];
+  frees_at = new[span * PARTS];
+  foreach (writes_at[index]) begin
+    writes_at[index] = 0;
+    frees_at[index] = 0;
+  end
+  held = '{default: 0};
+
+  foreach (cell_part[id]) begin
+    if (cell_write_edge[id] > to_edge || (cell_dequeue_edge[id] >= 0 && cell_dequeue_edge[id] < from_edge)) begin
+      continue;
+    end
+    part = cell_part[id];
+    if (part < 0) begin
+      fail($sformatf("admission check: partition of the cell written at edge %0d not identified", cell_write_edge[id]));
+      return;
+    end
+    if (cell_write_edge[id] < from_edge) begin
+      held[part]++;
+    end else begin
+      slot = PARTS * int'(cell_write_edge[id] - from_edge) + part;
+      writes_at[slot] = writes_at[slot] + 1;
+    end
+    if (cell_dequeue_edge[id] >= 0 && cell_dequeue_edge[id] <= to_edge) begin
+      slot = PARTS * int'(cell_dequeue_edge[id] - from_edge) + part;
+      frees_at[slot] = frees_at[slot] + 1;
+    end
+  end
+
+  next_ready = 0;
+  while (next_ready < ready_edges.size() && ready_edges[next_ready] < from_edge) begin
+    next_ready++;
+  end
+  for (int offset = 0; offset < span; offset++) begin
+    edge_at = from_edge + longint'(offset);
+    for (int index = 0; index < PARTS; index++) begin
+      held[index] -= frees_at[PARTS * offset + index];
+    end
+    if (next_ready < ready_edges.size() && ready_edges[next_ready] == edge_at) begin
+      next_ready++;
+      open_parts = 0;
+      for (int index = 0; index < PARTS; index++) begin
+        open_parts += int'(held[index] < CELLS / PARTS);
+      end
+      if (open_parts < 2) begin
+        fail($sformatf("wr_ready high at edge %0d while only %0d partition(s) can have a free cell (held %0d %0d %0d %0d)",
+                       edge_at, open_parts, held[0], held[1], held[2], held[3]));
+        return;
+      end
+    end
+    for (int index = 0; index < PARTS; index++) begin
+      held[index] += writes_at[PARTS * offset + index];
+    end
+  end
+  $display("admission check: %0d edges with wr_ready high, every one with two partitions open", ready_edges.size());
 endfunction

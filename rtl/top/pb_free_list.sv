@@ -1,5 +1,5 @@
 // Free cell addresses of one partition, a FIFO of 256 entries packed eight to a
-// row of a 64x64 register file. A two-entry prefetch queue in front of the
+// row of a 64x64 register file. A three-entry prefetch queue in front of the
 // register file is refilled one entry a cycle, so a pop is served every cycle
 // while count is above 0. After reset the rows are written with 0 to 255, one
 // row a cycle, and ready rises once the last row is written.
@@ -20,7 +20,7 @@ module pb_free_list
 );
 
   localparam int ENTRIES = 256;
-  localparam int PREFETCH = 2;
+  localparam int PREFETCH = 3;
 
   logic [7:0] write_index;
   logic [7:0] fetch_index;
@@ -40,17 +40,14 @@ module pb_free_list
 
   logic [ADDR_BITS-1:0] fetched;
   logic [1:0]           occupied;
+  logic                 fetch;
 
   // next state for no pop (index 0) and for a pop (index 1)
   logic [1:0]           kept [2];
-  logic                 fetch [2];
   logic [1:0]           queued_next [2];
-  logic [8:0]           stored_next [2];
   logic [8:0]           total_next [2];
-  logic [7:0]           fetch_index_next [2];
   logic [8:0]           count_next [2];
-  logic [ADDR_BITS-1:0] head_next [2];
-  logic [ADDR_BITS-1:0] second_next [2];
+  logic [ADDR_BITS-1:0] data_next [2][PREFETCH];
 
   // entry storage
   pb_regfile_64x64 u_entries (
@@ -92,70 +89,79 @@ module pb_free_list
   assign fetched = mem_rdata[8*fetch_byte +: 8];
   assign occupied = queued + 2'(fetch_valid);
 
-  // Both outcomes are prepared from registers, and pop, which comes late from
-  // the steering choice, only selects between them.
+  // The queue has room for the fetch in flight even when no pop comes, so the
+  // fetch does not wait for pop, which arrives late from the steering choice.
+  assign fetch = stored != 9'd0 && occupied < 2'(PREFETCH);
+
+  // Both outcomes of a pop are prepared from registers, reset included, and pop
+  // only selects between them.
   always_comb begin
     for (int taken = 0; taken < 2; taken++) begin
       kept[taken] = queued - 2'(taken);
-      fetch[taken] = (stored != 9'd0) && (taken == 1 || occupied < 2'(PREFETCH));
       queued_next[taken] = kept[taken] + 2'(fetch_valid);
-      stored_next[taken] = stored + 9'(push) - 9'(fetch[taken]);
       total_next[taken] = total + 9'(push) - 9'(taken);
-      fetch_index_next[taken] = fetch_index + 8'(fetch[taken]);
 
-      // Entries past the prefetch queue count only while the queue and the fetch
-      // in flight are full, because only then can every later cycle serve a pop.
-      if (queued_next[taken] + 2'(fetch[taken]) == 2'(PREFETCH)) begin
+      // Entries behind the queue count only while the queue and the fetch in
+      // flight hold two or more, because only then can every later cycle serve a pop.
+      if (3'(queued_next[taken]) + 3'(fetch) >= 3'd2) begin
         count_next[taken] = total_next[taken];
       end else begin
         count_next[taken] = 9'(queued_next[taken]);
       end
 
-      if (kept[taken] == 2'd0) begin
-        head_next[taken] = fetched;
-      end else if (taken == 1) begin
-        head_next[taken] = queue_data[1];
-      end else begin
-        head_next[taken] = queue_data[0];
+      if (!rst_n) begin
+        queued_next[taken] = 2'd0;
+        total_next[taken] = 9'd0;
+        count_next[taken] = 9'd0;
+      end else if (!ready) begin
+        queued_next[taken] = 2'd0;
+        total_next[taken] = total + 9'd8;
+        count_next[taken] = 9'd0;
       end
-      second_next[taken] = (kept[taken] == 2'd1) ? fetched : queue_data[1];
+
+      for (int slot = 0; slot < PREFETCH; slot++) begin
+        if (slot == int'(kept[taken])) begin
+          data_next[taken][slot] = fetched;
+        end else if (taken == 1 && slot < PREFETCH - 1) begin
+          data_next[taken][slot] = queue_data[slot+1];
+        end else begin
+          data_next[taken][slot] = queue_data[slot];
+        end
+      end
     end
   end
 
-  // prefetch queue
+  // prefetch queue and counts
   always_ff @(posedge clk) begin
-    queue_data[0] <= head_next[pop];
-    queue_data[1] <= second_next[pop];
+    for (int slot = 0; slot < PREFETCH; slot++) begin
+      queue_data[slot] <= data_next[pop][slot];
+    end
+    queued <= queued_next[pop];
+    total <= total_next[pop];
+    count <= count_next[pop];
   end
 
-  // pointers and counts
+  // refill and fetch pointers
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ready <= 1'b0;
       write_index <= 8'd0;
       fetch_index <= 8'd0;
       stored <= 9'd0;
-      total <= 9'd0;
-      queued <= 2'd0;
       fetch_valid <= 1'b0;
       fetch_byte <= 3'd0;
-      count <= 9'd0;
     end else if (!ready) begin
       write_index <= write_index + 8'd8;
       stored <= stored + 9'd8;
-      total <= total + 9'd8;
       if (write_index[7:3] == 5'd31) begin
         ready <= 1'b1;
       end
     end else begin
       write_index <= write_index + 8'(push);
-      fetch_index <= fetch_index_next[pop];
-      stored <= stored_next[pop];
-      total <= total_next[pop];
-      queued <= queued_next[pop];
-      fetch_valid <= fetch[pop];
+      fetch_index <= fetch_index + 8'(fetch);
+      stored <= stored + 9'(push) - 9'(fetch);
+      fetch_valid <= fetch;
       fetch_byte <= fetch_index[2:0];
-      count <= count_next[pop];
     end
   end
 

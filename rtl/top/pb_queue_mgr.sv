@@ -51,13 +51,23 @@ module pb_queue_mgr
   // queue state
   logic [QUEUES-1:0][COUNT_BITS-1:0] count;
   logic [QUEUES-1:0]                 first_valid;
-  logic [REF_BITS-1:0]               first_cell [QUEUES];
+  logic [QUEUES-1:0][REF_BITS-1:0]   first_cell;
+  logic [QUEUES-1:0]                 above_zero;
+  logic [QUEUES-1:0]                 above_one;
+  logic [QUEUES-1:0]                 above_two;
 
-  // dequeue pipeline
+  // dequeue pipeline registers
   logic                  transport_valid;
   logic [QUEUE_BITS-1:0] transport_queue;
   logic                  lookup_valid;
   logic [QUEUE_BITS-1:0] lookup_queue;
+  logic [COUNT_BITS-1:0] lookup_base;
+  logic                  lookup_add;
+  logic                  lookup_remove;
+  logic                  lookup_above_zero;
+  logic                  lookup_above_one;
+  logic                  lookup_above_two;
+  logic [REF_BITS-1:0]   lookup_first;
   logic                  select_first;
   logic                  select_chain;
   logic                  select_last;
@@ -66,12 +76,17 @@ module pb_queue_mgr
   logic                  head_write_valid;
   logic [REF_BITS-1:0]   last_head;
 
-  // enqueue commit
+  // enqueue commit registers
   logic                  commit_valid;
   logic [QUEUE_BITS-1:0] commit_queue;
   logic                  commit_start;
   logic                  commit_end;
   logic [BYTES_BITS-1:0] commit_bytes;
+  logic [COUNT_BITS-1:0] commit_base;
+  logic                  commit_add;
+  logic                  commit_remove;
+  logic                  commit_zero;
+  logic                  commit_one;
   logic                  tail_forward;
   logic [PTR_BITS-1:0]   tail_forward_ptr;
 
@@ -84,25 +99,36 @@ module pb_queue_mgr
   logic [63:0]           link_wmask;
   logic [63:0]           link_wdata;
 
+  // decision
   logic [REF_BITS-1:0]   link_entry [ENTRIES];
   logic [REF_BITS-1:0]   next_cell;
   logic [REF_BITS-1:0]   head_cell;
   logic [COUNT_BITS-1:0] lookup_count;
+  logic [COUNT_BITS-1:0] decrement_value;
   logic                  lookup_nonempty;
   logic                  lookup_more;
   logic                  take;
 
+  // commit
   logic [COUNT_BITS-1:0] commit_count;
+  logic [COUNT_BITS-1:0] increment_value;
   logic                  commit_to_first;
   logic [PTR_BITS-1:0]   tail_ptr;
   logic [REF_BITS-1:0]   enq_cell;
 
-  logic                  same_lookup;
+  // samples for the next commit and the next decision
+  logic [COUNT_BITS-1:0] enqueue_count;
+  logic                  enqueue_add;
+  logic                  enqueue_remove;
+  logic                  enqueue_above_zero;
+  logic                  enqueue_above_one;
+  logic                  enqueue_above_two;
+  logic                  zero_next;
+  logic                  one_next;
   logic [COUNT_BITS-1:0] transport_count;
   logic                  transport_add;
   logic                  transport_remove;
-  logic                  nonempty_next;
-  logic                  more_next;
+  logic                  same_lookup;
   logic                  first_next;
   logic                  chain_next;
   logic                  last_next;
@@ -125,23 +151,86 @@ module pb_queue_mgr
       next_cell |= link_entry[entry] & {REF_BITS{entry_select[entry]}};
       head_cell |= link_entry[entry] & {REF_BITS{entry_select[entry] && select_chain}};
     end
-    head_cell |= first_cell[lookup_queue] & {REF_BITS{select_first}};
+    head_cell |= lookup_first & {REF_BITS{select_first}};
     head_cell |= last_head & {REF_BITS{select_last}};
     head_cell |= head_rdata[REF_BITS-1:0] & {REF_BITS{select_table}};
   end
 
-  // decision inputs
-  assign lookup_count = count[lookup_queue];
-  assign take = lookup_valid && lookup_nonempty;
+  // Per-queue comparisons, made on each queue's own count ahead of the 64-way
+  // selects so that those selects carry single bits.
+  always_comb begin
+    for (int queue = 0; queue < QUEUES; queue++) begin
+      above_zero[queue] = count[queue] != '0;
+      above_one[queue] = count[queue] > COUNT_BITS'(1);
+      above_two[queue] = count[queue] > COUNT_BITS'(2);
+    end
+  end
 
+  // Decision inputs. The queue's count and flags were taken one edge earlier
+  // together with that edge's commit and dequeue of the same queue, which keeps
+  // the 64-way selects out of this cycle.
+  always_comb begin
+    if (lookup_add && !lookup_remove) begin
+      lookup_count = lookup_base + COUNT_BITS'(1);
+      decrement_value = lookup_base;
+      lookup_nonempty = 1'b1;
+      lookup_more = lookup_above_zero;
+    end else if (lookup_remove && !lookup_add) begin
+      lookup_count = lookup_base - COUNT_BITS'(1);
+      decrement_value = lookup_base - COUNT_BITS'(2);
+      lookup_nonempty = lookup_above_one;
+      lookup_more = lookup_above_two;
+    end else begin
+      lookup_count = lookup_base;
+      decrement_value = lookup_base - COUNT_BITS'(1);
+      lookup_nonempty = lookup_above_zero;
+      lookup_more = lookup_above_one;
+    end
+  end
+
+  assign take = lookup_valid && lookup_nonempty;
   assign read_valid = take;
   assign read_part = head_cell[REF_BITS-1 -: PART_BITS];
 
-  // commit inputs; the dequeue deciding at the same edge is applied first
-  assign commit_count = count[commit_queue];
-  assign commit_to_first = commit_count == '0 || (commit_count == COUNT_BITS'(1) && take && lookup_queue == commit_queue);
+  // Commit inputs, taken the same way at the write's access edge. The dequeue
+  // deciding at the commit edge is applied first.
+  always_comb begin
+    if (commit_add && !commit_remove) begin
+      commit_count = commit_base + COUNT_BITS'(1);
+      increment_value = commit_base + COUNT_BITS'(2);
+    end else if (commit_remove && !commit_add) begin
+      commit_count = commit_base - COUNT_BITS'(1);
+      increment_value = commit_base;
+    end else begin
+      commit_count = commit_base;
+      increment_value = commit_base + COUNT_BITS'(1);
+    end
+  end
+
+  assign commit_to_first = commit_zero || (commit_one && take && lookup_queue == commit_queue);
   assign tail_ptr = tail_forward ? tail_forward_ptr : tail_rdata[PTR_BITS-1:0];
   assign enq_cell = {enq_ptr, commit_start, commit_end, commit_bytes};
+
+  // count of the next commit's queue, as this edge leaves it
+  assign enqueue_count = count[enq_queue];
+  assign enqueue_add = commit_valid && commit_queue == enq_queue;
+  assign enqueue_remove = take && lookup_queue == enq_queue;
+  assign enqueue_above_zero = above_zero[enq_queue];
+  assign enqueue_above_one = above_one[enq_queue];
+  assign enqueue_above_two = above_two[enq_queue];
+
+  always_comb begin
+    if (enqueue_add && !enqueue_remove) begin
+      zero_next = 1'b0;
+      one_next = !enqueue_above_zero;
+    end else if (enqueue_remove && !enqueue_add) begin
+      zero_next = enqueue_above_zero && !enqueue_above_one;
+      one_next = enqueue_above_one && !enqueue_above_two;
+    end else begin
+      zero_next = !enqueue_above_zero;
+      one_next = enqueue_above_zero && !enqueue_above_one;
+    end
+  end
 
   // transport register (edge 2)
   always_ff @(posedge clk) begin
@@ -164,32 +253,22 @@ module pb_queue_mgr
   assign chain_next = same_lookup && lookup_more;
   assign last_next = head_write_valid && tag_queue == transport_queue;
 
-  // The count of the next decision's queue is taken as this edge leaves it, so
-  // read_valid and the link read enable come from registers.
+  // count of the next decision's queue, as this edge leaves it
   assign transport_count = count[transport_queue];
   assign transport_add = commit_valid && commit_queue == transport_queue;
   assign transport_remove = take && lookup_queue == transport_queue;
-
-  always_comb begin
-    if (transport_add && !transport_remove) begin
-      nonempty_next = 1'b1;
-      more_next = transport_count != '0;
-    end else if (transport_remove && !transport_add) begin
-      nonempty_next = transport_count > COUNT_BITS'(1);
-      more_next = transport_count > COUNT_BITS'(2);
-    end else begin
-      nonempty_next = transport_count != '0;
-      more_next = transport_count > COUNT_BITS'(1);
-    end
-  end
 
   // lookup register (edge 3)
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lookup_valid <= 1'b0;
       lookup_queue <= '0;
-      lookup_nonempty <= 1'b0;
-      lookup_more <= 1'b0;
+      lookup_above_zero <= 1'b0;
+      lookup_above_one <= 1'b0;
+      lookup_above_two <= 1'b0;
+      lookup_base <= '0;
+      lookup_add <= 1'b0;
+      lookup_remove <= 1'b0;
       select_first <= 1'b0;
       select_chain <= 1'b0;
       select_last <= 1'b0;
@@ -197,8 +276,12 @@ module pb_queue_mgr
     end else begin
       lookup_valid <= transport_valid;
       lookup_queue <= transport_queue;
-      lookup_nonempty <= nonempty_next;
-      lookup_more <= more_next;
+      lookup_above_zero <= above_zero[transport_queue];
+      lookup_above_one <= above_one[transport_queue];
+      lookup_above_two <= above_two[transport_queue];
+      lookup_base <= transport_count;
+      lookup_add <= transport_add;
+      lookup_remove <= transport_remove;
       select_first <= first_next;
       select_chain <= !first_next && chain_next;
       select_last <= !first_next && !chain_next && last_next;
@@ -255,6 +338,15 @@ module pb_queue_mgr
   assign free_push = part_rd_valid;
   assign free_push_addr = part_rd_addr;
 
+  // first cell of the next decision's queue, as this edge's commit leaves it
+  always_ff @(posedge clk) begin
+    if (commit_valid && commit_to_first && commit_queue == transport_queue) begin
+      lookup_first <= enq_cell;
+    end else begin
+      lookup_first <= first_cell[transport_queue];
+    end
+  end
+
   // last head written, forwarded to a dequeue of the same queue one edge later
   always_ff @(posedge clk) begin
     last_head <= next_cell;
@@ -268,6 +360,11 @@ module pb_queue_mgr
       commit_start <= 1'b0;
       commit_end <= 1'b0;
       commit_bytes <= '0;
+      commit_zero <= 1'b0;
+      commit_one <= 1'b0;
+      commit_base <= '0;
+      commit_add <= 1'b0;
+      commit_remove <= 1'b0;
       tail_forward <= 1'b0;
     end else begin
       commit_valid <= enq_valid;
@@ -275,6 +372,11 @@ module pb_queue_mgr
       commit_start <= enq_start;
       commit_end <= enq_end;
       commit_bytes <= enq_bytes;
+      commit_zero <= zero_next;
+      commit_one <= one_next;
+      commit_base <= enqueue_count;
+      commit_add <= enqueue_add;
+      commit_remove <= enqueue_remove;
       tail_forward <= commit_valid && enq_valid && commit_queue == enq_queue;
     end
   end
@@ -291,9 +393,9 @@ module pb_queue_mgr
     end else begin
       for (int queue = 0; queue < QUEUES; queue++) begin
         if (commit_valid && commit_queue == QUEUE_BITS'(queue) && !(take && lookup_queue == QUEUE_BITS'(queue))) begin
-          count[queue] <= commit_count + COUNT_BITS'(1);
+          count[queue] <= increment_value;
         end else if (take && lookup_queue == QUEUE_BITS'(queue) && !(commit_valid && commit_queue == QUEUE_BITS'(queue))) begin
-          count[queue] <= lookup_count - COUNT_BITS'(1);
+          count[queue] <= decrement_value;
         end
       end
     end
@@ -373,12 +475,17 @@ module pb_queue_mgr
   end
 
   // queue invariants
+  assert property (@(posedge clk) disable iff (!rst_n) lookup_count == count[lookup_queue]);
+  assert property (@(posedge clk) disable iff (!rst_n) commit_count == count[commit_queue]);
+  assert property (@(posedge clk) disable iff (!rst_n) !lookup_valid || !select_first || lookup_first == first_cell[lookup_queue]);
   assert property (@(posedge clk) disable iff (!rst_n) !lookup_valid || lookup_nonempty == (lookup_count != '0));
   assert property (@(posedge clk) disable iff (!rst_n) !lookup_valid || lookup_more == (lookup_count > COUNT_BITS'(1)));
   assert property (@(posedge clk) disable iff (!rst_n) !lookup_valid || select_first == first_valid[lookup_queue]);
   assert property (@(posedge clk) disable iff (!rst_n) !lookup_valid || !first_valid[lookup_queue] || lookup_nonempty);
   assert property (@(posedge clk) disable iff (!rst_n) !lookup_valid || 3'(select_first) + 3'(select_chain) + 3'(select_last) + 3'(select_table) == 3'd1);
   assert property (@(posedge clk) disable iff (!rst_n) !commit_valid || commit_count < COUNT_BITS'(PARTS * ROWS));
+  assert property (@(posedge clk) disable iff (!rst_n) !commit_valid || commit_zero == (commit_count == '0));
+  assert property (@(posedge clk) disable iff (!rst_n) !commit_valid || commit_one == (commit_count == COUNT_BITS'(1)));
   assert property (@(posedge clk) disable iff (!rst_n) !commit_valid || !take || enq_ptr != head_cell[PTR_LSB +: PTR_BITS]);
   assert property (@(posedge clk) disable iff (!rst_n) link_wen == '0 || !take || tail_ptr != head_cell[PTR_LSB +: PTR_BITS]);
   assert property (@(posedge clk) disable iff (!rst_n) link_wen == '0 || tail_ptr != enq_ptr);

@@ -62,8 +62,8 @@ module pb_write_steer
   logic [PART_BITS-1:0]  rank_second;
 
   logic                  first_empty;
-  logic                  first_read;
   logic [PARTS-1:0]      second_for_read;
+  logic [PARTS-1:0]      pop_for_read [PARTS];
   logic                  use_second;
   logic [PART_BITS-1:0]  chosen_part;
   logic [ADDR_BITS-1:0]  first_addr;
@@ -155,7 +155,6 @@ module pb_write_steer
   // Final choice. read_part arrives late from the link memory, so the choice is
   // prepared for each partition the dequeue may read and read_part only selects.
   assign first_empty = free_count[transit_first] == 9'd0;
-  assign first_read = read_valid && read_part == transit_first;
 
   always_comb begin
     for (int part = 0; part < PARTS; part++) begin
@@ -168,11 +167,20 @@ module pb_write_steer
   assign first_addr = pop_addr[transit_first];
   assign second_addr = pop_addr[transit_second];
 
+  // pops for each partition the dequeue may read
   always_comb begin
-    for (int part = 0; part < PARTS; part++) begin
-      pop[part] = transit_valid && (use_second ? transit_second == PART_BITS'(part) : transit_first == PART_BITS'(part));
+    for (int read = 0; read < PARTS; read++) begin
+      for (int part = 0; part < PARTS; part++) begin
+        if (second_for_read[read]) begin
+          pop_for_read[read][part] = transit_valid && transit_second == PART_BITS'(part);
+        end else begin
+          pop_for_read[read][part] = transit_valid && transit_first == PART_BITS'(part);
+        end
+      end
     end
   end
+
+  assign pop = pop_for_read[read_part];
 
   // access register (edge 4)
   always_ff @(posedge clk) begin

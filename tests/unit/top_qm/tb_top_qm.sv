@@ -578,7 +578,7 @@ module tb_top_qm;
     if (u_queue_mgr.head_write_valid && u_queue_mgr.commit_valid && u_queue_mgr.commit_to_first) begin
       cover_head_write_first++;
     end
-    if (u_steer.transit_valid && u_steer.first_read) begin
+    if (u_steer.transit_valid && read_valid && read_part == u_steer.transit_first) begin
       cover_read_conflict++;
     end
     if (u_steer.transit_valid && u_steer.first_empty) begin
@@ -905,7 +905,6 @@ module tb_top_qm;
         require("empty", cover_empty, 100);
         require("read_conflict", cover_read_conflict, 100);
         require("list_push_pop", cover_list_push_pop, 100);
-        require("list_row", cover_list_row, 10);
       end
 
       "same_queue": begin
@@ -1017,6 +1016,7 @@ module tb_top_qm;
         require("read_conflict", cover_read_conflict, 100);
         require("list_drained", cover_list_drained, 1);
         require("cells_in_use", max_used, CELLS - 8);
+        require("list_row", cover_list_row, 10);
       end
 
       "reset": begin
