@@ -1,0 +1,64 @@
+====
+Runs
+====
+
+Each row is one flow run that decided something. Slack is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and
+25 ps setup uncertainty, before the clock tree (ideal clocks, placement parasitics). Area is standard-cell area
+after synthesis, macros aside. A dash means the run did not reach the stage that gives the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - GR overflow
+     - DRC
+     - Cell area (um2)
+   * - part-synth-lanes8
+     - 615c034
+     - pb_partition
+     - synthesis
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 2,438.6 (16,405 cells)
+   * - part-synth-lanes4
+     - 615c034
+     - pb_partition
+     - synthesis
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 2,559.6 (17,043 cells)
+   * - part-place-1
+     - 04b25eb
+     - pb_partition
+     - placement
+     - +2.0
+     - 0.0
+     - -9.1
+     - 0 (trial global route)
+     - \-
+     - 2,438.6, 52.9% placed
+   * - top-place-1
+     - fe2a26d
+     - edremit_pb
+     - placement, global route
+     - -316.8
+     - -188.7
+     - -432.3
+     - 51,439
+     - \-
+     - 6,562 (46,728 cells)
+
+Records of the runs above: `part-synth.rst <part-synth.rst>`_, `part-place-1.rst <part-place-1.rst>`_ and
+`top-place-1.rst <top-place-1.rst>`_.
