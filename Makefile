@@ -14,6 +14,7 @@ test: model-check unit bench mutants pb_partition-ci edremit_pb-ci
 
 model-check:
 	$(PYTHON) model/pb_model.py --check
+	mkdir -p build/model
 	PYTHONDONTWRITEBYTECODE=1 $(PYTHON) -m pytest -q -p no:cacheprovider --basetemp=build/model/pytest tests/model
 
 unit:
