@@ -66,7 +66,7 @@ The test command, which CI runs through `.ci/run`:
 
     make test
 
-It runs the reference model's self-check and pytest, the unit tests, `signoff run --only lock,design,bench` and
+It takes about 13 minutes on this machine with a warm tool cache. It runs the reference model's self-check and pytest, the unit tests, `signoff run --only lock,design,bench` and
 `--only mutants` at both levels, the partition flow through global placement with the floorplan and scan check and
 `signoff run --early` on the placed partition, and the top's synthesis with `signoff run --early` on its netlist.
 Other targets: `make model` (Murphi, outside CI), `make pb_partition-place`, `make edremit_pb-place`,
