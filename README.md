@@ -39,7 +39,9 @@ through placement with its checks, the top flow through placement, and the CI be
 
 What is open: top timing and routing congestion, the clock trees, routing, GDS, hand-off views, flat timing,
 coverage, the scan shift and four-state simulations, and the full sign-off of both levels. Every open sign-off item
-is listed in signoff/pending. The mutant survivors are being answered with better bench checks.
+is listed in signoff/pending. Seven mutants survived the first draw and still need better bench checks: in the partition, the decoder's
+one-erasure check (pb_erasure_decoder.sv lines 166 and 179), and at the top, the ingress start-field enable, free
+list 3's write enable, one steering room flag and u_part0's reset register.
 
 ## Layout
 
