@@ -17,6 +17,7 @@
     "rtl/top/pb_write_steer.sv",
     "rtl/top/pb_queue_mgr.sv",
     "rtl/top/pb_write_ingress.sv",
+    "rtl/top/pb_response_merge.sv",
     "rtl/top/pb_read_return.sv",
     "rtl/top/pb_apb_regs.sv",
     "rtl/top/edremit_pb.sv"

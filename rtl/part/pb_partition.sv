@@ -47,17 +47,28 @@ module pb_partition
   logic                  inject_en_q;
   logic [3:0]            inject_bank_q;
   logic [BANK_BITS-1:0]  inject_pattern_q;
-  logic                  wr_data_clk;
+  // The write data register takes its gate enable straight from wr_valid, so it has one gate for
+  // each 32 bits. Each gate then drives a shallow subtree and is clocked almost as late as the
+  // registers, which leaves the enable most of the input budget.
+  localparam int GATE_BITS = 32;
 
-  pb_clock_gate u_wr_data_gate (
-    .clk         (clk),
-    .enable      (wr_valid),
-    .test_enable (scan_en),
-    .gclk        (wr_data_clk)
-  );
+  logic [CELL_BITS/GATE_BITS-1:0] wr_data_clk;
 
-  always_ff @(posedge wr_data_clk) begin
-    wr_data_q <= wr_data;
+  for (genvar group = 0; group < CELL_BITS / GATE_BITS; group++) begin : g_wr_data
+    logic [GATE_BITS-1:0] data_q;
+
+    pb_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (wr_valid),
+      .test_enable (scan_en),
+      .gclk        (wr_data_clk[group])
+    );
+
+    always_ff @(posedge wr_data_clk[group]) begin
+      data_q <= wr_data[group*GATE_BITS +: GATE_BITS];
+    end
+
+    assign wr_data_q[group*GATE_BITS +: GATE_BITS] = data_q;
   end
 
   // The request registers have no reset, so a request sampled at the first edge with rst_n high
@@ -233,15 +244,23 @@ module pb_partition
   logic                 rsp_unchecked_q;
   logic                 rsp_data_clk;
 
+  // Idle responses are zero, so the top can OR the four partitions' buses. The data register loads
+  // zero in the cycle after each response and during reset, so the valid gates no output bus.
+  logic rsp_data_load;
+  logic result_take;
+
+  assign result_take = result_valid && rst_n_q;
+  assign rsp_data_load = result_valid || rsp_valid_q || !rst_n_q;
+
   pb_clock_gate u_rsp_data_gate (
     .clk         (clk),
-    .enable      (result_valid),
+    .enable      (rsp_data_load),
     .test_enable (scan_en),
     .gclk        (rsp_data_clk)
   );
 
   always_ff @(posedge rsp_data_clk) begin
-    rsp_data_q <= result_data;
+    rsp_data_q <= result_data & {CELL_BITS{result_take}};
   end
 
   always_ff @(posedge clk) begin
@@ -256,9 +275,8 @@ module pb_partition
     end
   end
 
-  // Idle responses are zero, so the top can OR the four partitions' buses.
   assign rsp_valid = rsp_valid_q;
-  assign rsp_data = rsp_data_q & {CELL_BITS{rsp_valid_q}};
+  assign rsp_data = rsp_data_q;
   assign rsp_error = rsp_error_q && rsp_valid_q;
   assign rsp_unchecked = rsp_unchecked_q && rsp_valid_q;
 

@@ -55,6 +55,7 @@ module edremit_pb
 );
 
   logic                                c_rst_n;
+  logic                                c_rst_n_next;
   logic                                p_rst_n;
 
   // write path
@@ -122,19 +123,22 @@ module edremit_pb
   pb_reset_sync u_core_reset (
     .clk        (clk),
     .rst_n      (rst_n),
-    .rst_n_sync (c_rst_n)
+    .rst_n_sync (c_rst_n),
+    .rst_n_next (c_rst_n_next)
   );
 
   pb_reset_sync u_apb_reset (
     .clk        (pclk),
     .rst_n      (presetn),
-    .rst_n_sync (p_rst_n)
+    .rst_n_sync (p_rst_n),
+    .rst_n_next ()
   );
 
   // write side
   pb_write_ingress u_ingress (
     .clk          (clk),
     .rst_n        (c_rst_n),
+    .rst_n_next   (c_rst_n_next),
     .scan_en      (scan_en),
     .wr_valid     (wr_valid),
     .wr_ready     (wr_ready),
@@ -261,6 +265,7 @@ module edremit_pb
   pb_read_return u_read_return (
     .clk             (clk),
     .rst_n           (c_rst_n),
+    .rst_n_next      (c_rst_n_next),
     .scan_en         (scan_en),
     .dq_valid        (dq_valid),
     .dq_ready        (dq_ready),

@@ -9,6 +9,7 @@ module pb_read_return
 (
   input  logic                                clk,
   input  logic                                rst_n,
+  input  logic                                rst_n_next,
   input  logic                                scan_en,
 
   // dequeue port
@@ -101,7 +102,7 @@ module pb_read_return
   logic                        rd_gclk;
 
   // dequeue input register
-  assign dq_ready = ready_q & rst_n;
+  assign dq_ready = ready_q;
   assign accept = dq_valid & dq_ready;
 
   always_ff @(posedge clk) begin
@@ -129,7 +130,7 @@ module pb_read_return
       ready_q <= 1'b0;
     end else begin
       credits_used <= credits_next;
-      ready_q <= core_ready & (credits_next < WIDTH'(ENTRIES)) & !(degraded & accept);
+      ready_q <= core_ready & (credits_next < WIDTH'(ENTRIES)) & !(degraded & accept) & rst_n_next;
     end
   end
 
@@ -166,12 +167,21 @@ module pb_read_return
   assign write_part = stage_part[TAG_STAGES-1];
 
   // response merge
-  always_comb begin
-    merged_data = '0;
-    for (int p = 0; p < PARTS; p++) begin
-      merged_data = merged_data | rsp_data[p];
-    end
+  // Idle partitions answer zero, so the buses are ORed. The OR runs as a chain from west to east, one
+  // link under each partition, so that only one bus crosses each channel on its way to the return buffer.
+  logic [PARTS-1:0][CELL_BITS-1:0] merge_chain;
+
+  assign merge_chain[0] = rsp_data[0];
+
+  for (genvar p = 1; p < PARTS; p++) begin : g_merge
+    pb_response_merge u_merge (
+      .upstream   (merge_chain[p-1]),
+      .local_data (rsp_data[p]),
+      .merged     (merge_chain[p])
+    );
   end
+
+  assign merged_data = merge_chain[PARTS-1];
 
   // An empty response carries its queue and nothing else.
   assign merged_fields = {
@@ -266,7 +276,9 @@ module pb_read_return
       rd_error <= 1'b0;
       rd_unchecked <= 1'b0;
     end else begin
-      if (load) begin
+      if (!rst_n_next) begin
+        rd_valid_q <= 1'b0;
+      end else if (load) begin
         rd_valid_q <= 1'b1;
         {rd_queue, rd_start, rd_end, rd_bytes, rd_empty, rd_error, rd_unchecked} <= head[CELL_BITS +: FIELD_BITS];
       end else if (rd_ready) begin
@@ -275,7 +287,6 @@ module pb_read_return
     end
   end
 
-  // rd_valid falls with the synchronized reset, like the readies
-  assign rd_valid = rd_valid_q & rst_n;
+  assign rd_valid = rd_valid_q;
 
 endmodule

@@ -4,6 +4,7 @@ module pb_write_ingress
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  rst_n_next,
   input  logic                  scan_en,
 
   // write port
@@ -40,17 +41,17 @@ module pb_write_ingress
   logic [CELL_BITS-1:0] data_3;
 
   // ready, registered from the steering
+  // The register also takes the reset one cycle ahead, so that it is low from the first edge of a
+  // reset and wr_ready comes straight from a flop.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ready_q <= 1'b0;
     end else begin
-      ready_q <= wr_allow;
+      ready_q <= wr_allow && rst_n_next;
     end
   end
 
-  // The synchronized reset also gates the output, so that no write is taken
-  // at the first edge of a reset while ready_q is still high.
-  assign wr_ready = ready_q & rst_n;
+  assign wr_ready = ready_q;
   assign accept = wr_valid & wr_ready;
 
   // input register, control

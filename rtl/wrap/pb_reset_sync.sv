@@ -1,8 +1,10 @@
-// Reset synchronizer: asynchronous assertion at the first two flops, then two plain flops
+// Reset synchronizer: asynchronous assertion at the first two flops, then two plain flops.
+// rst_n_next is the synchronized reset one cycle ahead, for registered ready outputs.
 module pb_reset_sync (
   input  logic clk,
   input  logic rst_n,
-  output logic rst_n_sync
+  output logic rst_n_sync,
+  output logic rst_n_next
 );
 
   logic [1:0] stage;
@@ -23,5 +25,6 @@ module pb_reset_sync (
   end
 
   assign rst_n_sync = retime[1];
+  assign rst_n_next = retime[0];
 
 endmodule

@@ -11,6 +11,7 @@ module read_return_tb;
   logic clk = 1'b0;
   logic rst_n = 1'b0;
   logic c_rst_n;
+  logic c_rst_n_next;
 
   logic                  dq_valid = 1'b0;
   logic                  dq_ready;
@@ -45,11 +46,12 @@ module read_return_tb;
   logic                  rd_unchecked;
   logic [PARTS-1:0]      error_event;
 
-  pb_reset_sync u_core_reset (.clk(clk), .rst_n(rst_n), .rst_n_sync(c_rst_n));
+  pb_reset_sync u_core_reset (.clk(clk), .rst_n(rst_n), .rst_n_sync(c_rst_n), .rst_n_next(c_rst_n_next));
 
   pb_read_return dut (
     .clk             (clk),
     .rst_n           (c_rst_n),
+    .rst_n_next      (c_rst_n_next),
     .scan_en         (1'b0),
     .dq_valid        (dq_valid),
     .dq_ready        (dq_ready),

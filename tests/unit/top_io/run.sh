@@ -6,7 +6,7 @@ out=${OUT:-$root/build/unit_io}
 apb_src=${APB_SRC:-$root/rtl/top/pb_apb_regs.sv}
 return_src=${RETURN_SRC:-$root/rtl/top/pb_read_return.sv}
 here=$root/tests/unit/top_io
-common="$root/rtl/pkg/pb_pkg.sv $root/rtl/wrap/pb_clock_gate.sv $root/rtl/wrap/pb_sync.sv $root/rtl/wrap/pb_reset_sync.sv $here/ICGx1_ASAP7_75t_L.sv"
+common="$root/rtl/pkg/pb_pkg.sv $root/rtl/top/pb_response_merge.sv $root/rtl/wrap/pb_clock_gate.sv $root/rtl/wrap/pb_sync.sv $root/rtl/wrap/pb_reset_sync.sv $here/ICGx1_ASAP7_75t_L.sv"
 flags="--binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -j 4 --x-assign unique --x-initial unique"
 status=0
 
