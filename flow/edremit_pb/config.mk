@@ -35,7 +35,6 @@ else
 export VERILOG_FILES += $(PROJECT_ROOT)/rtl/wrap/pb_sram_256x64.sv \
                         $(filter-out %/pb_desc_stage.sv,$(sort $(wildcard $(PROJECT_ROOT)/rtl/part/*.sv)))
 export SYNTH_BLACKBOXES = pb_partition
-export SYNTH_CANONICALIZE_TCL = $(TOP_FLOW)/black_box.tcl
 PART_BLACK_BOX_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 endif
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef \
@@ -59,6 +58,7 @@ export SYNTH_HDL_FRONTEND = slang
 export ABC_CLOCK_PERIOD_IN_PS = 833
 export ADDER_MAP_FILE =
 export SYNTH_ARGS = -noabc
+export SYNTH_CANONICALIZE_TCL = $(TOP_FLOW)/canonicalize.tcl
 
 # Floorplan
 # The outline follows the partition's abstract: four partitions in a row with their channels, the

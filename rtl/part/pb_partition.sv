@@ -47,28 +47,11 @@ module pb_partition
   logic                  inject_en_q;
   logic [3:0]            inject_bank_q;
   logic [BANK_BITS-1:0]  inject_pattern_q;
-  // The write data register takes its gate enable straight from wr_valid, so it has one gate for
-  // each 32 bits. Each gate then drives a shallow subtree and is clocked almost as late as the
-  // registers, which leaves the enable most of the input budget.
-  localparam int GATE_BITS = 32;
-
-  logic [CELL_BITS/GATE_BITS-1:0] wr_data_clk;
-
-  for (genvar group = 0; group < CELL_BITS / GATE_BITS; group++) begin : g_wr_data
-    logic [GATE_BITS-1:0] data_q;
-
-    pb_clock_gate u_gate (
-      .clk         (clk),
-      .enable      (wr_valid),
-      .test_enable (scan_en),
-      .gclk        (wr_data_clk[group])
-    );
-
-    always_ff @(posedge wr_data_clk[group]) begin
-      data_q <= wr_data[group*GATE_BITS +: GATE_BITS];
-    end
-
-    assign wr_data_q[group*GATE_BITS +: GATE_BITS] = data_q;
+  // The write data register loads every cycle. Its data is used only in the cycle after wr_valid, and
+  // the top holds the bus between writes, so it has no enable and no clock gate, whose enable would come
+  // straight from the port.
+  always_ff @(posedge clk) begin
+    wr_data_q <= wr_data;
   end
 
   // The request registers have no reset, so a request sampled at the first edge with rst_n high
@@ -283,7 +266,6 @@ module pb_partition
   // descriptor feedthrough
   pb_desc_stage u_desc_stage (
     .clk       (clk),
-    .scan_en   (scan_en),
     .in_valid  (desc_in_valid),
     .in_data   (desc_in_data),
     .out_valid (desc_out_valid),

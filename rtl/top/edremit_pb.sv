@@ -325,7 +325,6 @@ module edremit_pb
   // descriptor stages at the west and east ends
   pb_desc_stage u_desc_west (
     .clk       (clk),
-    .scan_en   (scan_en),
     .in_valid  (desc_in_valid),
     .in_data   (desc_in_data),
     .out_valid (desc_valid[0]),
@@ -334,7 +333,6 @@ module edremit_pb
 
   pb_desc_stage u_desc_east (
     .clk       (clk),
-    .scan_en   (scan_en),
     .in_valid  (desc_valid[PARTS]),
     .in_data   (desc_data[PARTS]),
     .out_valid (desc_out_valid),

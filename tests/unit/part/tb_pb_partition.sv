@@ -67,8 +67,6 @@ module tb_pb_partition;
   bit                   desc_sampled [int];
   logic                 desc_valid_at [int];
   logic [DESC_BITS-1:0] desc_data_at [int];
-  logic [DESC_BITS-1:0] desc_last_data;
-  bit                   desc_data_known;
 
   function automatic logic [CELL_BITS-1:0] random_cell();
     logic [CELL_BITS-1:0] stored;
@@ -207,12 +205,8 @@ module tb_pb_partition;
       if (desc_out_valid !== desc_valid_at[edge_number]) begin
         fail($sformatf("desc_out_valid %b, expected %b", desc_out_valid, desc_valid_at[edge_number]));
       end
-      if (desc_valid_at[edge_number]) begin
-        desc_last_data = desc_data_at[edge_number];
-        desc_data_known = 1'b1;
-      end
-      if (desc_data_known && desc_out_data !== desc_last_data) begin
-        fail("desc_out_data differs from the last valid descriptor");
+      if (desc_out_data !== desc_data_at[edge_number]) begin
+        fail("desc_out_data is not desc_in_data of the cycle before");
       end
     end
 
@@ -570,7 +564,6 @@ module tb_pb_partition;
     reads = 0;
     writes = 0;
     desc_checks = 0;
-    desc_data_known = 1'b0;
     scan_en = 1'b0;
     test_mode = 1'b0;
     scan_in = '0;

@@ -1,0 +1,11 @@
+# Front-end fixes ahead of synthesis
+
+# The front end copies the partition's generate loop variable (bank) onto each partition instance as a
+# parameter, which the timer's netlist reader cannot take.
+setparam -unset bank t:pb_partition
+
+# The links of the response merge chain stay modules, so that synthesis does not fold the chain into one
+# wide OR that pulls all four response buses to one place. The front end names each copy after its
+# instance, hence the pattern.
+select -assert-min 3 pb_response_merge*
+setattr -mod -set keep_hierarchy 1 pb_response_merge*
