@@ -58,7 +58,12 @@ if {$named != [llength [all_outputs]]} {
 }
 
 # Drivers and loads, as at the top
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The timing views are written without a driver on the clock port, since the top's tree drives it.
+if {[info exists ::env(PART_VIEW_SDC)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+} else {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # On-chip variation

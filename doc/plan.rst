@@ -152,7 +152,8 @@ Error injection XORs a 64-bit pattern into the read word of one chosen bank befo
 read of the partition while it is enabled. The bench uses it to make real bank faults from outside.
 
 The response data is forced to zero while the response is not valid, so that the top can merge the four partitions
-with a plain OR. The descriptor stage sits in the logic column between the bank columns and has no reset.
+with a plain OR. The zero is loaded into the response register (in the cycle after each response and during
+reset), so the output bus needs no gate after the register. The descriptor stage sits in the logic column between the bank columns and has no reset.
 
 At fewer than eight lanes the decoder takes two passes per cell, and the response register moves to P+5 for all
 reads so that the latency stays fixed. The top then keeps reads at most one every two cycles while any bank of any
@@ -294,8 +295,10 @@ Resets and settings
 
 Each clock domain has one reset synchronizer (``pb_reset_sync``). It asserts asynchronously in its first two flops,
 and two plain flops retime its output, so the reset reaches functional flops and ready outputs only on a clock edge.
-All functional flops reset synchronously. ``wr_ready``, ``dq_ready`` and ``pready`` are gated by their domain's
-synchronized reset. The partition registers its ``rst_n`` once inside.
+All functional flops reset synchronously. ``wr_ready``, ``dq_ready`` and ``rd_valid`` come straight from flops that
+also take the synchronized reset one cycle early (the first retiming flop's output), so they are low from the
+first edge of a reset without a gate on the output path. ``pready`` is gated by the APB domain's synchronized
+reset, which its 5 ns budget allows. The partition registers its ``rst_n`` once inside.
 
 The register file on ``pclk`` holds the settings (masks and injection, 316 bits) with a flag ``p_valid``, and the core
 holds its copy with ``c_valid``. The bundle crosses to ``clk`` by a four-phase handshake with the data held stable,
@@ -504,8 +507,12 @@ of the mean arrival, because the port budgets count from it. The ``pclk`` tree i
 near the middle of the south edge.
 
 The wide registers load through the kit's ICG behind ``pb_clock_gate``, with ``scan_en`` on its test enable. These
-are the write data stages, the bank data register, the response register, the return buffer entries and the
-descriptor stages.
+are the top's write data stages, the bank data register, the response register and the return buffer entries.
+A gate is not used where its enable would come straight from an input port. The tree clocks a gate about 130 ps
+ahead of the registers below it, and the gate needs 50 to 75 ps of setup, so such an enable loses about 200 ps of
+its port budget (the partition's write data and descriptor gates missed by 21 and 28 ps after the tree). The
+partition's write data register therefore loads every cycle, which is harmless because the top holds the bus
+between writes, and the descriptor stages copy their input every cycle.
 
 Scan
 ====

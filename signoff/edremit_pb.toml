@@ -1,4 +1,5 @@
-include = "signoff/edremit_pb.limits.toml"
+# The bump file is generated from the floorplan by flow/edremit_pb/bumps.tcl (make edremit_pb-bumps).
+include = ["signoff/edremit_pb.limits.toml", "signoff/edremit_pb.bumps.toml"]
 design = "design.json"
 
 # The partition's views come from its own flow; -D part=FOLDER points at others, and -D stage=3_place

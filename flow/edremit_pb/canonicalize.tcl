@@ -9,3 +9,10 @@ setparam -unset bank t:pb_partition
 # instance, hence the pattern.
 select -assert-min 3 pb_response_merge*
 setattr -mod -set keep_hierarchy 1 pb_response_merge*
+
+# The free lists and the steering stay modules too. Flat, synthesis folded the late read partition select
+# into the free lists' arithmetic, ten cells deep, where the RTL has it select between two outcomes
+# prepared from registers.
+select -assert-min 1 pb_free_list*
+select -assert-min 1 pb_write_steer*
+setattr -mod -set keep_hierarchy 1 pb_free_list* pb_write_steer*

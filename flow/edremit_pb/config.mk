@@ -101,13 +101,21 @@ export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/scan_stitch.tcl
 export TOP_SCAN_FIRST = 24
 export TOP_SCAN_CHAINS = 16
 export TOP_SCAN_MAX_LENGTH = 1000
-export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/check_constraints.tcl
+export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/check_place.tcl
 
 # Clock tree
+# The builder would give the register files a macro tree of their own, clocked apart from the flops in
+# the strip around them, so they leave the tree while it is built and join its nearest register leaf
+# nets afterwards. The partitions stay on it as macros, balanced by the clock latency in their views.
 # The port budgets follow the tree, so the shared post-tree hook reads the SDC again, ahead of repair. It
 # takes the SDC's path from PART_SDC_FILE, since SDC_FILE is unset at that stage.
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/pre_cts.tcl
+export CTS_DETACHED_MASTERS = fakeregfile_64x64 fakeregfile_128x64
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
 export PART_SDC_FILE = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 10
+
+# Final report: M8 and M9 need a resistance for the grid analysis
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_rc.tcl

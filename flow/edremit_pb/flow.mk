@@ -19,7 +19,8 @@ TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
            NUM_CORES=$(TOP_THREADS) DONT_USE_CELLS='$(TOP_DONT_USE)' \
            PART_VIEWS=$(PART_VIEWS)
 
-.PHONY: edremit_pb-views edremit_pb-synth edremit_pb-netlist edremit_pb-floorplan edremit_pb-place edremit_pb-congestion \
+.PHONY: edremit_pb-views edremit_pb-synth edremit_pb-netlist edremit_pb-floorplan edremit_pb-place edremit_pb-cts \
+        edremit_pb-route edremit_pb-final edremit_pb-bumps edremit_pb-congestion \
         edremit_pb-early edremit_pb-timing edremit_pb-picture edremit_pb-ci edremit_pb-clean
 
 # The top needs the partition's abstract and its slow and fast timing views
@@ -37,6 +38,20 @@ edremit_pb-floorplan: edremit_pb-views
 
 edremit_pb-place: edremit_pb-views
 	$(TOP_ORFS) place
+
+edremit_pb-cts: edremit_pb-views
+	$(TOP_ORFS) cts
+
+edremit_pb-route: edremit_pb-views
+	$(TOP_ORFS) route
+
+edremit_pb-final: edremit_pb-views
+	$(TOP_ORFS) finish
+
+# Bump feed points for the IR check, from the floorplan's M9 straps
+edremit_pb-bumps:
+	TOP_ODB=$(TOP_RESULTS)/2_floorplan.odb TOP_BUMPS=$(TOP_ROOT)/signoff/edremit_pb.bumps.toml \
+	  openroad -no_splash -exit -threads 2 $(TOP_ROOT)/flow/edremit_pb/bumps.tcl
 
 # Global-route overflow of the placed design, before the clock tree
 edremit_pb-congestion:

@@ -8,11 +8,13 @@ set ::top_regfile_grid_x 0.144
 set ::top_regfile_grid_y 0.048
 
 # The register files, west to east, with their orientation. The pin side of each gets a wider gap.
-# The free lists come first, then the tail table, then the dequeue loop: link banks 0 and 1 face east,
-# the head table and link banks 2 and 3 face west, so that the loop's select logic sits in the middle gap.
+# The dequeue loop sits in the middle: link banks 0 and 1 face east, the head table and link banks 2 and 3
+# face west, so that the loop's select logic sits in the middle gap. The free lists, whose pops wait for the
+# partition that the loop resolves late in the cycle, flank it, two on each side, with the tail table west.
 set ::top_regfile_order {
-  free0 R0 free1 R0 free2 R0 free3 R0 tail R0
+  free0 R0 free1 R0 tail R0
   link0 MY link1 MY head R0 link2 R0 link3 R0
+  free2 R0 free3 R0
 }
 set ::top_regfile_pin_gap 6.0
 set ::top_regfile_loop_gap 12.0

@@ -26,6 +26,7 @@ export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Threshold voltages: the first gives the flops, ties and clock buffers
 export ASAP7_USE_VT = LVT RVT
@@ -81,7 +82,14 @@ export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/check_place.tcl
 
 # Clock tree
-# The port budgets follow the tree, so the SDC is read again once it is built, ahead of repair.
+# The banks stay on the builder's macro tree: in a trial it clocked them within 40 ps of the flops on
+# either side (397 against 365 ps at the slow corner), and the ungated register tree, which is all they
+# could join, has its leaves at the south edge. The port budgets follow the tree, so the SDC is read again
+# once it is built, ahead of repair.
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
+
+# Finishing: the kit's fakeram has no layout
+export GDS_ALLOW_EMPTY = fake.*

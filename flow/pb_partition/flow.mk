@@ -16,7 +16,7 @@ PART_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
             NUM_CORES=$(PART_THREADS) DONT_USE_CELLS='$(PART_DONT_USE)' \
             $(if $(PART_RTL),PART_RTL=$(PART_RTL))
 
-.PHONY: pb_partition-synth pb_partition-floorplan pb_partition-place pb_partition-cts \
+.PHONY: pb_partition-views pb_partition-synth pb_partition-floorplan pb_partition-place pb_partition-cts \
         pb_partition-route pb_partition-final pb_partition-check pb_partition-early \
         pb_partition-ci pb_partition-timing pb_partition-clean
 
@@ -37,6 +37,14 @@ pb_partition-route:
 
 pb_partition-final:
 	$(PART_ORFS) finish
+
+# Hand-off views: abstract, netlist, and a timing model for each corner, each in a session of its own
+PART_VIEW_SOURCE ?= 6_final
+pb_partition-views:
+	@for corner in slow typ fast; do \
+	  $(PART_ORFS) run RUN_SCRIPT=$(PART_ROOT)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+	    CORNERS=$$corner VIEW_SOURCE=$(PART_VIEW_SOURCE) || exit 1; \
+	done
 
 # Floorplan and scan targets on the placed database
 pb_partition-check:

@@ -1,5 +1,53 @@
 # After the tree: port budgets against the built tree, then setup and hold repair
 
+# Memories back on the tree, each on the nearest leaf net that clocks flops
+set block [ord::get_db_block]
+foreach pin $::detached_clock_pins {
+  lassign $pin iterm root_name
+  set leaves {}
+  set nets [list [$block findNet $root_name]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} {
+        continue
+      }
+      set inst [$load getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      } elseif {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]] && $net ni $leaves} {
+        lappend leaves $net
+      }
+    }
+  }
+
+  lassign [$iterm getAvgXY] found x y
+  set best ""
+  foreach net $leaves {
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal]} {
+        lassign [[$driver getInst] getLocation] bx by
+        set distance [expr {abs($bx - $x) + abs($by - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+          set best $net
+          set best_distance $distance
+        }
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "post_cts: no leaf net of $root_name for [[$iterm getInst] getName]"
+  }
+  $iterm connect $best
+  set microns [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]
+  puts [format "post_cts: %s clocked from %s, %.1f um away" [[$iterm getInst] getName] [$best getName] $microns]
+}
+
 # The budgets count from the mean clock arrival at the registers, which is known only now. The flow's
 # SDC_FILE is unset at this stage, so the SDC comes by a variable of its own.
 set ::clock_tree_built 1
