@@ -27,8 +27,8 @@ model:
 	model/murphi/run.sh
 
 bench:
-	signoff run signoff/pb_partition.toml --only lock,design,bench
-	signoff run signoff/edremit_pb.toml --only lock,design,bench
+	signoff run signoff/pb_partition.toml --only lock,design,bench,coverage
+	signoff run signoff/edremit_pb.toml --only lock,design,bench,coverage
 
 mutants:
 	signoff run signoff/pb_partition.toml --only mutants

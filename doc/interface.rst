@@ -185,7 +185,7 @@ Top-level ports
    * - ``desc_out_data``
      - out
      - 256
-     - ``desc_in_data`` six cycles later, meaningful only while ``desc_out_valid`` is 1
+     - ``desc_in_data`` six cycles later, in every cycle
    * - ``paddr``
      - in
      - 12

@@ -9,6 +9,10 @@ module edremit_pb_tb;
   localparam int FILL_MIN = 1000;
   localparam int DESC_LATENCY = 6;
   localparam int READ_LATENCY_LIMIT = 12;
+  localparam int OPEN_CLK_CYCLES = 100;
+  localparam int OPEN_PCLK_CYCLES = 10;
+  localparam int OPEN_PCLK_CYCLES_BOTH = 30;
+  localparam int APB_DONE_CYCLES = 20;
   localparam real PCLK_PERIOD_NS = 10.0;
 
   // ports

@@ -14,6 +14,7 @@ typedef enum int {
 
 longint apb_done_ps = 0;
 int     apb_wait_states = 0;
+int     apb_longest = 0;
 
 function automatic logic [11:0] register_address(input register_t kind, input int part);
   case (kind)
@@ -61,6 +62,9 @@ endfunction
 task automatic apb_access(input logic write, input logic [11:0] address, input logic [31:0] data,
                           output logic [31:0] read_data, output logic error);
   int waits;
+  int setup_edges;
+  int cycles;
+  bit reset_seen;
   @(negedge pclk);
   psel = 1'b1;
   penable = 1'b0;
@@ -68,10 +72,13 @@ task automatic apb_access(input logic write, input logic [11:0] address, input l
   paddr = address;
   pwdata = write ? data : $urandom;
   @(negedge pclk);
+  setup_edges = apb_release_edges;
   penable = 1'b1;
   waits = 0;
+  reset_seen = 1'b0;
   forever begin
     @(posedge pclk);
+    reset_seen = reset_seen || !presetn;
     if (pready === 1'b1) begin
       break;
     end
@@ -82,6 +89,25 @@ task automatic apb_access(input logic write, input logic [11:0] address, input l
   end
   apb_wait_states = waits;
   apb_done_ps = now_ps();
+
+  // Completion bounds. A first transfer set up within 20 cycles of edge m of an APB reset waits
+  // for the reload and completes by edge m + 20, and every transfer completes within 20 cycles
+  // of its setup edge. A transfer cut by a reset is not bounded.
+  cycles = waits + 1;
+  if (setup_edges > 0 && !reset_seen) begin
+    if (apb_first_after_reset && setup_edges <= APB_DONE_CYCLES && setup_edges + cycles - 1 > APB_DONE_CYCLES) begin
+      fail($sformatf("first APB transfer after an APB reset completed at edge m + %0d, by m + %0d expected",
+                     setup_edges + cycles - 1, APB_DONE_CYCLES));
+    end
+    if (cycles > APB_DONE_CYCLES) begin
+      fail($sformatf("APB transfer at address %03h completed %0d pclk cycles after its setup cycle, at most %0d allowed",
+                     address, cycles, APB_DONE_CYCLES));
+    end
+    if (cycles > apb_longest) begin
+      apb_longest = cycles;
+    end
+  end
+  apb_first_after_reset = 1'b0;
   read_data = prdata;
   error = pslverr;
 endtask

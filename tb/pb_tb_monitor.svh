@@ -10,6 +10,15 @@ int  core_release_edges = 0;
 bit  core_started = 1'b0;
 int  apb_reset_edges = 0;
 int  apb_release_edges = 0;
+bit  apb_first_after_reset = 1'b0;
+
+// edge m of the last release of each reset
+longint core_release_ps = 0;
+longint apb_release_ps = 0;
+
+// from a core reset until wr_ready and dq_ready are both high
+bit  awaiting_open = 1'b0;
+bit  apb_reset_overlap = 1'b0;
 
 // set by a run while wr_ready and dq_ready must stay low
 bit  expect_closed = 1'b0;
@@ -34,6 +43,19 @@ longint ready_edges [$];
 logic [256:0] desc_history [DESC_LATENCY + 1] = '{default: '0};
 int           desc_checked = 0;
 
+// latest time at which the ports may still be closed after a core reset, or -1 while unknown
+function automatic longint open_deadline_ps();
+  longint from_ps;
+  if (!apb_reset_overlap) begin
+    return core_release_ps + longint'((real'(OPEN_CLK_CYCLES) * period_ns + real'(OPEN_PCLK_CYCLES) * PCLK_PERIOD_NS) * 1000.0);
+  end
+  if (apb_release_edges == 0) begin
+    return -1;
+  end
+  from_ps = (apb_release_ps > core_release_ps) ? apb_release_ps : core_release_ps;
+  return from_ps + longint'((real'(OPEN_CLK_CYCLES) * period_ns + real'(OPEN_PCLK_CYCLES_BOTH) * PCLK_PERIOD_NS) * 1000.0);
+endfunction
+
 function automatic logic [530:0] rd_payload();
   return {rd_data, rd_queue, rd_start, rd_end, rd_bytes, rd_empty, rd_error, rd_unchecked};
 endfunction
@@ -45,14 +67,27 @@ always @(posedge clk) begin : core_monitor
   if (!rst_n) begin
     core_reset_edges++;
     core_release_edges = 0;
+    awaiting_open = 1'b1;
   end else begin
     core_reset_edges = 0;
     core_release_edges++;
     core_started = 1'b1;
+    if (core_release_edges == 1) begin
+      core_release_ps = now_ps();
+    end
+  end
+  if (awaiting_open && !presetn) begin
+    apb_reset_overlap = 1'b1;
   end
 
-  // Ready outputs follow the synchronized reset, which lags rst_n by two edges, so a
-  // transfer is still legal on the first two edges of a reset and never after.
+  // no port open before edge m + 4 of a release
+  if (core_release_edges >= 1 && core_release_edges <= 5 && (wr_ready !== 1'b0 || dq_ready !== 1'b0)) begin
+    fail($sformatf("wr_ready %b dq_ready %b before edge m + 4 of a core reset release (edge m + %0d)",
+                   wr_ready, dq_ready, core_release_edges - 1));
+  end
+
+  // The ready outputs and rd_valid follow the synchronized reset, which lags rst_n by two
+  // edges, so a transfer is still legal on the first two edges of a reset and never after.
   if (core_reset_edges >= 3 || expect_closed) begin
     if (wr_ready !== 1'b0 || dq_ready !== 1'b0) begin
       fail($sformatf("ports open while they must be closed: wr_ready %b dq_ready %b, %0d edges into core reset%s",
@@ -60,8 +95,23 @@ always @(posedge clk) begin : core_monitor
                      expect_closed ? ", settings not valid yet" : ""));
     end
   end
-  if (core_reset_edges >= 4 && rd_valid !== 1'b0) begin
-    fail($sformatf("rd_valid %b during core reset", rd_valid));
+  if (core_reset_edges >= 3 && rd_valid !== 1'b0) begin
+    fail($sformatf("rd_valid %b, %0d edges into core reset", rd_valid, core_reset_edges));
+  end
+
+  // ports open within the release bound
+  if (awaiting_open && core_release_edges > 0) begin
+    if (wr_ready === 1'b1 && dq_ready === 1'b1) begin
+      $display("ports open at edge m + %0d, %0d ps inside the bound", core_release_edges - 1,
+               open_deadline_ps() - now_ps());
+      awaiting_open = 1'b0;
+      apb_reset_overlap = 1'b0;
+    end else if (open_deadline_ps() >= 0 && now_ps() > open_deadline_ps() + longint'(period_ns * 1000.0)) begin
+      fail($sformatf("wr_ready %b dq_ready %b still low %0d ps after the bound of %0d clk plus %0d pclk cycles%s",
+                     wr_ready, dq_ready, now_ps() - open_deadline_ps(), OPEN_CLK_CYCLES,
+                     apb_reset_overlap ? OPEN_PCLK_CYCLES_BOTH : OPEN_PCLK_CYCLES,
+                     apb_reset_overlap ? " after both resets" : ""));
+    end
   end
 
   // control outputs known once out of reset
@@ -149,9 +199,13 @@ always @(posedge pclk) begin : apb_monitor
   if (!presetn) begin
     apb_reset_edges++;
     apb_release_edges = 0;
+    apb_first_after_reset = 1'b1;
   end else begin
     apb_reset_edges = 0;
     apb_release_edges++;
+    if (apb_release_edges == 1) begin
+      apb_release_ps = now_ps();
+    end
   end
   if (apb_reset_edges >= 3 && pready !== 1'b0) begin
     fail($sformatf("pready %b, %0d pclk edges into APB reset", pready, apb_reset_edges));

@@ -751,6 +751,7 @@ task automatic run_regs();
 endtask
 
 task automatic report_run();
+  $display("%s: longest APB transfer %0d pclk cycles from its setup cycle", test_name, apb_longest);
   $display("%s: %0d cells written, %0d dequeues, %0d cells read (%0d empty, %0d rd_error, %0d rd_unchecked), %0d descriptors checked",
            test_name, cells_written, dequeues_accepted, cells_read, empty_reads, error_reads, unchecked_reads,
            desc_checked);
