@@ -13,6 +13,7 @@
     "rtl/part/pb_erasure_decoder.sv",
     "rtl/part/pb_desc_stage.sv",
     "rtl/part/pb_partition.sv",
+    "rtl/top/pb_late_select.sv",
     "rtl/top/pb_free_list.sv",
     "rtl/top/pb_write_steer.sv",
     "rtl/top/pb_queue_mgr.sv",

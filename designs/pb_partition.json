@@ -31,6 +31,7 @@
       "rtl/wrap/pb_regfile_128x64.sv",
       "rtl/wrap/pb_sync.sv",
       "rtl/wrap/pb_reset_sync.sv",
+      "rtl/top/pb_late_select.sv",
       "rtl/top/pb_free_list.sv",
       "rtl/top/pb_write_steer.sv",
       "rtl/top/pb_queue_mgr.sv",

@@ -10,9 +10,10 @@ setparam -unset bank t:pb_partition
 select -assert-min 3 pb_response_merge*
 setattr -mod -set keep_hierarchy 1 pb_response_merge*
 
-# The free lists and the steering stay modules too. Flat, synthesis folded the late read partition select
-# into the free lists' arithmetic, ten cells deep, where the RTL has it select between two outcomes
-# prepared from registers.
+# The late selects, the free lists and the steering stay modules too. Flat, synthesis folded the late read
+# partition select into the free lists' arithmetic, ten cells deep, and with the two units kept it still
+# took five cells in each, where the RTL has one mux between outcomes prepared from registers.
+select -assert-min 1 pb_late_select*
 select -assert-min 1 pb_free_list*
 select -assert-min 1 pb_write_steer*
-setattr -mod -set keep_hierarchy 1 pb_free_list* pb_write_steer*
+setattr -mod -set keep_hierarchy 1 pb_late_select* pb_free_list* pb_write_steer*

@@ -48,6 +48,8 @@ export FOOTPRINT_TCL = $(PART_FLOW)/pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
 export PART_UTILIZATION = 52
 export PART_SOUTH_BAND = 20
+# Gap between stacked banks, ten M4 tracks
+export PART_BANK_GAP = 0.48
 export PART_MARGIN = 2.16
 
 # Macro placement

@@ -36,7 +36,7 @@ if {$macro_area == 0.0} {
 
 set utilization [expr {$::env(PART_UTILIZATION) / 100.0}]
 set core_area [expr {($cell_area + $scan_area + $macro_area) / $utilization}]
-set core_height [expr {$grid * ceil(($::env(PART_SOUTH_BAND) + 5 * $bank_height) / $grid)}]
+set core_height [expr {$grid * ceil(($::env(PART_SOUTH_BAND) + 5 * $bank_height + 4 * $::env(PART_BANK_GAP)) / $grid)}]
 set core_width [expr {$site_width * ceil($core_area / $core_height / $site_width)}]
 
 # The east column's pin edge moves with the width. Widen by whole sites until no M5 strap pair comes

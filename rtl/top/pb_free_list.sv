@@ -132,13 +132,29 @@ module pb_free_list
   end
 
   // prefetch queue and counts
-  always_ff @(posedge clk) begin
-    for (int slot = 0; slot < PREFETCH; slot++) begin
-      queue_data[slot] <= data_next[pop][slot];
+  localparam int STATE_BITS = PREFETCH * ADDR_BITS + 2 + 9 + 9;
+
+  logic [1:0][STATE_BITS-1:0] state_next;
+  logic [STATE_BITS-1:0]      state_chosen;
+
+  always_comb begin
+    for (int taken = 0; taken < 2; taken++) begin
+      state_next[taken] = {data_next[taken][2], data_next[taken][1], data_next[taken][0],
+                           queued_next[taken], total_next[taken], count_next[taken]};
     end
-    queued <= queued_next[pop];
-    total <= total_next[pop];
-    count <= count_next[pop];
+  end
+
+  pb_late_select #(
+    .WIDTH   (STATE_BITS),
+    .CHOICES (2)
+  ) u_pop_select (
+    .select (pop),
+    .choice (state_next),
+    .chosen (state_chosen)
+  );
+
+  always_ff @(posedge clk) begin
+    {queue_data[2], queue_data[1], queue_data[0], queued, total, count} <= state_chosen;
   end
 
   // refill and fetch pointers

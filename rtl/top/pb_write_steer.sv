@@ -64,6 +64,9 @@ module pb_write_steer
   logic                  first_empty;
   logic [PARTS-1:0]      second_for_read;
   logic [PARTS-1:0]      pop_for_read [PARTS];
+  logic [PARTS-1:0][PARTS:0] read_outcome;
+  logic [1:0][PTR_BITS-1:0] candidate;
+  logic [PTR_BITS-1:0]   chosen_ptr;
   logic                  use_second;
   logic [PART_BITS-1:0]  chosen_part;
   logic [ADDR_BITS-1:0]  first_addr;
@@ -162,8 +165,6 @@ module pb_write_steer
     end
   end
 
-  assign use_second = second_for_read[read_part];
-  assign chosen_part = use_second ? transit_second : transit_first;
   assign first_addr = pop_addr[transit_first];
   assign second_addr = pop_addr[transit_second];
 
@@ -180,7 +181,34 @@ module pb_write_steer
     end
   end
 
-  assign pop = pop_for_read[read_part];
+  always_comb begin
+    for (int read = 0; read < PARTS; read++) begin
+      read_outcome[read] = {second_for_read[read], pop_for_read[read]};
+    end
+  end
+
+  pb_late_select #(
+    .WIDTH   (PARTS + 1),
+    .CHOICES (PARTS)
+  ) u_read_select (
+    .select (read_part),
+    .choice (read_outcome),
+    .chosen ({use_second, pop})
+  );
+
+  assign candidate[0] = {transit_first, first_addr};
+  assign candidate[1] = {transit_second, second_addr};
+
+  pb_late_select #(
+    .WIDTH   (PTR_BITS),
+    .CHOICES (2)
+  ) u_candidate_select (
+    .select (use_second),
+    .choice (candidate),
+    .chosen (chosen_ptr)
+  );
+
+  assign chosen_part = chosen_ptr[PTR_BITS-1 -: PART_BITS];
 
   // access register (edge 4)
   always_ff @(posedge clk) begin
@@ -192,7 +220,7 @@ module pb_write_steer
   end
 
   always_ff @(posedge clk) begin
-    enq_ptr <= {chosen_part, use_second ? second_addr : first_addr};
+    enq_ptr <= chosen_ptr;
   end
 
   assign part_wr_addr = enq_ptr[ADDR_BITS-1:0];

@@ -14,6 +14,7 @@ $root/rtl/wrap/pb_regfile_64x64.sv
 $root/rtl/wrap/pb_regfile_128x64.sv
 $root/rtl/macro/fakeregfile_64x64.sv
 $root/rtl/macro/fakeregfile_128x64.sv
+$root/rtl/top/pb_late_select.sv
 $root/rtl/top/pb_free_list.sv
 $root/rtl/top/pb_write_steer.sv
 $root/rtl/top/pb_queue_mgr.sv"
