@@ -9,8 +9,10 @@ include flow/edremit_pb/flow.mk
 
 .PHONY: test unit model model-check bench mutants early check ci signoff views clean
 
-# what CI runs on every landing
-test: model-check unit bench mutants pb_partition-ci edremit_pb-ci
+# What CI runs on every landing. The parts are independent, and each partial sign-off run has its own
+# output folder, so they run four at a time.
+test:
+	$(MAKE) --no-print-directory -j4 model-check unit bench mutants pb_partition-ci edremit_pb-ci
 
 model-check:
 	$(PYTHON) model/pb_model.py --check
@@ -27,12 +29,12 @@ model:
 	model/murphi/run.sh
 
 bench:
-	signoff run signoff/pb_partition.toml --only lock,design,bench,coverage
-	signoff run signoff/edremit_pb.toml --only lock,design,bench,coverage
+	signoff run signoff/pb_partition.toml --only lock,design,bench,coverage --out build/signoff/pb_partition-bench
+	signoff run signoff/edremit_pb.toml --only lock,design,bench,coverage --out build/signoff/edremit_pb-bench
 
 mutants:
-	signoff run signoff/pb_partition.toml --only mutants
-	signoff run signoff/edremit_pb.toml --only mutants
+	signoff run signoff/pb_partition.toml --only mutants --out build/signoff/pb_partition-mutants
+	signoff run signoff/edremit_pb.toml --only mutants --out build/signoff/edremit_pb-mutants
 
 # every level from a clean checkout to GDS, then sign-off
 signoff: pb_partition-final edremit_pb-place

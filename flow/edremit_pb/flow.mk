@@ -63,7 +63,8 @@ edremit_pb-netlist:
 	$(TOP_ORFS) $(TOP_RESULTS)/1_2_yosys.v
 
 edremit_pb-early: edremit_pb-netlist
-	cd $(TOP_ROOT) && signoff run signoff/edremit_pb.toml --early $(TOP_RESULTS)/1_2_yosys.v -D part=$(PART_VIEWS)
+	cd $(TOP_ROOT) && signoff run signoff/edremit_pb.toml --early $(TOP_RESULTS)/1_2_yosys.v -D part=$(PART_VIEWS) \
+	  --out build/signoff/edremit_pb-early
 
 # Placed timing at the slow corner
 edremit_pb-timing:

@@ -89,6 +89,10 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/check_place.tcl
 # could join, has its leaves at the south edge. The port budgets follow the tree, so the SDC is read again
 # once it is built, ahead of repair.
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/pre_cts.tcl
+# Leaf clusters of at most 25 um: with the builder's 50 um, a leaf of port registers along the south edge
+# was clocked 67 ps after the mean at the fast corner, and its input paths then had no room between hold
+# and setup (hold stuck at -25.7 ps after global routing).
+export CTS_CLUSTER_DIAMETER = 25
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10

@@ -53,7 +53,8 @@ pb_partition-check:
 
 # Constraints and taps before routing
 pb_partition-early:
-	cd $(PART_ROOT) && signoff run signoff/pb_partition.toml --early $(PART_RESULTS)/3_place.odb
+	cd $(PART_ROOT) && signoff run signoff/pb_partition.toml --early $(PART_RESULTS)/3_place.odb \
+	  --out build/signoff/pb_partition-early
 
 # What CI runs on every landing
 pb_partition-ci: pb_partition-place
