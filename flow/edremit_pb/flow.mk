@@ -13,7 +13,7 @@ PART_VIEWS ?= $(TOP_ROOT)/build/pb_partition/results/asap7/pb_partition/base
 # DFFHQx4 has no scan twin, and the platform sets this list with '=', so it is given here.
 TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
-TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+TOP_ORFS = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
            DESIGN_CONFIG=$(TOP_ROOT)/flow/edremit_pb/config.mk \
            WORK_HOME=$(TOP_WORK) FLOW_VARIANT=$(TOP_VARIANT) \
            NUM_CORES=$(TOP_THREADS) DONT_USE_CELLS='$(TOP_DONT_USE)' \

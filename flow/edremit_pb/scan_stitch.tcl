@@ -112,6 +112,19 @@ proc top_scan_input_net {block name} {
   return $net
 }
 
+# A port that a tie drove had no port buffer, so the chain's last flop reaches it through a new one,
+# placed where the tie was and legalized with the rest.
+proc port_buffer {block name net location} {
+  regexp {\[(\d+)\]} $name -> index
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] scan_out_buffer_$index]
+  set output [odb::dbNet_create $block scan_out_net_$index]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  [$block findBTerm $name] connect $output
+  $buffer setLocation {*}$location
+  $buffer setPlacementStatus PLACED
+}
+
 # Scan output: the tie that drives the port, directly or through a port buffer, gives way to the chain
 proc top_scan_output_connect {block name net} {
   set port [$block findBTerm $name]
@@ -128,7 +141,7 @@ proc top_scan_output_connect {block name net} {
   if {[string match TIE* $master]} {
     set tie_net $port_net
     $port disconnect
-    $port connect $net
+    port_buffer $block $name $net [$inst getLocation]
   } elseif {[string match BUF* $master]} {
     set input [lindex [top_signal_inputs $inst] 0]
     set tie_net [$input getNet]
@@ -138,6 +151,8 @@ proc top_scan_output_connect {block name net} {
     }
     $input disconnect
     $input connect $net
+    # Timing repair removed such buffers as needless, which left the port on a flop's output.
+    $inst setDoNotTouch 1
   } else {
     utl::error FLW 987 "scan_stitch: $name is driven by [$inst getName], not by a tie"
   }
@@ -167,3 +182,6 @@ foreach chain $chains {
   puts "scan_stitch: chain $index, [llength $chain] flops"
   incr index
 }
+
+# supply pins of the port buffers
+global_connect

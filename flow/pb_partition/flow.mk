@@ -10,7 +10,7 @@ PART_RESULTS = $(PART_WORK)/results/asap7/pb_partition/$(PART_VARIANT)
 # DFFHQx4 has no scan twin, and the platform sets this list with '=', so it is given here.
 PART_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
-PART_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+PART_ORFS = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
             DESIGN_CONFIG=$(PART_ROOT)/flow/pb_partition/config.mk \
             WORK_HOME=$(PART_WORK) FLOW_VARIANT=$(PART_VARIANT) \
             NUM_CORES=$(PART_THREADS) DONT_USE_CELLS='$(PART_DONT_USE)' \
