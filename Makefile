@@ -7,12 +7,19 @@ PYTHON ?= python3
 include flow/pb_partition/flow.mk
 include flow/edremit_pb/flow.mk
 
-.PHONY: test unit model model-check bench mutants early check ci signoff views clean
+.PHONY: test source-checks layout-checks unit model model-check bench mutants early check ci signoff views clean
 
-# What CI runs on every landing. The parts are independent, and each partial sign-off run has its own
-# output folder, so they run four at a time.
+# What CI runs on every landing: the checks of the sources one after another, beside the flow runs.
+# Sign-off runs use many threads of their own, and two of them side by side once failed to start a bench
+# ("Text file busy"), so only one runs at a time.
 test:
-	$(MAKE) --no-print-directory -j4 model-check unit bench mutants pb_partition-ci edremit_pb-ci
+	$(MAKE) --no-print-directory -j2 source-checks layout-checks
+
+source-checks:
+	$(MAKE) --no-print-directory model-check unit bench mutants
+
+layout-checks:
+	$(MAKE) --no-print-directory pb_partition-ci edremit_pb-ci
 
 model-check:
 	$(PYTHON) model/pb_model.py --check

@@ -520,7 +520,9 @@ Scan
 Full scan uses the kit's SDFH flops. They have QN only and no asynchronous reset, and this is one reason why the
 functional flops reset synchronously. Flops are swapped after floorplan and stitched after global placement in
 placement order, one clock domain to a chain and at most 1,000 flops to a chain. The first two flops of each reset
-synchronizer have an asynchronous reset and stay off the chains.
+synchronizer have an asynchronous reset and stay off the chains. Both flops of each two-flop synchronizer
+(``pb_sync``, five in the APB register file) stay off the chains too, so that no chain runs through or ends on a
+first stage and each synchronizer keeps its plain two-flop structure. Those ten flops are not tested by scan.
 
 The partition has six chains, which at about 2,700 flops gives about 450 flops a chain. The top has 16 chains of its
 own, and at about 12,500 flops (return buffer, write stages, first cells, counts and port registers) that is about

@@ -60,5 +60,47 @@ after synthesis, macros aside. A dash means the run did not reach the stage that
      - \-
      - 6,562 (46,728 cells)
 
-Records of the runs above: `part-synth.rst <part-synth.rst>`_, `part-place-1.rst <part-place-1.rst>`_ and
-`top-place-1.rst <top-place-1.rst>`_.
+   * - part-route-1
+     - c7529c3
+     - pb_partition
+     - detailed route, GDS
+     - +0.7 (global route)
+     - 0.0
+     - -25.7 (global route)
+     - 0
+     - 8
+     - 2,293.6 (16,589 cells), 56% after global route
+   * - top-place-2 base
+     - c7529c3
+     - edremit_pb
+     - placement, global route
+     - -243.5
+     - -35.7
+     - -9.4
+     - 1,369
+     - \-
+     - 46,869 cells
+   * - top-place-2 v2
+     - deef8d5
+     - edremit_pb
+     - placement
+     - -115.7
+     - -9.9
+     - \-
+     - \-
+     - \-
+     - \-
+   * - top-place-2 v3
+     - d8f09dd
+     - edremit_pb
+     - placement
+     - +12.1
+     - 0.0
+     - -8.4
+     - GR_V3
+     - \-
+     - 44,530 cells
+
+Records of the runs above: `part-synth.rst <part-synth.rst>`_, `part-place-1.rst <part-place-1.rst>`_,
+`top-place-1.rst <top-place-1.rst>`_, `part-route-1.rst <part-route-1.rst>`_ and `top-place-2.rst <top-place-2.rst>`_.
+The part-route-1 slack is the flow's own after global routing, and its DRC count is the detailed router's markers.

@@ -16,8 +16,10 @@ set ::top_regfile_order {
   link0 MY link1 MY head R0 link2 R0 link3 R0
   free2 R0 free3 R0
 }
-set ::top_regfile_pin_gap 6.0
-set ::top_regfile_loop_gap 12.0
+# The first placement with the loop in the middle overflowed in global routing (1,906) in a 20 um wide
+# column over the loop's gap, so the gaps are wide enough for the select logic and its wiring.
+set ::top_regfile_pin_gap 10.0
+set ::top_regfile_loop_gap 30.0
 set ::top_regfile_back_gap 2.0
 
 proc top_um {value} {

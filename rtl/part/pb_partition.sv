@@ -67,9 +67,24 @@ module pb_partition
     inject_pattern_q <= cfg_inject_pattern;
   end
 
+`ifndef SYNTHESIS
+  // The checks below start at the first reset, not in the power-up state.
+  bit reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n_q) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // The top never reads and writes one partition in the same cycle. If it did, the write would
   // take the banks and the read would return the old row at the write address.
-  assert property (@(posedge clk) disable iff (!rst_n_q) !(wr_valid_q && rd_valid_q));
+  assert property (@(posedge clk) disable iff (!rst_n_q || !reset_seen) !(wr_valid_q && rd_valid_q));
+`endif
 
   // bank access
   logic                                bank_enable;

@@ -56,6 +56,7 @@ module edremit_pb
 
   logic                                c_rst_n;
   logic                                c_rst_n_next;
+  logic                                c_apb_rst_n;
   logic                                p_rst_n;
 
   // write path
@@ -131,6 +132,14 @@ module edremit_pb
     .clk        (pclk),
     .rst_n      (presetn),
     .rst_n_sync (p_rst_n),
+    .rst_n_next ()
+  );
+
+  // APB reset as the clk domain sees it
+  pb_reset_sync u_apb_reset_core (
+    .clk        (clk),
+    .rst_n      (presetn),
+    .rst_n_sync (c_apb_rst_n),
     .rst_n_next ()
   );
 
@@ -304,6 +313,7 @@ module edremit_pb
     .p_rst_n        (p_rst_n),
     .clk            (clk),
     .c_rst_n        (c_rst_n),
+    .c_apb_rst_n    (c_apb_rst_n),
     .scan_en        (scan_en),
     .paddr          (paddr),
     .psel           (psel),

@@ -12,6 +12,7 @@ module pb_apb_regs
   input  logic                             p_rst_n,
   input  logic                             clk,
   input  logic                             c_rst_n,
+  input  logic                             c_apb_rst_n,
   input  logic                             scan_en,
 
   // APB3
@@ -300,14 +301,21 @@ module pb_apb_regs
     .q   (send_req_sync)
   );
 
-  // The acknowledge is the synchronized request delayed by SETTLE+1 plain flops
-  // without reset. A core reset therefore never cuts a handshake or takes one
-  // bundle twice, and the bundle is taken at the edge the acknowledge rises.
+  // The acknowledge is the synchronized request delayed by SETTLE+1 flops that a
+  // core reset does not touch. A core reset therefore never cuts a handshake or
+  // takes one bundle twice, and the bundle is taken at the edge the acknowledge rises.
+  // While the APB reset is low, seen through its own synchronizer in the clk domain, the request side
+  // may still hold power-up values, so the chain is held clear: no bundle is taken and no acknowledge
+  // goes back, and the core keeps the settings it has.
   always_ff @(posedge clk) begin
-    settle <= {settle[SETTLE-1:0], send_req_sync};
+    if (!c_apb_rst_n) begin
+      settle <= '0;
+    end else begin
+      settle <= {settle[SETTLE-1:0], send_req_sync};
+    end
   end
 
-  assign arrive = send_req_sync & !settle[0];
+  assign arrive = send_req_sync & !settle[0] & c_apb_rst_n;
   assign take = settle[SETTLE-1] & !settle[SETTLE];
 
   pb_clock_gate u_take_gate (

@@ -183,13 +183,28 @@ module pb_free_list
 
   assign pop_addr = queue_data[0];
 
+`ifndef SYNTHESIS
+  // The checks below start at the first reset, not in the power-up state.
+  bit reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // list invariants
-  assert property (@(posedge clk) disable iff (!rst_n) !pop || count != 9'd0);
-  assert property (@(posedge clk) disable iff (!rst_n) !pop || ready);
-  assert property (@(posedge clk) disable iff (!rst_n) !push || ready);
-  assert property (@(posedge clk) disable iff (!rst_n) !push || total < 9'(ENTRIES));
-  assert property (@(posedge clk) disable iff (!rst_n) count == 9'd0 || queued != 2'd0);
-  assert property (@(posedge clk) disable iff (!rst_n) occupied <= 2'(PREFETCH));
-  assert property (@(posedge clk) disable iff (!rst_n) total == stored + 9'(occupied));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !pop || count != 9'd0);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !pop || ready);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !push || ready);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !push || total < 9'(ENTRIES));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) count == 9'd0 || queued != 2'd0);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) occupied <= 2'(PREFETCH));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) total == stored + 9'(occupied));
+`endif
 
 endmodule

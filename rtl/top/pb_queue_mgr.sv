@@ -474,20 +474,35 @@ module pb_queue_mgr
     );
   end
 
+`ifndef SYNTHESIS
+  // The checks below start at the first reset, not in the power-up state.
+  bit reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // queue invariants
-  assert property (@(posedge clk) disable iff (!rst_n) lookup_count == count[lookup_queue]);
-  assert property (@(posedge clk) disable iff (!rst_n) commit_count == count[commit_queue]);
-  assert property (@(posedge clk) disable iff (!rst_n) !lookup_valid || !select_first || lookup_first == first_cell[lookup_queue]);
-  assert property (@(posedge clk) disable iff (!rst_n) !lookup_valid || lookup_nonempty == (lookup_count != '0));
-  assert property (@(posedge clk) disable iff (!rst_n) !lookup_valid || lookup_more == (lookup_count > COUNT_BITS'(1)));
-  assert property (@(posedge clk) disable iff (!rst_n) !lookup_valid || select_first == first_valid[lookup_queue]);
-  assert property (@(posedge clk) disable iff (!rst_n) !lookup_valid || !first_valid[lookup_queue] || lookup_nonempty);
-  assert property (@(posedge clk) disable iff (!rst_n) !lookup_valid || 3'(select_first) + 3'(select_chain) + 3'(select_last) + 3'(select_table) == 3'd1);
-  assert property (@(posedge clk) disable iff (!rst_n) !commit_valid || commit_count < COUNT_BITS'(PARTS * ROWS));
-  assert property (@(posedge clk) disable iff (!rst_n) !commit_valid || commit_zero == (commit_count == '0));
-  assert property (@(posedge clk) disable iff (!rst_n) !commit_valid || commit_one == (commit_count == COUNT_BITS'(1)));
-  assert property (@(posedge clk) disable iff (!rst_n) !commit_valid || !take || enq_ptr != head_cell[PTR_LSB +: PTR_BITS]);
-  assert property (@(posedge clk) disable iff (!rst_n) link_wen == '0 || !take || tail_ptr != head_cell[PTR_LSB +: PTR_BITS]);
-  assert property (@(posedge clk) disable iff (!rst_n) link_wen == '0 || tail_ptr != enq_ptr);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) lookup_count == count[lookup_queue]);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) commit_count == count[commit_queue]);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !lookup_valid || !select_first || lookup_first == first_cell[lookup_queue]);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !lookup_valid || lookup_nonempty == (lookup_count != '0));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !lookup_valid || lookup_more == (lookup_count > COUNT_BITS'(1)));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !lookup_valid || select_first == first_valid[lookup_queue]);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !lookup_valid || !first_valid[lookup_queue] || lookup_nonempty);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !lookup_valid || 3'(select_first) + 3'(select_chain) + 3'(select_last) + 3'(select_table) == 3'd1);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !commit_valid || commit_count < COUNT_BITS'(PARTS * ROWS));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !commit_valid || commit_zero == (commit_count == '0));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !commit_valid || commit_one == (commit_count == COUNT_BITS'(1)));
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !commit_valid || !take || enq_ptr != head_cell[PTR_LSB +: PTR_BITS]);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) link_wen == '0 || !take || tail_ptr != head_cell[PTR_LSB +: PTR_BITS]);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) link_wen == '0 || tail_ptr != enq_ptr);
+`endif
 
 endmodule

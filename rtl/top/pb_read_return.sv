@@ -198,12 +198,23 @@ module pb_read_return
   // leaves reset one edge after the top, so this holds only outside reset.
   assign expected_valid = (write & !write_empty) ? (PARTS'(1) << write_part) : '0;
 
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
+`ifndef SYNTHESIS
+  // The checks start at the first reset, not in the power-up state.
+  bit reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end else if (reset_seen) begin
       assert (rsp_valid == expected_valid);
       assert (!(write && (stored == WIDTH'(DEPTH))));
     end
   end
+`endif
 
   // error events for the counters
   always_ff @(posedge clk) begin

@@ -257,10 +257,25 @@ module pb_write_steer
     end
   end
 
+`ifndef SYNTHESIS
+  // The checks below start at the first reset, not in the power-up state.
+  bit reset_seen;
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // steering invariants
-  assert property (@(posedge clk) disable iff (!rst_n) !broadcast_valid || broadcast_first != broadcast_second);
-  assert property (@(posedge clk) disable iff (!rst_n) !transit_valid || free_count[chosen_part] != 9'd0);
-  assert property (@(posedge clk) disable iff (!rst_n) !transit_valid || !read_valid || chosen_part != read_part);
-  assert property (@(posedge clk) disable iff (!rst_n) !ing_valid || list_ready);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !broadcast_valid || broadcast_first != broadcast_second);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !transit_valid || free_count[chosen_part] != 9'd0);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !transit_valid || !read_valid || chosen_part != read_part);
+  assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !ing_valid || list_ready);
+`endif
 
 endmodule

@@ -35,15 +35,18 @@ module apb_regs_tb;
 
   logic c_rst_n;
   logic p_rst_n;
+  logic c_apb_rst_n;
 
   pb_reset_sync u_core_reset (.clk(clk), .rst_n(rst_n), .rst_n_sync(c_rst_n));
   pb_reset_sync u_apb_reset (.clk(pclk), .rst_n(presetn), .rst_n_sync(p_rst_n));
+  pb_reset_sync u_apb_reset_core (.clk(clk), .rst_n(presetn), .rst_n_sync(c_apb_rst_n));
 
   pb_apb_regs dut (
     .pclk           (pclk),
     .p_rst_n        (p_rst_n),
     .clk            (clk),
     .c_rst_n        (c_rst_n),
+    .c_apb_rst_n    (c_apb_rst_n),
     .scan_en        (scan_en),
     .paddr          (paddr),
     .psel           (psel),
