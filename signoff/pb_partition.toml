@@ -2,10 +2,14 @@
 include = "signoff/pb_partition.limits.toml"
 design = "designs/pb_partition.json"
 
+# -D part=FOLDER judges another flow variant
+[vars]
+part = "build/pb_partition/results/asap7/pb_partition/base"
+
 [files]
-synth = "build/pb_partition/results/asap7/pb_partition/base/1_2_yosys.v"
-odb = "build/pb_partition/results/asap7/pb_partition/base/6_final.odb"
-gds = "build/pb_partition/results/asap7/pb_partition/base/6_final.gds"
+synth = "$part/1_2_yosys.v"
+odb = "$part/6_final.odb"
+gds = "$part/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x64"
@@ -19,6 +23,13 @@ model = ["rtl/macro/fakeregfile_64x64.sv"]
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["rtl/macro/fakeregfile_128x64.sv"]
+
+# test_mode is a port of the partition so that its interface is the same in every test mode, but no
+# logic inside the partition depends on it
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "test_mode is kept on the partition's interface for the top's test modes; no partition logic uses it"
 
 # Both modes read the one SDC, which takes the mode from SIGNOFF_MODE
 [[mode]]

@@ -63,8 +63,10 @@ export MACRO_ROWS_HALO_Y = 2
 # Strap width, spacing, pitch and offset of the first strap's centre from the core edge. The pins and the
 # east bank column keep clear of them. At an offset of 2.7 the west column's pin edge (16.72) is clear too.
 export PDN_TCL = $(PART_FLOW)/pdn.tcl
-export PART_M5_STRAPS = 0.12 0.072 5.4 2.7
-export PART_M6_STRAPS = 0.288 0.096 5.4 0.513
+# At a 5.4 um pitch the static drop was 1.48% against the partition's 0.5% share, worst at a clock buffer
+# between the straps, so both layers run at 2.7 um.
+export PART_M5_STRAPS = 0.12 0.072 2.7 2.7
+export PART_M6_STRAPS = 0.288 0.096 2.7 0.513
 export POST_PDN_TCL = $(FLOW_SCRIPTS)/check_supply.tcl
 
 # Routing layers: signals on M1 to M6, so the top keeps M7 and up

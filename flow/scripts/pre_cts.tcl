@@ -15,9 +15,12 @@ foreach inst [$block getInsts] {
   if {![$master isBlock] || [lsearch -exact $detached_masters [$master getName]] < 0} {
     continue
   }
-  set iterm [$inst findITerm clk]
-  set net [$iterm getNet]
-  if {$net ne "NULL"} {
+  # clock pins by name: clk on the banks, rclk and wclk on the register files
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![string match *clk [[$iterm getMTerm] getName]]} {
+      continue
+    }
     lappend ::detached_clock_pins [list $iterm [$net getName]]
     $iterm disconnect
   }

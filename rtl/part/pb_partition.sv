@@ -39,14 +39,15 @@ module pb_partition
 
   // input registers
   logic                  wr_valid_q;
-  logic [ADDR_BITS-1:0]  wr_addr_q;
   logic [CELL_BITS-1:0]  wr_data_q;
   logic                  rd_valid_q;
-  logic [ADDR_BITS-1:0]  rd_addr_q;
+  logic [ADDR_BITS-1:0]  bank_addr_q;
+  logic                  bank_enable_q;
   logic [BANKS-1:0]      rd_mask_q;
   logic                  inject_en_q;
   logic [3:0]            inject_bank_q;
   logic [BANK_BITS-1:0]  inject_pattern_q;
+
   // The write data register loads every cycle. Its data is used only in the cycle after wr_valid, and
   // the top holds the bus between writes, so it has no enable and no clock gate, whose enable would come
   // straight from the port.
@@ -58,9 +59,9 @@ module pb_partition
   // is served. The registered reset stops the bank access and clears the read stages behind them.
   always_ff @(posedge clk) begin
     wr_valid_q <= wr_valid;
-    wr_addr_q <= wr_addr;
     rd_valid_q <= rd_valid;
-    rd_addr_q <= rd_addr;
+    bank_addr_q <= wr_valid ? wr_addr : rd_addr;
+    bank_enable_q <= rst_n && (wr_valid || rd_valid);
     rd_mask_q <= rd_fail_mask;
     inject_en_q <= cfg_inject_en;
     inject_bank_q <= cfg_inject_bank;
@@ -87,14 +88,12 @@ module pb_partition
 `endif
 
   // bank access
-  logic                                bank_enable;
-  logic [ADDR_BITS-1:0]                bank_addr;
   logic [2*BANK_BITS-1:0]              check_words;
   logic [BANKS-1:0][BANK_BITS-1:0]     bank_wdata;
   logic [BANKS-1:0][BANK_BITS-1:0]     bank_rdata;
 
-  assign bank_enable = rst_n_q && (wr_valid_q || rd_valid_q);
-  assign bank_addr = wr_valid_q ? wr_addr_q : rd_addr_q;
+  // The bank address and enable are chosen ahead of their registers, so that only wire and buffers
+  // lie between a register and the ten banks, which span the partition's height.
 
   pb_rs_encoder u_encoder (
     .data  (wr_data_q),
@@ -106,9 +105,9 @@ module pb_partition
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
     pb_sram_256x64 u_bank (
       .clk   (clk),
-      .ce    (bank_enable),
+      .ce    (bank_enable_q),
       .we    (wr_valid_q),
-      .addr  (bank_addr),
+      .addr  (bank_addr_q),
       .wdata (bank_wdata[bank]),
       .rdata (bank_rdata[bank])
     );
