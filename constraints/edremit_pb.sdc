@@ -158,3 +158,10 @@ set_max_delay 833 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks p
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 set_max_delay 833 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+
+# In the flow, scan_en and test_mode also reach the pclk flops, which makes them crossings. They change only
+# between shifts, which run both clocks at 10 ns, so those paths get one shift period (sign-off modes hold
+# both ports constant and see no such path).
+if {$mode eq "flow"} {
+  set_max_delay 10000 -ignore_clock_latency -from [top_ports {scan_en test_mode}] -to [get_clocks pclk]
+}
