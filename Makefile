@@ -7,7 +7,7 @@ PYTHON ?= python3
 include flow/pb_partition/flow.mk
 include flow/edremit_pb/flow.mk
 
-.PHONY: test source-checks layout-checks unit model model-check bench mutants early check ci signoff views clean
+.PHONY: test source-checks layout-checks own-checks unit model model-check bench mutants early check ci signoff views clean
 
 # What CI runs on every landing: the checks of the sources one after another, beside the flow runs.
 # Sign-off runs use many threads of their own, and two of them side by side once failed to start a bench
@@ -43,10 +43,26 @@ mutants:
 	signoff run signoff/pb_partition.toml --only mutants --out build/signoff/pb_partition-mutants
 	signoff run signoff/edremit_pb.toml --only mutants --out build/signoff/edremit_pb-mutants
 
-# every level from a clean checkout to GDS, then sign-off
-signoff: pb_partition-final edremit_pb-place
+# every level from a clean checkout to GDS, then sign-off and the project's own checks
+PART_FINAL = build/pb_partition/results/asap7/pb_partition/base
+TOP_FINAL = build/edremit_pb/results/asap7/edremit_pb/base
+signoff: pb_partition-final
+	$(MAKE) --no-print-directory pb_partition-views
+	$(MAKE) --no-print-directory edremit_pb-final
 	signoff run signoff/pb_partition.toml
 	signoff run signoff/edremit_pb.toml
+	$(MAKE) --no-print-directory own-checks
+
+# scan shift through every chain, four-state reset run, flat timing, and the figures signoff does not give
+own-checks:
+	tests/scan/run.sh pb_partition $(PART_FINAL)/6_final.odb
+	tests/scan/run.sh edremit_pb $(TOP_FINAL)/6_final.odb $(PART_FINAL)/6_final.odb
+	tests/xprop/run.sh $(TOP_FINAL)/1_2_yosys.v $(PART_FINAL)/1_2_yosys.v
+	for mode in func shift; do for corner in slow fast; do \
+	  scripts/flat_timing.sh $$mode $$corner build/flat/ports_$${mode}_$${corner}.csv || exit 1; \
+	done; done
+	scripts/figures.sh $(PART_FINAL)/6_final.odb
+	scripts/figures.sh --spef $(TOP_FINAL)/6_final.spef --part-lib $(PART_FINAL)/pb_partition_slow.lib $(TOP_FINAL)/6_final.odb
 
 clean:
 	rm -rf build/*

@@ -67,6 +67,7 @@ module pb_write_steer
   logic [PARTS-1:0][PARTS:0] read_outcome;
   logic [1:0][PTR_BITS-1:0] candidate;
   logic [PTR_BITS-1:0]   chosen_ptr;
+  logic [PART_BITS-1:0]  read_select;
   logic                  use_second;
   logic [PART_BITS-1:0]  chosen_part;
   logic [ADDR_BITS-1:0]  first_addr;
@@ -187,11 +188,15 @@ module pb_write_steer
     end
   end
 
+  // read_part means something only with read_valid. Without one the choices are all the same, and the
+  // select is held at 0 so that an idle loop's unknown link data does not reach the free lists.
+  assign read_select = read_part & {PART_BITS{read_valid}};
+
   pb_late_select #(
     .WIDTH   (PARTS + 1),
     .CHOICES (PARTS)
   ) u_read_select (
-    .select (read_part),
+    .select (read_select),
     .choice (read_outcome),
     .chosen ({use_second, pop})
   );

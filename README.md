@@ -7,41 +7,58 @@ buffer writes one cell and reads one cell every cycle with two banks failed in e
 the partitions holds write steering, the queue manager with its head, tail and link tables, four free lists, the
 read return and an APB register file.
 
-![Top level placed (fe2a26d): four partitions above the 70 um strip](doc/images/edremit_pb_placed.png)
+![Top level placed (d8f09dd, run top-place-2 v3): four partitions above the 70 um strip, register files along the south edge](doc/images/edremit_pb_placed.png)
 
 The partition alone, placed (04b25eb): [doc/images/pb_partition_placed.png](doc/images/pb_partition_placed.png).
 
 ## Status
 
-This is the trial netlist: full RTL of both levels, the bench, and both levels placed. Nothing is signed off.
-The figures below come from commit fe2a26d (top placement) and earlier commits as named, with the bench figures
-from `signoff run --only lock,design,bench,mutants` at commit 615c034 and unchanged at e70500b.
+Both levels are taken through the whole flow, the partition to GDS and sign-off, the top through its clock tree
+and routing. Nothing is signed off. Each figure names its run (runs/) and commit. The bench figures come from
+`signoff run --only lock,design,bench,coverage,mutants` at c7529c3 and pass again on every later commit in CI.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Write throughput, two failed banks per partition | 100% | 100% | bench `workload` |
 | Read throughput, two failed banks per partition | 100% | 100% | bench `workload` |
 | Read latency, dequeue accepted to cell out | at most 12 cycles | 11 cycles | bench, every run |
-| Partition cells (estimate) | about 26,000 | 16,405 at RECON_LANES 8, 17,043 at 4 | runs/part-synth.rst |
-| Top's own cells (estimate) | about 16,000 | 46,728 (43,366 without buffers and ties) | runs/top-place-1.rst |
-| Partition utilization at floorplan | 52% | 52.0% (52.9% placed) | runs/part-place-1.rst |
-| Channels between partitions | at most 10 um | 5.058 um | runs/top-place-1.rst |
-| Partition placed timing, slow corner | WNS within about -42 ps | +2.0 ps, TNS 0 | runs/part-place-1.rst |
-| Top placed timing, slow corner | WNS within about -42 ps | -316.8 ps (open) | runs/top-place-1.rst |
-| Top global route | no overflow | 51,439 (open) | runs/top-place-1.rst |
-| Mutants, both levels | signoff bars | pass (3 survivors of 50 in the partition draw, 4 in the top's) | signoff mutants |
-| SLVT share per level | at most 35% | 0% (LVT and RVT only so far) | flow settings |
-| Flat timing, IR drop, DRC, LVS | met | not run yet | |
+| Partition cells (estimate) | about 26,000 | 16,589 after synthesis at RECON_LANES 8 (23,371 routed) | runs/part-route-1.rst (c7529c3) |
+| Top's own cells (estimate) | about 16,000 | 44,530 after synthesis | runs/top-place-2.rst (d8f09dd) |
+| Partition utilization at floorplan | 52% | 52.0% | runs/part-route-1.rst |
+| Channels between partitions | at most 10 um | 5.112 um (8.208 um to the die edges) | top run v4 (a8f4b47) |
+| Partition placed timing, slow corner | WNS within about -42 ps | met, no setup violation after placement repair | runs/part-route-1.rst |
+| Top placed timing, slow corner | WNS within about -42 ps | +12.1 ps, TNS 0 | runs/top-place-2.rst (v3, d8f09dd) |
+| Top global route at placement | no overflow | 1,906 (open) | runs/top-place-2.rst (v3) |
+| Partition routed, DRC markers | none | 0 | partition gap variant (bb768f1) |
+| Partition sign-off timing, SS setup / FF hold | met | -65.3 ps / -13.7 ps (open) | signoff, gap variant |
+| Partition static IR drop | 0.5% share of 3% | 0.84% VDD, 0.93% VSS (open) | signoff, gap variant |
+| Mutants, both levels | signoff bars | pass (partition 29 of 30 and 20 of 20, top 27 of 30 and 19 of 20) | signoff mutants, CI |
+| Coverage, both levels | 90% lines and branches | 100% and 100% at both levels | signoff coverage, CI |
+| SLVT share per level | at most 35% | 0% (LVT and RVT only) | flow settings, scripts/figures.sh |
+| Flat timing, top IR drop, top DRC and LVS | met | not run yet | |
 
-What is closed: the specification (doc/), the reference model (model/pb_model.py and its vectors), the two Murphi
-models (make model), the RTL of both levels, the self-checking bench with its twelve runs, the partition flow
-through placement with its checks, the top flow through placement, and the CI below.
+What is closed: the specification (doc/), the reference model and its vectors, the two Murphi models (make model),
+the RTL of both levels, the self-checking bench with its twelve runs and coverage in CI, the partition flow to GDS
+with its hand-off views (make pb_partition-views), the top flow through placement, and the CI below.
 
-What is open: top timing and routing congestion, the clock trees, routing, GDS, hand-off views, flat timing,
-coverage, the scan shift and four-state simulations, and the full sign-off of both levels. Every open sign-off item
-is listed in signoff/pending. Seven mutants survived the first draw and still need better bench checks: in the partition, the decoder's
-one-erasure check (pb_erasure_decoder.sv lines 166 and 179), and at the top, the ingress start-field enable, free
-list 3's write enable, one steering room flag and u_part0's reset register.
+What is open: the partition's port-register timing (hold against the 0 ps minimum input budget, and the skew
+of port registers on long leaf nets), its IR drop (the straps are at half the pitch from e4302c9, not yet
+routed), the top's global-route overflow around the dequeue loop, the top's routing and sign-off, flat timing
+(scripts/flat_timing.sh, run on trial inputs only), the port budget revision, and RTL freeze. Every open
+sign-off item is listed in signoff/pending with its figure.
+
+Mutant survivors, each with the reason no bench check catches it: at the top, the ingress start-field enable
+(only read with the valid), `rd_end` in the reset branch of the read port register (the field is free while
+`rd_valid` is 0), free list 3's register file write enable (it writes only a slot that is free and rewritten
+before use) and u_part0's reset register (its stray response is dropped by the read return, which is still in
+reset); in the partition, `out_valid` of the descriptor stage inverted (the mutant sits in all four copies,
+whose inversions cancel at the top's port).
+
+Own checks beside sign-off: `tests/scan/run.sh LEVEL ODB` traces and shifts every scan chain (passes on the
+routed partition; the top's chains shift, and its ten pb_sync flops are off the chains as the plan states),
+`tests/xprop/run.sh` runs both synthesized levels from unknown state in Icarus (passes at the working tree of the
+commit that adds this line: no unknown control output in 2,395 clk cycles after both resets at their five-cycle
+minimum), `scripts/flat_timing.sh` and `scripts/figures.sh`.
 
 ## Layout
 
