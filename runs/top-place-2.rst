@@ -69,3 +69,25 @@ mux in front of the registers, and the placed design met timing after seven resi
 The first report after placement reads +12.1 ps, TNS 0, with hold at -8.4 ps before the tree.
 
 Not done: the tree, routing, views from the routed partition, and sign-off at the top.
+
+Clock tree (v4)
+===============
+
+Run v4 (a8f4b47 RTL, 2d0ee54 SDC) placed the top against the views of the routed partition (gap variant) with
+the dequeue loop's gaps widened to 30 um: placed WNS +2.3 ps, TNS 0. The channels are 5.112 um, with 8.208 um to
+the west and east die edges. The tree and its repair then left::
+
+    final |  589 | 1216 |  585 | 4 | 6 | +0.0% |  -38.529 |  -80.9 | -175.1 |  23 | u_part3/wr_data[428]
+    [INFO RSZ-0046] Found 10133 endpoints with hold violations.
+    final |    1 | 3046 |    0 | +0.9% | -151.053 | -76274.266 | u_desc_east.out_data[240]$_DFF_P_/D
+
+A report on ``4_cts.odb`` shows the cause. The partitions' ``clk`` pins are reached at about 323 ps, and the
+builder then brought the top's register tree to the partitions' insertion delay with ten delay buffers ahead of
+its root, so the top's registers are clocked at 650 to 1,100 ps. The east descriptor column, alone at the east
+end of the die, hangs on a 380 ps repeater and a 149 ps leaf, so it is clocked 1,102 ps after the edge while the
+partition that feeds it launches at 323 + 381 ps (hold -363 ps with placement parasitics). The write data to
+``u_part3`` misses setup for the same reason on the launch side (772 ps at ``part_wr_data``).
+
+The next tree needs the top registers' latency held near the partitions' pin arrival plus their insertion
+delay without a long delay chain at the root, a leaf of its own for each descriptor column, and leaf clusters
+of 25 um as in the partition. Global routing of v4 was still iterating on overflow when this record was written.

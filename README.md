@@ -13,8 +13,8 @@ The partition alone, placed (04b25eb): [doc/images/pb_partition_placed.png](doc/
 
 ## Status
 
-Both levels are taken through the whole flow, the partition to GDS and sign-off, the top through its clock tree
-and routing. Nothing is signed off. Each figure names its run (runs/) and commit. The bench figures come from
+The partition is taken through the whole flow to GDS and sign-off, and the top through its clock tree, with its
+global routing still converging. Nothing is signed off. Each figure names its run (runs/) and commit. The bench figures come from
 `signoff run --only lock,design,bench,coverage,mutants` at c7529c3 and pass again on every later commit in CI.
 
 | Target | Specification | Measured | Run |
@@ -51,14 +51,14 @@ Mutant survivors, each with the reason no bench check catches it: at the top, th
 (only read with the valid), `rd_end` in the reset branch of the read port register (the field is free while
 `rd_valid` is 0), free list 3's register file write enable (it writes only a slot that is free and rewritten
 before use) and u_part0's reset register (its stray response is dropped by the read return, which is still in
-reset); in the partition, `out_valid` of the descriptor stage inverted (the mutant sits in all four copies,
+reset), and the second stage of the APB reset's synchronizer in the clk domain stuck at 1 (no bench run asserts
+`presetn` while a settings transfer is in flight, so it still needs a better test); in the partition, `out_valid` of the descriptor stage inverted (the mutant sits in all four copies,
 whose inversions cancel at the top's port).
 
 Own checks beside sign-off: `tests/scan/run.sh LEVEL ODB` traces and shifts every scan chain (passes on the
 routed partition; the top's chains shift, and its ten pb_sync flops are off the chains as the plan states),
-`tests/xprop/run.sh` runs both synthesized levels from unknown state in Icarus (passes at the working tree of the
-commit that adds this line: no unknown control output in 2,395 clk cycles after both resets at their five-cycle
-minimum), `scripts/flat_timing.sh` and `scripts/figures.sh`.
+`tests/xprop/run.sh` runs both synthesized levels from unknown state in Icarus (passes at a3fe805: no unknown
+control output in 2,395 clk cycles after both resets at their five-cycle minimum), `scripts/flat_timing.sh` and `scripts/figures.sh`.
 
 ## Layout
 
@@ -67,10 +67,10 @@ minimum), `scripts/flat_timing.sh` and `scripts/figures.sh`.
 | rtl/ | SystemVerilog: pkg (sizes), part (partition), top, wrap (SRAM, clock gate and synchronizer wrappers), macro (behavioural models of the three macros) |
 | tb/ | self-checking top-level bench (Verilator), twelve runs |
 | model/ | Python reference model, vector generator, Murphi models |
-| tests/ | unit tests (tests/unit), model tests (tests/model), vectors (tests/cases) |
+| tests/ | unit tests (tests/unit), model tests (tests/model), vectors (tests/cases), scan shift (tests/scan), four-state run (tests/xprop) |
 | constraints/ | SDC of both levels, func and shift modes in one file each |
 | flow/ | ORFS configurations and own Tcl hooks by level |
-| scripts/ | floorplan and scan check |
+| scripts/ | floorplan and scan check, flat timing, figures |
 | signoff/ | sign-off configurations, locked limits, pending list |
 | doc/ | plan, interface specification, integration notes, design review table |
 | runs/ | run table and run records |
@@ -85,8 +85,12 @@ The test command, which CI runs through `.ci/run`:
 
     make test
 
-It takes about 13 minutes on this machine with a warm tool cache. It runs the reference model's self-check and pytest, the unit tests, `signoff run --only lock,design,bench` and
-`--only mutants` at both levels, the partition flow through global placement with the floorplan and scan check and
-`signoff run --early` on the placed partition, and the top's synthesis with `signoff run --early` on its netlist.
-Other targets: `make model` (Murphi, outside CI), `make pb_partition-place`, `make edremit_pb-place`,
-`make edremit_pb-timing`, `make edremit_pb-congestion`. `build/` holds every result and may be a link.
+It takes about 10 minutes on this machine (a3fe805). It runs the reference model's self-check and pytest, the unit
+tests, `signoff run --only lock,design,bench,coverage` and `--only mutants` at both levels, and beside them the
+partition flow through global placement with the floorplan and scan check and `signoff run --early` on the placed
+partition, and the top's synthesis with `signoff run --early` on its netlist.
+Other targets: `make model` (Murphi, outside CI), `make pb_partition-final`, `make pb_partition-views` (LEF,
+netlist and Liberty for slow, typ and fast, each corner in a session of its own; GDS, SPEF and SDC are the
+flow's 6_final files), `make edremit_pb-final`, `make edremit_pb-congestion`, `make edremit_pb-bumps`,
+`make own-checks` and `make signoff` (every level from a clean checkout, then sign-off and the own checks).
+`build/` holds every result and may be a link.
