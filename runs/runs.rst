@@ -97,10 +97,42 @@ after synthesis, macros aside. A dash means the run did not reach the stage that
      - +12.1
      - 0.0
      - -8.4
-     - GR_V3
+     - 1,906
      - \-
      - 44,530 cells
 
+   * - part-route-2 gap
+     - bb768f1
+     - pb_partition
+     - sign-off
+     - -65.3 (sign-off)
+     - \-
+     - -13.7 (sign-off, FF)
+     - 0
+     - 0
+     - 23,371 routed cells
+   * - part-route-2 base
+     - e4302c9
+     - pb_partition
+     - sign-off
+     - -90.4 (sign-off)
+     - \-
+     - -26.4 (sign-off, FF)
+     - 0
+     - 0
+     - 3,382.3 (25,041 routed cells), 55.9%
+   * - top v4
+     - a8f4b47
+     - edremit_pb
+     - clock tree, global route
+     - -38.5 (after the tree)
+     - -0.1
+     - -151 (after the tree)
+     - not finished
+     - \-
+     - \-
+
 Records of the runs above: `part-synth.rst <part-synth.rst>`_, `part-place-1.rst <part-place-1.rst>`_,
-`top-place-1.rst <top-place-1.rst>`_, `part-route-1.rst <part-route-1.rst>`_ and `top-place-2.rst <top-place-2.rst>`_.
+`top-place-1.rst <top-place-1.rst>`_, `part-route-1.rst <part-route-1.rst>`_, `part-route-2.rst <part-route-2.rst>`_ and
+`top-place-2.rst <top-place-2.rst>`_ (with run v4).
 The part-route-1 slack is the flow's own after global routing, and its DRC count is the detailed router's markers.

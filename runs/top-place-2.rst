@@ -35,7 +35,7 @@ corner per session. The die is 370.764 x 312.12 um, with the partitions at y = 7
      - 44,544
      - +12.1
      - 0.0
-     - see below
+     - 1,906
 
 Slack is the flow's own at the slow corner with ideal clocks and placement parasitics, after the flow's placement
 repair where the run has it. Cell counts include the 14 macros.
@@ -66,7 +66,10 @@ mux in front of the registers, and the placed design met timing after seven resi
 
     final |  0 |  7 |  0 |  0 |  0 | +0.0% |  0.581 |  0.0 |  0.0 |  0 | u_free_list0/count\[1\]$_DFF_P_/D
 
-The first report after placement reads +12.1 ps, TNS 0, with hold at -8.4 ps before the tree.
+The first report after placement reads +12.1 ps, TNS 0, with hold at -8.4 ps before the tree. Global routing of
+the v3 placement overflowed by 1,906 (M2 667, M4 426, M6 711), almost all in a 20 um wide column at x = 140 to
+160 um over the whole strip, which is the gap between the dequeue loop's register files that holds its select
+logic.
 
 Not done: the tree, routing, views from the routed partition, and sign-off at the top.
 
