@@ -22,16 +22,16 @@ global routing still converging. Nothing is signed off. Each figure names its ru
 | Write throughput, two failed banks per partition | 100% | 100% | bench `workload` |
 | Read throughput, two failed banks per partition | 100% | 100% | bench `workload` |
 | Read latency, dequeue accepted to cell out | at most 12 cycles | 11 cycles | bench, every run |
-| Partition cells (estimate) | about 26,000 | 16,589 after synthesis at RECON_LANES 8 (23,371 routed) | runs/part-route-1.rst (c7529c3) |
+| Partition cells (estimate) | about 26,000 | 16,619 after synthesis at RECON_LANES 8 (25,041 routed) | runs/part-route-2.rst (e4302c9) |
 | Top's own cells (estimate) | about 16,000 | 44,530 after synthesis | runs/top-place-2.rst (d8f09dd) |
-| Partition utilization at floorplan | 52% | 52.0% | runs/part-route-1.rst |
+| Partition utilization at floorplan | 52% | 52.0% (55.9% routed, die 84.078 x 237.6 um) | runs/part-route-2.rst (e4302c9) |
 | Channels between partitions | at most 10 um | 5.112 um (8.208 um to the die edges) | top run v4 (a8f4b47) |
 | Partition placed timing, slow corner | WNS within about -42 ps | met, no setup violation after placement repair | runs/part-route-1.rst |
 | Top placed timing, slow corner | WNS within about -42 ps | +12.1 ps, TNS 0 | runs/top-place-2.rst (v3, d8f09dd) |
 | Top global route at placement | no overflow | 1,906 (open) | runs/top-place-2.rst (v3) |
-| Partition routed, DRC markers | none | 0 | partition gap variant (bb768f1) |
-| Partition sign-off timing, SS setup / FF hold | met | -65.3 ps / -13.7 ps (open) | signoff, gap variant |
-| Partition static IR drop | 0.5% share of 3% | 0.84% VDD, 0.93% VSS (open) | signoff, gap variant |
+| Partition DRC, LVS, antennas | clean | pass | signoff, runs/part-route-2.rst (e4302c9) |
+| Partition sign-off timing, SS setup / FF hold | met | -90.4 ps / -26.4 ps (open, port registers) | signoff, runs/part-route-2.rst (e4302c9) |
+| Partition static IR drop | 0.5% share of 3% | 0.30% | signoff, runs/part-route-2.rst (e4302c9) |
 | Mutants, both levels | signoff bars | pass (partition 29 of 30 and 20 of 20, top 27 of 30 and 19 of 20) | signoff mutants, CI |
 | Coverage, both levels | 90% lines and branches | 100% and 100% at both levels | signoff coverage, CI |
 | SLVT share per level | at most 35% | 0% (LVT and RVT only) | flow settings, scripts/figures.sh |
@@ -42,8 +42,8 @@ the RTL of both levels, the self-checking bench with its twelve runs and coverag
 with its hand-off views (make pb_partition-views), the top flow through placement, and the CI below.
 
 What is open: the partition's port-register timing (hold against the 0 ps minimum input budget, and the skew
-of port registers on long leaf nets), its IR drop (the straps are at half the pitch from e4302c9, not yet
-routed), the top's global-route overflow around the dequeue loop, the top's routing and sign-off, flat timing
+of port registers on long leaf nets), its slew on 82 pins, the top's global-route overflow around the dequeue
+loop, the top's clock tree (runs/top-place-2.rst, run v4), the top's routing and sign-off, flat timing
 (scripts/flat_timing.sh, run on trial inputs only), the port budget revision, and RTL freeze. Every open
 sign-off item is listed in signoff/pending with its figure.
 
