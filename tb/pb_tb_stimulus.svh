@@ -155,14 +155,16 @@ task automatic power_on_reset();
   settings_reset('0);
   fork
     begin
-      repeat (3) @(posedge clk);
+      // one edge later than after a falling rst_n, for a netlist started from all ones
+      repeat (4) @(posedge clk);
       expect_closed = 1'b1;
-      repeat (21) @(posedge clk);
+      repeat (20) @(posedge clk);
       #(period_ns * 0.3);
       rst_n = 1'b1;
     end
     begin
-      repeat (3) @(posedge pclk);
+      // at least five pclk cycles
+      repeat (6) @(posedge pclk);
       #1.7;
       presetn = 1'b1;
       expect_closed = 1'b0;

@@ -35,6 +35,7 @@ global routing still converging. Nothing is signed off. Each figure names its ru
 | Mutants, both levels | signoff bars | pass (partition 29 of 30 and 20 of 20, top 27 of 30 and 19 of 20) | signoff mutants, CI |
 | Coverage, both levels | 90% lines and branches | 100% and 100% at both levels | signoff coverage, CI |
 | SLVT share per level | at most 35% | 0% (LVT and RVT only) | flow settings, scripts/figures.sh |
+| Partition gate-level runs, synthesized and final netlists | pass | pass from random and all-ones starts | signoff gatesim (e4302c9 netlist) |
 | Flat timing, top IR drop, top DRC and LVS | met | not run yet | |
 
 What is closed: the specification (doc/), the reference model and its vectors, the two Murphi models (make model),
