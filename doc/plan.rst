@@ -501,10 +501,20 @@ Clock trees
 -----------
 
 Each level builds its own tree. In the partition, one tree from the ``clk`` pin on the south edge drives the flops
-and the ten banks. At the top, each partition's ``clk`` pin is a sink whose insertion delay comes from the
-partition's timing view, so top and partition registers see one arrival. Registers on ports are held within 30 ps
-of the mean arrival, because the port budgets count from it. The ``pclk`` tree is small and stays in the APB area
-near the middle of the south edge.
+and the ten banks. Registers on ports are held within 30 ps of the mean arrival of their clock, because the port
+budgets count from it. A leaf of port registers that lands more than 15 ps from that mean is moved one level up the
+tree or delayed by a buffer.
+
+At the top, the tree builder clocks only the strip's registers and clock gates. The four partition ``clk`` pins
+hang on a small H-tree of their own, and each descriptor column on a binary tree along its height. Both start from
+a buffer next to the ``clk`` port and reach their region over repeaters. The partition's registers are clocked
+at its pin arrival plus the insertion delay from its slow timing view (the mean over its port registers, written
+with the views as ``pb_partition_slow.latency``). That is the latest arrival in the block, about 630 ps at SS, so
+the columns, each clock gate's registers and the ungated registers are each padded with delay cells at their
+start until they are clocked within a few picoseconds of it. The builder balances a gate against ungated
+registers but not the gate's own tree below it, so the gated groups are padded one by one.
+
+The ``pclk`` tree is small and stays in the APB area near the middle of the south edge.
 
 The wide registers load through the kit's ICG behind ``pb_clock_gate``, with ``scan_en`` on its test enable. These
 are the top's write data stages, the bank data register, the response register and the return buffer entries.
@@ -519,7 +529,8 @@ Scan
 
 Full scan uses the kit's SDFH flops. They have QN only and no asynchronous reset, and this is one reason why the
 functional flops reset synchronously. Flops are swapped after floorplan and stitched after global placement in
-placement order, one clock domain to a chain and at most 1,000 flops to a chain. The first two flops of each reset
+placement order, one clock domain to a chain and at most 1,000 flops to a chain. At the top a chain takes the flops
+of one clock gate at a time, because a shift path between two gates' trees has no logic to absorb their skew. The first two flops of each reset
 synchronizer have an asynchronous reset and stay off the chains. Both flops of each two-flop synchronizer
 (``pb_sync``, five in the APB register file) stay off the chains too, so that no chain runs through or ends on a
 first stage and each synchronizer keeps its plain two-flop structure. Those ten flops are not tested by scan.

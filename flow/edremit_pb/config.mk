@@ -88,6 +88,7 @@ export POST_TAPCELL_TCL = $(TOP_FLOW)/rows.tcl
 export PDN_TCL = $(TOP_FLOW)/pdn.tcl
 
 # Routing layers: signals on M1 to M7, M8 and M9 for power only
+export FASTROUTE_TCL = $(TOP_FLOW)/fastroute.tcl
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
@@ -107,15 +108,32 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/check_place.tcl
 # Clock tree
 # The builder would give the register files a macro tree of their own, clocked apart from the flops in
 # the strip around them, so they leave the tree while it is built and join its nearest register leaf
-# nets afterwards. The partitions stay on it as macros, balanced by the clock latency in their views.
-# The port budgets follow the tree, so the shared post-tree hook reads the SDC again, ahead of repair. It
-# takes the SDC's path from PART_SDC_FILE, since SDC_FILE is unset at that stage.
-export PRE_CTS_TCL = $(FLOW_SCRIPTS)/pre_cts.tcl
+# nets afterwards. The partitions leave it as well and get their own branch, padded to the top's
+# register latency less the partition's own insertion delay (pb_partition_slow.latency in its views),
+# and so do the descriptor columns.
+# The port budgets follow the tree, so the post-tree hook reads the SDC again, ahead of repair. It takes
+# the SDC's path from PART_SDC_FILE, since SDC_FILE is unset at that stage.
+export PRE_CTS_TCL = $(TOP_FLOW)/pre_cts.tcl
 export CTS_DETACHED_MASTERS = fakeregfile_64x64 fakeregfile_128x64
+export CTS_CLUSTER_DIAMETER = 25
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
+export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
+export TOP_CLOCK_BRANCH_BUFFER = BUFx16f_ASAP7_75t_L
+export TOP_CLOCK_BRANCH_DELAY = BUFx4_ASAP7_75t_L
+export TOP_CLOCK_BRANCH_TOLERANCE = 10
+export TOP_CLOCK_BRANCH_MAX_DELAYS = 24
+export TOP_CLOCK_DELAY_STEP = 22
+export TOP_CLOCK_REPEATER_STEP = 70
+export TOP_CLOCK_COLUMN_LEVELS = 3
+export TOP_CLOCK_REGISTER_ROOT = clkbuf_regs_0_clk
+export PART_VIEWS
 export PART_SDC_FILE = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 10
+# Leaves of port registers more than 15 ps from their mean are moved up the tree or delayed (port_skew.tcl).
+# On the e4302c9 placement this took the worst leaf from 57 to 31 ps at the platform's clock wire estimate.
+export PORT_SKEW_LIMIT = 15
+export PORT_SKEW_DELAY = BUFx2_ASAP7_75t_L
+export PORT_SKEW_ROUNDS = 20
 
 # Final report: M8 and M9 need a resistance for the grid analysis
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_rc.tcl

@@ -5,6 +5,9 @@
 # clock gates. The pclk flops take the last chain (the SDC times that chain's ports against pclk), and the
 # clk flops share the others, cut west to east into strips of equal count. A chain climbs the west half of
 # its strip and comes down the east half, so it starts and ends near the south edge, where its ports are.
+# Within each half the flops behind one clock gate are stitched together, since a shift path from one
+# gate's tree to another's crosses their skew with no logic to absorb it (v5: 4,309 hold misses on the
+# read return's scan inputs before repair, with chains ordered by height alone).
 # The last flop's QN takes the place of the tie on scan_out, and the chains invert (SDFH has only QN).
 set block [ord::get_db_block]
 set first_chain $::env(TOP_SCAN_FIRST)
@@ -58,7 +61,30 @@ proc top_clock_root {iterm} {
   return ""
 }
 
-# Flops by domain, with their centres
+# Clock gate: the first ICG behind a clock pin, or none
+proc top_clock_gate {iterm} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    set driver [top_driver $net]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return [$inst getName]
+    }
+    if {[llength [top_signal_inputs $inst]] != 1} {
+      return ""
+    }
+    set iterm [lindex [top_signal_inputs $inst] 0]
+  }
+  return ""
+}
+
+# Flops by domain, with their centres and clock gates
 set domains {clk {} pclk {}}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} {
@@ -69,10 +95,11 @@ foreach inst [$block getInsts] {
     utl::error FLW 982 "scan_stitch: the clock of [$inst getName] comes from '$root', not clk or pclk"
   }
   set box [$inst getBBox]
-  dict lappend domains $root [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  dict lappend domains $root [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] \
+    [expr {([$box yMin] + [$box yMax]) / 2}] [top_clock_gate [$inst findITerm CLK]]]
 }
 
-# Order of each chain: strips west to east, up the west half and down the east half
+# Order of each chain: strips west to east, up the west half and down the east half, gate by gate
 proc top_strip_chains {flops strips} {
   set flops [lsort -integer -index 1 $flops]
   set size [llength $flops]
@@ -80,8 +107,8 @@ proc top_strip_chains {flops strips} {
   for {set strip 0} {$strip < $strips} {incr strip} {
     set members [lrange $flops [expr {$strip * $size / $strips}] [expr {($strip + 1) * $size / $strips - 1}]]
     set half [expr {[llength $members] / 2}]
-    set up [lsort -integer -index 2 [lrange $members 0 [expr {$half - 1}]]]
-    set down [lsort -integer -decreasing -index 2 [lrange $members $half end]]
+    set up [lsort -index 3 [lsort -integer -index 2 [lrange $members 0 [expr {$half - 1}]]]]
+    set down [lsort -index 3 [lsort -integer -decreasing -index 2 [lrange $members $half end]]]
     lappend chains [lmap flop [concat $up $down] {lindex $flop 0}]
   }
   return $chains

@@ -98,6 +98,16 @@ export CTS_CLUSTER_DIAMETER = 25
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
+# Leaves of port registers more than 15 ps from their mean are moved up the tree or delayed (port_skew.tcl).
+# On the e4302c9 placement this took the worst leaf from 57 to 31 ps at the platform's clock wire estimate.
+export PORT_SKEW_LIMIT = 15
+export PORT_SKEW_DELAY = BUFx2_ASAP7_75t_L
+export PORT_SKEW_ROUNDS = 60
+
+# Slew repair over-fixes by 40%. Global routing's estimate of a long net falls well short of the routed
+# wire: the mask registers' 53-load net passed repair with a 20% margin (p2) and read 363 ps against the
+# kit's 320 ps in sign-off's extraction; with no margin (e4302c9) a 63-load net read 386 ps.
+export SLEW_MARGIN = 40
 
 # Finishing: the kit's fakeram has no layout
 export GDS_ALLOW_EMPTY = fake.*

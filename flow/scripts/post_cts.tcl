@@ -48,6 +48,13 @@ foreach pin $::detached_clock_pins {
   puts [format "post_cts: %s clocked from %s, %.1f um away" [[$iterm getInst] getName] [$best getName] $microns]
 }
 
+# Port registers near their mean arrival, with the platform's clock wire estimate
+if {[info exists ::env(PORT_SKEW_LIMIT)]} {
+  source [file join [file dirname [info script]] port_skew.tcl]
+  set_propagated_clock [all_clocks]
+  port_skew_repair $::env(PORT_SKEW_LIMIT) $::env(PORT_SKEW_DELAY) $::env(PORT_SKEW_ROUNDS)
+}
+
 # The budgets count from the mean clock arrival at the registers, which is known only now. The flow's
 # SDC_FILE is unset at this stage, so the SDC comes by a variable of its own.
 set ::clock_tree_built 1

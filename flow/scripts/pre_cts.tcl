@@ -1,8 +1,8 @@
-# Before the tree: clock wire parasitics, and memories off the tree
+# Before the tree: memories off the tree
 
-# The platform estimates clock wires at 51 ohm/um. The tree is routed on M5 and up, where M5 has 19, so
-# with the default the builder sizes and buffers for a far slower wire than it gets.
-set_wire_rc -clock -layer M5
+# Clock wires keep the platform's estimate (51 ohm/um). With M5's 19 ohm/um the routed e4302c9 partition's
+# port registers were 28 ps from their mean in the estimate and 56 ps in sign-off's extraction. With the
+# platform's figure the same tree read 57 ps.
 
 # The builder gives macros a tree of their own. Where that clocks them far from the flops that feed and
 # read them, the memories named in CTS_DETACHED_MASTERS leave the tree here and join the nearest leaf net

@@ -27,6 +27,22 @@ if {[file exists $::env(RESULTS_DIR)/$source.spef]} {
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 
+# Mean clock arrival at the port registers, which the top's tree allows for at the partition's clk pin
+source [file join [file dirname [info script]] port_registers.tcl]
+set port_registers [port_registers]
+set arrival_sum 0.0
+foreach inst $port_registers {
+  set arrival_sum [expr {$arrival_sum + [get_property [get_pins $inst/CLK] arrival_max_rise]}]
+}
+set arrival_count [llength $port_registers]
+if {$arrival_count == 0} {
+  error "write_views: no port registers found for the clock arrival"
+}
+puts "write_views: $arrival_count port registers"
+set latency_file [open $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$view_corner.latency w]
+puts $latency_file [format "%.1f" [expr {$arrival_sum / $arrival_count}]]
+close $latency_file
+
 write_timing_model -scene $view_corner $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$view_corner.lib
 if {$view_corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
