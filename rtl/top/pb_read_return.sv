@@ -99,7 +99,6 @@ module pb_read_return
 
   logic                        rd_valid_q;
   logic                        load;
-  logic                        rd_gclk;
 
   // dequeue input register
   assign dq_ready = ready_q;
@@ -265,15 +264,12 @@ module pb_read_return
   assign head = entry[read_ptr];
 
   // read port register
-  pb_clock_gate u_rd_gate (
-    .clk         (clk),
-    .enable      (load),
-    .test_enable (scan_en),
-    .gclk        (rd_gclk)
-  );
-
-  always_ff @(posedge rd_gclk) begin
-    rd_data <= head[CELL_BITS-1:0];
+  // No clock gate here: its enable comes from rd_ready, and a gate is clocked ahead of its registers,
+  // which cost the port 66 ps of setup after the tree.
+  always_ff @(posedge clk) begin
+    if (load) begin
+      rd_data <= head[CELL_BITS-1:0];
+    end
   end
 
   always_ff @(posedge clk) begin
