@@ -18,7 +18,7 @@ PART_ORFS = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
 
 .PHONY: pb_partition-views pb_partition-synth pb_partition-floorplan pb_partition-place pb_partition-cts \
         pb_partition-route pb_partition-final pb_partition-check pb_partition-early \
-        pb_partition-ci pb_partition-timing pb_partition-clean
+        pb_partition-ci pb_partition-timing pb_partition-clean pb_partition-port-slack
 
 pb_partition-synth:
 	$(PART_ORFS) synth
@@ -70,3 +70,10 @@ pb_partition-clean:
 	       $(PART_WORK)/logs/asap7/pb_partition/$(PART_VARIANT) \
 	       $(PART_WORK)/reports/asap7/pb_partition/$(PART_VARIANT) \
 	       $(PART_WORK)/objects/asap7/pb_partition/$(PART_VARIANT)
+
+# Worst slack through each port bus of the routed partition alone, slow and fast, for the budget record
+pb_partition-port-slack:
+	@for corner in slow fast; do \
+	  $(PART_ORFS) run RUN_SCRIPT=$(PART_ROOT)/scripts/port_slack.tcl RUN_LOG_NAME_STEM=port_slack_$$corner \
+	    CORNERS=$$corner PORT_SLACK_CSV=$(PART_WORK)/port_slack_$(PART_VARIANT)_$$corner.csv || exit 1; \
+	done
