@@ -84,14 +84,45 @@ set_timing_derate -late 1.10 -cell_delay $banks
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# South edge, to and from the top strip
-set_input_delay {*}$outside -max 550 $south_inputs
-set_input_delay {*}$outside -min 0 $south_inputs
-set_output_delay {*}$outside -max 550 $south_outputs
-set_output_delay {*}$outside -min 0 $south_outputs
-
-# Descriptor feedthrough, in on the west edge and out on the east edge
-set_input_delay {*}$outside -max 450 $west_inputs
-set_input_delay {*}$outside -min 0 $west_inputs
-set_output_delay {*}$outside -max 450 $east_outputs
-set_output_delay {*}$outside -min 0 $east_outputs
+# Budgets by port bus (maximum and minimum, ps), one set for all four instances. The south edge faces the top
+# strip, and the descriptor feedthrough enters on the west edge and leaves on the east edge.
+set budgets {
+  rst_n                 {550 0}
+  scan_en               {550 0}
+  test_mode             {550 0}
+  scan_in*              {550 0}
+  wr_valid              {550 0}
+  wr_addr*              {550 0}
+  wr_data*              {550 0}
+  rd_valid              {550 0}
+  rd_addr*              {550 0}
+  rd_fail_mask*         {550 0}
+  cfg_inject_en         {550 0}
+  cfg_inject_bank*      {550 0}
+  cfg_inject_pattern*   {550 0}
+  scan_out*             {550 0}
+  rsp_valid             {550 0}
+  rsp_error             {550 0}
+  rsp_unchecked         {550 0}
+  rsp_data*             {550 0}
+  desc_in_valid         {450 0}
+  desc_in_data*         {450 0}
+  desc_out_valid        {450 0}
+  desc_out_data*        {450 0}
+}
+set budgeted {}
+foreach {pattern delays} $budgets {
+  lassign $delays maximum minimum
+  set ports [partition_ports $pattern]
+  lappend budgeted {*}$ports
+  if {[get_property [lindex $ports 0] direction] eq "input"} {
+    set_input_delay {*}$outside -max $maximum $ports
+    set_input_delay {*}$outside -min $minimum $ports
+  } else {
+    set_output_delay {*}$outside -max $maximum $ports
+    set_output_delay {*}$outside -min $minimum $ports
+  }
+}
+if {[llength $budgeted] != [llength [concat $south_inputs $south_outputs $west_inputs $east_outputs]]} {
+  error "pb_partition.sdc: [llength $budgeted] ports have a budget, not every port but clk"
+}
