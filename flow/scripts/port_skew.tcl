@@ -104,7 +104,7 @@ proc port_skew_repair {limit delay_master_name rounds} {
       incr delays
     }
     estimate_parasitics -placement
-    set after [lindex [lsearch -inline -index 0 [port_skew_leaves $registers] $leaf_name] 1]
+    set after [lindex [lsearch -exact -inline -index 0 [port_skew_leaves $registers] $leaf_name] 1]
     puts [format "port_skew: %s from %+.1f to %+.1f ps" $leaf_name $deviation $after]
     if {abs($after) >= abs($deviation) || ($deviation > 0 && $after < -$limit)} {
       if {$deviation > 0} {
