@@ -67,6 +67,10 @@ if {$named != [llength [all_outputs]]} {
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
+# The partitions' timing views set no transition limit on their pins, so without one here a broadcast net
+# reached u_part3 with a 1.25 ns edge after placement repair (v6). This is the kit's own cell limit.
+set_max_transition 320 [current_design]
+
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
