@@ -131,8 +131,29 @@ after synthesis, macros aside. A dash means the run did not reach the stage that
      - not finished
      - \-
      - \-
+   * - part-route-3 p2
+     - 5073ce3 flow, e4302c9 netlist
+     - pb_partition
+     - route, GDS; sign-off slack, clocks and electrical only
+     - -53.6 (sign-off)
+     - -0.8 (sign-off)
+     - -34.8 (sign-off, FF)
+     - 0
+     - 0
+     - \-
+   * - top-route-1 v6
+     - 5073ce3 (without a9beabc)
+     - edremit_pb
+     - clock tree; global routing stopped in repair
+     - +7.2 placed; -63.2 after the tree; -407 at global routing
+     - 0 placed
+     - +5.1 after the tree (12,100 hold buffers)
+     - 0 placed, 0 after the tree
+     - \-
+     - 44,515 cells
 
 Records of the runs above: `part-synth.rst <part-synth.rst>`_, `part-place-1.rst <part-place-1.rst>`_,
 `top-place-1.rst <top-place-1.rst>`_, `part-route-1.rst <part-route-1.rst>`_, `part-route-2.rst <part-route-2.rst>`_ and
-`top-place-2.rst <top-place-2.rst>`_ (with run v4).
+`top-place-2.rst <top-place-2.rst>`_ (with run v4), `part-route-3.rst <part-route-3.rst>`_ and
+`top-route-1.rst <top-route-1.rst>`_.
 The part-route-1 slack is the flow's own after global routing, and its DRC count is the detailed router's markers.

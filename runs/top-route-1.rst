@@ -131,3 +131,21 @@ After the tree, v6's repair left (flow's report, slow corner for setup, both cor
      - +5.1 ps, 12,100 buffers
 
 The one setup miss is the enable of the read return's clock gate, which is clocked ahead of its registers.
+
+Global routing of v6
+====================
+
+v6 routed globally after the tree without overflow, but the repair that follows read 3,096 setup misses at global
+routing parasitics, all on the write broadcast into the far partitions::
+
+       0* |  0 |  0 |  0 |  0 |  0 | +0.0% | -406.965 | -39135.7 | -181466.2 | 3096 | u_part3/wr_data[255]
+
+With placement parasitics the same path met by 2 ps, behind one BUFx12f that drove 112 fF to three partitions
+and reached ``u_part3`` with a 1.25 ns edge::
+
+     3  112.2   33.7   43.3  795.2 ^ place11413/Y (BUFx12f_ASAP7_75t_R)
+              1252.3  418.7 1213.9 ^ u_part3/wr_data[255] (pb_partition)
+
+The partition's timing views give its pins no transition limit, so placement repair never saw the slow edge. The
+top SDC now sets the kit's 320 ps limit on every pin (f90faff). v6 was stopped in that repair (-215 ps after
+1,400 rounds); v7 takes the read port change and v8 starts from synthesis with the new limit.
