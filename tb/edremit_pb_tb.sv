@@ -13,6 +13,7 @@ module edremit_pb_tb;
   localparam int OPEN_PCLK_CYCLES = 10;
   localparam int OPEN_PCLK_CYCLES_BOTH = 30;
   localparam int APB_DONE_CYCLES = 20;
+  localparam int RESET_MIN_CYCLES = 5;
   localparam real PCLK_PERIOD_NS = 10.0;
 
   // ports

@@ -182,6 +182,23 @@ task automatic apb_check(input logic [11:0] address, input string where);
   end
 endtask
 
+// the settings as the registers show them
+task automatic read_settings(output settings_t value);
+  logic [31:0] word;
+  value = '0;
+  for (int part = 0; part < PARTS; part++) begin
+    apb_read(register_address(REG_FAIL_MASK, part), word);
+    value.mask[part] = word[9:0];
+    apb_read(register_address(REG_INJ_CTRL, part), word);
+    value.inject_en[part] = word[0];
+    value.inject_bank[part] = word[7:4];
+    apb_read(register_address(REG_INJ_PAT_LO, part), word);
+    value.inject_pattern[part][31:0] = word;
+    apb_read(register_address(REG_INJ_PAT_HI, part), word);
+    value.inject_pattern[part][63:32] = word;
+  end
+endtask
+
 task automatic check_all_registers(input string where);
   apb_check(register_address(REG_ID, 0), where);
   for (int part = 0; part < PARTS; part++) begin

@@ -199,6 +199,33 @@ always @(posedge clk) begin : core_monitor
   end
 end
 
+// Every reset the bench drives must stay low for the minimum number of periods of
+// its own clock. The power-up reset counts from time zero.
+longint rst_n_fall_ps = 0;
+longint presetn_fall_ps = 0;
+
+always @(negedge rst_n) begin
+  rst_n_fall_ps = now_ps();
+end
+
+always @(posedge rst_n) begin
+  if (now_ps() - rst_n_fall_ps < longint'(real'(RESET_MIN_CYCLES) * period_ns * 1000.0)) begin
+    fail($sformatf("bench drove rst_n low for %0d ps, less than %0d clk cycles", now_ps() - rst_n_fall_ps,
+                   RESET_MIN_CYCLES));
+  end
+end
+
+always @(negedge presetn) begin
+  presetn_fall_ps = now_ps();
+end
+
+always @(posedge presetn) begin
+  if (now_ps() - presetn_fall_ps < longint'(real'(RESET_MIN_CYCLES) * PCLK_PERIOD_NS * 1000.0)) begin
+    fail($sformatf("bench drove presetn low for %0d ps, less than %0d pclk cycles", now_ps() - presetn_fall_ps,
+                   RESET_MIN_CYCLES));
+  end
+end
+
 always @(posedge pclk) begin : apb_monitor
   if (!presetn) begin
     apb_reset_edges++;

@@ -483,12 +483,101 @@ task automatic run_core_reset();
   check_counters("after a core reset with responses held");
 endtask
 
+// One settings write, then presetn falls offset_ns after the write completes. The
+// write may be lost, so afterwards the registers must hold the old or the new
+// setting whole, and the cells must follow what the registers show.
+task automatic apb_reset_after_write(input real offset_ns, output bit kept);
+  int          part;
+  int          bank;
+  int          first;
+  int          second;
+  int          count;
+  logic [11:0] address;
+  logic [31:0] data;
+  logic [63:0] pattern;
+  longint      done_before;
+  settings_t   earlier;
+  settings_t   value;
+
+  // a change that the cells of this partition show
+  part = pick(0, PARTS - 1);
+  bank = int'(register_file.inject_bank[part]);
+  pattern = register_file.inject_pattern[part];
+  case (pick(0, 4))
+    0: begin
+      address = register_address(REG_INJ_PAT_LO, part);
+      do begin
+        data = $urandom;
+      end while (data == pattern[31:0] || {pattern[63:32], data} == '0);
+    end
+    1: begin
+      address = register_address(REG_INJ_PAT_HI, part);
+      do begin
+        data = $urandom;
+      end while (data == pattern[63:32] || {data, pattern[31:0]} == '0);
+    end
+    default: begin
+      address = register_address(REG_FAIL_MASK, part);
+      do begin
+        case (pick(0, 2))
+          0: data = 32'd0;
+          1: begin
+            do begin
+              first = pick(0, 7);
+            end while (first == bank);
+            data = 32'd1 << first;
+          end
+          default: begin
+            do begin
+              first = pick(0, 9);
+              second = pick(0, 9);
+            end while (first == second || first == bank || second == bank);
+            data = {22'd0, bank_pair(first, second)};
+          end
+        endcase
+      end while (data[9:0] == register_file.mask[part]);
+    end
+  endcase
+
+  earlier = register_file;
+  done_before = apb_done_ps;
+  fork
+    apb_write(address, data);
+    begin
+      wait (apb_done_ps != done_before);
+      #(offset_ns);
+      settings_at_risk(now_ps());
+      apb_reset_hold(pick(RESET_MIN_CYCLES, RESET_MIN_CYCLES + 2));
+    end
+  join
+
+  read_settings(value);
+  count = settings_resolve(value, apb_done_ps);
+  if (count < 0) begin
+    for (int other = 0; other < PARTS; other++) begin
+      if (settings_text(value, other) != settings_text(earlier, other)) begin
+        part = other;
+      end
+    end
+    fail($sformatf("APB reset %.1f ns after a write of %08h to %03h: partition %0d reads %s, expected %s or %s",
+                   offset_ns, data, address, part, settings_text(value, part), settings_text(earlier, part),
+                   settings_text(state_value[state_value.size() - 1], part)));
+  end
+  kept = count > 0;
+  $display("apb_reset: write to %03h cut %.1f ns after it completed, %s", address, offset_ns, kept ? "kept" : "lost");
+endtask
+
 // APB reset in mid-traffic
 task automatic run_apb_reset();
   int          written;
   int          dequeued;
   logic [31:0] value;
   logic [3:0]  bank;
+  bit          done;
+  bit          kept;
+  int          kept_count;
+  int          part;
+  real         offsets [12] = '{0.2, 0.8, 1.6, 2.4, 3.2, 4.0, 4.8, 5.6, 6.4, 8.0, 12.0, 30.0};
 
   reset_settings();
   traffic(400, 80, 80, 0, 15, 100, 5);
@@ -517,9 +606,44 @@ task automatic run_apb_reset();
 
       // a read in the first cycle after another reset
       repeat (40) @(negedge clk);
-      apb_reset_pulse(3);
+      apb_reset_pulse(RESET_MIN_CYCLES);
       apb_check(register_address(REG_FAIL_MASK, 0), "first read after APB reset");
       check_all_registers("after second APB reset");
+    end
+  join
+
+  // Every partition injects on its own data bank with no failed bank, so each
+  // returns its own wrong bytes and any change of its setting shows in its cells.
+  done = 1'b0;
+  kept_count = 0;
+  fork
+    while (!done) begin
+      traffic(40, 80, 80, 0, 15, 100, 5);
+    end
+    begin
+      for (int part = 0; part < PARTS; part++) begin
+        set_part(part, 10'd0, 1'b1, 4'(pick(0, 7)), random_pattern());
+      end
+      wait_in_force();
+
+      // presetn falls at offsets through the settings handshake
+      foreach (offsets[index]) begin
+        apb_reset_after_write(offsets[index] + 0.1 * real'(pick(0, 3)), kept);
+        kept_count += int'(kept);
+        repeat (pick(0, 20)) @(negedge clk);
+      end
+      $display("apb_reset: %0d of %0d cut writes kept", kept_count, $size(offsets));
+
+      // the handshake works again after the last cut
+      part = pick(0, PARTS - 1);
+      do begin
+        bank = pick(0, 7);
+      end while (bank == int'(register_file.inject_bank[part]) || register_file.mask[part] == 10'd1 << bank);
+      apb_write(register_address(REG_FAIL_MASK, part), {22'd0, 10'd1 << bank});
+      wait_in_force();
+      repeat (300) @(negedge clk);
+      check_all_registers("after cut settings writes");
+      done = 1'b1;
     end
   join
   drain_all();
@@ -546,7 +670,7 @@ task automatic both_resets(input int order);
           settings_reset('0);
           repeat (20) @(posedge clk);
           rst_n = 1'b1;
-          repeat (3) @(posedge pclk);
+          repeat (5) @(posedge pclk);
           #1.3;
           presetn = 1'b1;
           expect_closed = 1'b0;
@@ -560,7 +684,7 @@ task automatic both_resets(input int order);
           rst_n = 1'b0;
           repeat (3) @(posedge clk);
           expect_closed = 1'b1;
-          repeat (2) @(posedge pclk);
+          repeat (5) @(posedge pclk);
           #0.7;
           presetn = 1'b1;
           expect_closed = 1'b0;
@@ -606,7 +730,75 @@ task automatic both_resets(input int order);
   check_all_registers("after both resets");
 endtask
 
+// The core asks for the settings during its reset, and a write in the last cycles
+// of that reset starts a transfer of its own. presetn falls after_write_ns after the
+// write completes and rst_n rises overlap_ns later, so both resets meet while the
+// transfer is in flight, and the defaults must still win on both sides.
+task automatic both_resets_after_write(input real after_write_ns, input real overlap_ns);
+  bit          done;
+  int          queue;
+  int          part;
+  int          bank;
+  longint      done_before;
+  longint      fall_ps;
+
+  done = 1'b0;
+  fork
+    begin
+      @(negedge clk);
+      rst_n = 1'b0;
+      repeat (20) @(posedge clk);
+
+      part = pick(0, PARTS - 1);
+      do begin
+        bank = pick(0, 9);
+      end while (register_file.mask[part] == 10'd1 << bank);
+      done_before = apb_done_ps;
+      fork
+        apb_write(register_address(REG_FAIL_MASK, part), {22'd0, 10'd1 << bank});
+        begin
+          wait (apb_done_ps != done_before);
+          #(after_write_ns);
+          presetn = 1'b0;
+          fall_ps = now_ps();
+          expect_closed = 1'b1;
+          register_file = '0;
+          settings_reset('0);
+          #(overlap_ns);
+          rst_n = 1'b1;
+        end
+      join
+      while (now_ps() - fall_ps < longint'(real'(RESET_MIN_CYCLES) * PCLK_PERIOD_NS * 1000.0)) begin
+        @(posedge pclk);
+      end
+      @(posedge pclk);
+      #(real'(pick(5, 40)) * 0.1);
+      presetn = 1'b1;
+      expect_closed = 1'b0;
+      done = 1'b1;
+    end
+    begin
+      while (!done) begin
+        @(negedge clk);
+        offer_write(1'b1, pick(0, 15));
+        queue = pick_backlogged(0, 15);
+        offer_dequeue(1'b1, (queue < 0) ? pick(0, 15) : queue);
+      end
+    end
+    begin
+      @(posedge presetn);
+      apb_check(register_address(REG_FAIL_MASK, part), "first read after both resets");
+    end
+  join
+
+  wait_open(4000, "both resets");
+  check_all_registers("after both resets with a settings transfer in flight");
+endtask
+
 task automatic run_both_reset();
+  real after_write [7] = '{0.2, 0.5, 0.9, 1.4, 2.0, 4.0, 10.0};
+  real overlap [7] = '{0.4, 0.8, 1.2, 0.7, 2.0, 3.0, 10.0};
+
   for (int order = 0; order < 3; order++) begin
     $display("both_reset: order %0d", order);
     set_two_failed_each(1'b0);
@@ -614,6 +806,18 @@ task automatic run_both_reset();
     traffic(300, 80, 80, 0, 15, 100, 5);
     both_resets(order);
     traffic(400, 80, 80, 0, 15, 100, 5);
+    drain_all();
+    check_counters("after both resets");
+  end
+
+  foreach (after_write[index]) begin
+    $display("both_reset: presetn %.1f ns after a write in a core reset, rst_n %.1f ns later", after_write[index],
+             overlap[index]);
+    set_two_failed_each(1'b0);
+    wait_in_force();
+    traffic(150, 80, 80, 0, 15, 100, 5);
+    both_resets_after_write(after_write[index], overlap[index]);
+    traffic(200, 80, 80, 0, 15, 100, 5);
     drain_all();
     check_counters("after both resets");
   end

@@ -28,10 +28,13 @@ cell_t     stored [QUEUES][$];
 response_t pending [$];
 
 // The register file, and every setting it has sent with the completion time of
-// its write, oldest first.
+// its write and the time from which it is sure to be in force, oldest first.
 settings_t register_file = '0;
 settings_t state_value [$];
 longint    state_ps [$];
+longint    state_force_ps [$];
+
+localparam longint NEVER_PS = 64'sh3FFF_FFFF_FFFF_FFFF;
 
 // statistics since the run began
 int cells_written = 0;
@@ -64,13 +67,60 @@ endfunction
 function automatic void settings_reset(input settings_t value);
   state_value.delete();
   state_ps.delete();
+  state_force_ps.delete();
   state_value.push_back(value);
   state_ps.push_back(-64'sd1000000000000);
+  state_force_ps.push_back(-64'sd1000000000000);
 endfunction
 
 function automatic void settings_written(input longint done_ps);
   state_value.push_back(register_file);
   state_ps.push_back(done_ps);
+  state_force_ps.push_back(done_ps + in_force_ps());
+endfunction
+
+// A write that is not yet sure to be in force when presetn falls may be lost, so
+// it is no longer required until the reload shows whether the core took it.
+function automatic void settings_at_risk(input longint fall_ps);
+  for (int index = 0; index < state_value.size(); index++) begin
+    if (state_force_ps[index] > fall_ps) begin
+      state_force_ps[index] = NEVER_PS;
+    end
+  end
+endfunction
+
+// After the reload the registers must hold, whole, either the setting that was in
+// force when presetn fell or one written after it. Later ones are dropped, and the
+// core must use it from read_ps on. Returns how many writes at risk were kept, or
+// -1 when none matches.
+function automatic int settings_resolve(input settings_t value, input longint read_ps);
+  int base;
+  int found;
+  base = 0;
+  for (int index = 0; index < state_value.size(); index++) begin
+    if (state_force_ps[index] != NEVER_PS) begin
+      base = index;
+    end
+  end
+  found = -1;
+  for (int index = state_value.size() - 1; index >= base && found < 0; index--) begin
+    if (state_value[index] == value) begin
+      found = index;
+    end
+  end
+  if (found < 0) begin
+    return -1;
+  end
+  while (state_value.size() > found + 1) begin
+    void'(state_value.pop_back());
+    void'(state_ps.pop_back());
+    void'(state_force_ps.pop_back());
+  end
+  for (int index = base + 1; index <= found; index++) begin
+    state_force_ps[index] = read_ps;
+  end
+  register_file = value;
+  return found - base;
 endfunction
 
 function automatic int stored_total();
@@ -163,7 +213,7 @@ function automatic void check_cell(input response_t entry);
     if (state_ps[index] <= longint'(entry.accept_ps)) begin
       last = index;
     end
-    if (state_ps[index] + in_force_ps() <= longint'(entry.accept_ps)) begin
+    if (state_force_ps[index] <= longint'(entry.accept_ps)) begin
       first = index;
     end
   end

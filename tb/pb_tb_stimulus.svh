@@ -186,8 +186,12 @@ endtask
 task automatic apb_reset_pulse(input int cycles);
   @(negedge pclk);
   #(real'(pick(0, 40)) * 0.1);
+  apb_reset_hold(cycles);
+endtask
+
+// presetn low from now for cycles whole pclk periods and a random part of one more
+task automatic apb_reset_hold(input int cycles);
   presetn = 1'b0;
-  repeat (cycles) @(posedge pclk);
-  #(real'(pick(5, 40)) * 0.1);
+  #(real'(cycles) * PCLK_PERIOD_NS + real'(pick(5, 40)) * 0.1);
   presetn = 1'b1;
 endtask
