@@ -87,3 +87,21 @@ worst setup path runs through a hold buffer that drives 21 fF on its way to the 
      64.15 1153.97 ^ input573/Y (BUFx2_ASAP7_75t_R)
 
 Both are for the budget revision after the first flat run. p2 was not taken through the other sign-off items.
+
+Run p3
+======
+
+p3 runs the whole partition flow from synthesis with the 40% slew margin and the port-skew repair that moves every
+out-of-limit leaf in each round. Its tree step met setup (+1.2 ps), and its hold repair found 2,056 endpoints
+and stopped at -56.4 ps (``inject_pattern_q[48]`` scan input) with 3.3% more area. At global routing 1,596 hold
+misses remained, the worst -35.1 ps on ``wr_valid`` to ``bank_addr_q[0]``, where the same input also closes setup
+through the address select. The hold repair at global routing resized four cells and found nothing else to do, and the
+incremental route after it ended with one overflow (M3, x = 20 to 30 um, y = 40 to 50 um, on the bank data
+registers' nets), which stopped the flow (GRT-0116). The flow's own repair cannot settle an input whose minimum
+budget is 0 ps while its maximum leaves no room, so p3 waits on the budget revision as well.
+
+The batch repair left p3's worst port-register leaf at 57.3 ps from the mean (v9 at the top: 53.3 ps), against
+33.2 ps for p2 and 28.1 ps for v8 with one leaf a round. A leaf moved up past the mean keeps its place when it
+lands closer, and the BUFx2 put ahead of it in the next round then came out slower than the step it was meant to
+be, so that move was undone and the leaf frozen. The repair is back to one leaf a round (60 rounds in the
+partition, 20 at the top), as in p2 and v8.

@@ -149,3 +149,82 @@ and reached ``u_part3`` with a 1.25 ns edge::
 The partition's timing views give its pins no transition limit, so placement repair never saw the slow edge. The
 top SDC now sets the kit's 320 ps limit on every pin (f90faff). v6 was stopped in that repair (-215 ps after
 1,400 rounds); v7 takes the read port change and v8 starts from synthesis with the new limit.
+
+Runs v7 to v10
+==============
+
+v7 (a9beabc) takes the read port register off its clock gate; its placement predates the transition limit, which
+its tree step read again with the SDC. v8 (f90faff) starts from synthesis with the limit. v9 is v8's placement with
+the port-skew repair moving every out-of-limit leaf in each round, and v10 is v8's floorplan placed at a density
+of 0.45 instead of 0.55. All four use the e4302c9 partition's views. Figures are the flow's, at the slow corner
+for setup and both corners for hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Placed WNS
+     - Overflow at placement
+     - Setup after the tree
+     - Hold endpoints, buffers
+     - Port-register leaves
+   * - v7
+     - \-
+     - 0 after 19 rounds
+     - -56.5 ps, 840 endpoints (``rd_data``)
+     - 4,293, 8,514 (+5.8 ps)
+     - 38.5 ps
+   * - v8
+     - +0.3 ps, TNS 0
+     - 0
+     - -59.3 ps, 958 endpoints (``u_part3/wr_data``)
+     - 4,035, 11,102 (+10.0 ps)
+     - 28.1 ps
+   * - v9
+     - (v8)
+     - (v8)
+     - -56.2 ps, 900 endpoints (``rd_data``)
+     - 4,063, 11,040 (+10.0 ps)
+     - 53.3 ps
+   * - v10
+     - \-
+     - \-
+     - -123.4 ps, 849 endpoints (free lists)
+     - 5,819
+     - 53.7 ps
+
+The lower density spread the dequeue loop and lost 64 ps in it, so v10 was stopped after the tree. The batch
+repair of v9 and v10 left leaves further out than the one-leaf rounds of v8 (runs/part-route-3.rst), so the flow is
+back to one leaf a round. A late leaf whose parent is a clock gate cannot be moved up, so gated port registers
+depend on the gate's own tree.
+
+The read port's miss runs from ``rd_ready`` (375 ps outside) through the load enable to 512 register muxes. In
+v7 those registers were clocked 85 ps before the budget's reference register::
+
+                      375.0 1000.0 ^ input external delay
+     3   19.3  100.4   60.6 1151.5 v _51604_/Y (AO21x2_ASAP7_75t_L)
+     6   17.8   26.5   74.6 1226.1 v place10893/Y (BUFx12f_ASAP7_75t_L)
+                27.2    3.2 1373.4 ^ u_read_return.rd_data[233]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_L)
+                             -56.3   slack (VIOLATED)
+
+The write broadcast's miss into ``u_part3`` is against the partition view's setup arc at its ``wr_data`` pins,
+which includes the partition's own hold buffers on those inputs (the minimum input budget is 0 ps). Both wait on
+the budget revision.
+
+Global routing after the tree is the slowest step at the top. A three-round trial on v7's tree database overflowed
+by 6,905 (M4 3,616, M2 1,922, M6 1,217), over the link banks between the register files' tops and the partitions
+(y = 35 to 50 um, x = 90 to 140 um), and along the response bus where it found free tracks inside ``u_part1``'s
+abstract. Thirty rounds brought v7 to no overflow in about 45 minutes, and the repair that follows then ran for
+over an hour at global-routing parasitics (-197.6 ps, mostly the broadcast). None of v7 to v9 had finished global
+routing when this record was written.
+
+After thirty rounds of global routing on the tree databases, v7 had no overflow, while v8 ended with 65 (M4 50,
+M6 13) and v9 with 35 (M6 17, M4 13, M2 5), so the flow stopped both (GRT-0116)::
+
+    Total          5549614       1766045           31.82%             5 /  0 / 65
+
+The last overflows sit at x = 100 to 140 um, over and between the link banks, on the broadcast, the response
+chain and the queue manager's nets. The register files take M2 to M4 over 34 um of the strip's 70 um in those
+columns. Turning them by 90 degrees would block 8.4 um of height over a wider span instead, which leaves every
+column at least 61 um of free height; that is the next floorplan change to judge at global routing. v7's repair at
+global-routing parasitics was stopped at -196 ps after more than an hour, before detailed routing.

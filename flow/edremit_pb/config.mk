@@ -133,7 +133,7 @@ export HOLD_SLACK_MARGIN = 10
 # On the e4302c9 placement this took the worst leaf from 57 to 31 ps at the platform's clock wire estimate.
 export PORT_SKEW_LIMIT = 15
 export PORT_SKEW_DELAY = BUFx2_ASAP7_75t_L
-export PORT_SKEW_ROUNDS = 10
+export PORT_SKEW_ROUNDS = 20
 
 # Final report: M8 and M9 need a resistance for the grid analysis
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_rc.tcl

@@ -102,7 +102,7 @@ export HOLD_SLACK_MARGIN = 10
 # On the e4302c9 placement this took the worst leaf from 57 to 31 ps at the platform's clock wire estimate.
 export PORT_SKEW_LIMIT = 15
 export PORT_SKEW_DELAY = BUFx2_ASAP7_75t_L
-export PORT_SKEW_ROUNDS = 10
+export PORT_SKEW_ROUNDS = 60
 
 # Slew repair over-fixes by 40%. Global routing's estimate of a long net falls well short of the routed
 # wire: the mask registers' 53-load net passed repair with a 20% margin (p2) and read 363 ps against the

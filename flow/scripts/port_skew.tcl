@@ -4,8 +4,7 @@
 # far from it
 # loses hold or setup margin at its port. A leaf whose port registers come late by more than the limit
 # is fed from its parent's input instead, and one that comes early gets a delay cell ahead of it. A move
-# that leaves a leaf further from the mean is undone, and that leaf is left as it is. One that overshoots
-# but lands closer is kept, so a late leaf moved up can be delayed in a later round.
+# that overshoots the other way is undone.
 source [file join [file dirname [info script]] port_registers.tcl]
 
 proc port_skew_leaf_of {inst_name} {
@@ -54,95 +53,74 @@ proc port_skew_input_net {inst} {
   return [[$inst findITerm A] getNet]
 }
 
-proc port_skew_move {leaf deviation delay_master name} {
-  set block [ord::get_db_block]
-  set input [$leaf findITerm A]
-  set old_net [$input getNet]
-  if {$deviation > 0} {
-    set parent NULL
-    foreach iterm [$old_net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set parent [$iterm getInst]
-      }
-    }
-    if {$parent eq "NULL" || ![string match BUF* [[$parent getMaster] getName]]} {
-      return ""
-    }
-    $input disconnect
-    $input connect [port_skew_input_net $parent]
-    return [list promote $old_net]
-  }
-  set delay [odb::dbInst_create $block $delay_master $name]
-  set delay_net [odb::dbNet_create $block ${name}_net]
-  $delay_net setSigType CLOCK
-  [$delay findITerm A] connect $old_net
-  [$delay findITerm Y] connect $delay_net
-  $delay setLocation {*}[$leaf getLocation]
-  $delay setPlacementStatus PLACED
-  $input disconnect
-  $input connect $delay_net
-  return [list delay $old_net $delay]
-}
-
-proc port_skew_undo {leaf move} {
-  set input [$leaf findITerm A]
-  lassign $move kind old_net delay
-  $input disconnect
-  $input connect $old_net
-  if {$kind eq "delay"} {
-    set delay_net [[$delay findITerm Y] getNet]
-    odb::dbInst_destroy $delay
-    odb::dbNet_destroy $delay_net
-  }
-}
-
-# Each round moves every leaf that is out of the limit, one step, and undoes the moves that made it worse.
 proc port_skew_repair {limit delay_master_name rounds} {
   set block [ord::get_db_block]
   set registers [port_registers]
   set delay_master [[ord::get_db] findMaster $delay_master_name]
-  set frozen {}
+  set tried {}
   set delays 0
   for {set round 0} {$round < $rounds} {incr round} {
     estimate_parasitics -placement
-    set moves {}
+    set worst ""
     foreach entry [port_skew_leaves $registers] {
-      lassign $entry leaf_name deviation
-      if {[dict exists $frozen $leaf_name] || abs($deviation) <= $limit} {
+      lassign $entry leaf deviation
+      if {[dict exists $tried $leaf] || abs($deviation) <= $limit} {
         continue
       }
-      set leaf [$block findInst $leaf_name]
-      set move [port_skew_move $leaf $deviation $delay_master port_skew_delay$delays]
-      if {$move eq ""} {
-        dict set frozen $leaf_name 1
-        continue
+      if {$worst eq "" || abs($deviation) > abs([lindex $worst 1])} {
+        set worst $entry
       }
-      if {[lindex $move 0] eq "delay"} {
-        incr delays
-      }
-      dict set moves $leaf_name [list $deviation $move]
     }
-    if {[dict size $moves] == 0} {
+    if {$worst eq ""} {
       break
     }
-    global_connect
-    estimate_parasitics -placement
-    set after {}
-    foreach entry [port_skew_leaves $registers] {
-      dict set after {*}$entry
-    }
-    set kept 0
-    dict for {leaf_name entry} $moves {
-      lassign $entry deviation move
-      set now [dict get $after $leaf_name]
-      if {abs($now) >= abs($deviation)} {
-        port_skew_undo [$block findInst $leaf_name] $move
-        dict set frozen $leaf_name 1
-      } else {
-        incr kept
+    lassign $worst leaf_name deviation
+    set leaf [$block findInst $leaf_name]
+    set input [$leaf findITerm A]
+    set old_net [$input getNet]
+    if {$deviation > 0} {
+      set parent NULL
+      foreach iterm [$old_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set parent [$iterm getInst]
+        }
       }
+      if {$parent eq "NULL" || ![string match BUF* [[$parent getMaster] getName]]} {
+        dict set tried $leaf_name 1
+        continue
+      }
+      $input disconnect
+      $input connect [port_skew_input_net $parent]
+    } else {
+      set delay [odb::dbInst_create $block $delay_master port_skew_delay$delays]
+      set delay_net [odb::dbNet_create $block port_skew_delay${delays}_net]
+      $delay_net setSigType CLOCK
+      [$delay findITerm A] connect $old_net
+      [$delay findITerm Y] connect $delay_net
+      $delay setLocation {*}[$leaf getLocation]
+      $delay setPlacementStatus PLACED
+      $input disconnect
+      $input connect $delay_net
+      incr delays
     }
-    puts [format "port_skew: round %d, %d leaves moved, %d kept" $round [dict size $moves] $kept]
+    estimate_parasitics -placement
+    set after [lindex [lsearch -exact -inline -index 0 [port_skew_leaves $registers] $leaf_name] 1]
+    puts [format "port_skew: %s from %+.1f to %+.1f ps" $leaf_name $deviation $after]
+    if {abs($after) >= abs($deviation) || ($deviation > 0 && $after < -$limit)} {
+      if {$deviation > 0} {
+        $input disconnect
+        $input connect $old_net
+      } else {
+        $input disconnect
+        $input connect $old_net
+        incr delays -1
+        set delay [$block findInst port_skew_delay$delays]
+        set delay_net [[$delay findITerm Y] getNet]
+        odb::dbInst_destroy $delay
+        odb::dbNet_destroy $delay_net
+      }
+      dict set tried $leaf_name 1
+    }
   }
   global_connect
   estimate_parasitics -placement
