@@ -306,8 +306,11 @@ and the data flops have no reset. The acknowledge is a chain of plain flops with
 a handshake halfway, and a bundle that arrives during a core reset is simply asked for again. A second handshake
 repeats without end and brings back the error counters, the core's settings and its valid flag. After a core reset
 the core requests the settings. After an APB reset the register file reloads from the second handshake, and when
-neither side is valid it loads the defaults and sends them. It waits for the second snapshot after the reset,
-because an acknowledge left over from before the reset can complete the first one with old data. The descriptor
+neither side is valid it loads the defaults and sends them. It takes the first snapshot after the reset. The core
+answers within a few ``clk`` cycles and the reset lasts at least five ``pclk`` cycles, so no acknowledge from before
+the reset is still on its way. A settings write cut by the reset may or may not have reached the core, and the
+reload then reads whichever the core holds. The ``clk`` domain sees the APB reset through a synchronizer of its own,
+which holds its side of the settings handshake clear while ``presetn`` is low. The descriptor
 stages have no reset, so the bus keeps its latency through any reset.
 
 Memories

@@ -259,9 +259,10 @@ module pb_apb_regs
   assign snap_done = snap_req & snap_ack_sync;
 
   // The reload reads core_bundle directly. The core answers a request within a few
-  // clk cycles, well inside the two pclk cycles of the shortest APB reset, so no
-  // acknowledge from before the reset is still on its way, a settings transfer cut
-  // by the reset has already landed, and no new one starts until p_valid is set.
+  // clk cycles, well inside the five pclk cycles of the shortest APB reset, so no
+  // acknowledge from before the reset is still on its way. A settings transfer cut
+  // by the reset may or may not have landed, and the reload reads whichever the core
+  // holds. No new transfer starts until p_valid is set.
   assign reload = snap_done & !p_valid;
 
   always_ff @(posedge pclk) begin
