@@ -7,15 +7,16 @@ buffer writes one cell and reads one cell every cycle with two banks failed in e
 the partitions holds write steering, the queue manager with its head, tail and link tables, four free lists, the
 read return and an APB register file.
 
-![Top level placed (d8f09dd, run top-place-2 v3): four partitions above the 70 um strip, register files along the south edge](doc/images/edremit_pb_placed.png)
+![Top level placed (f90faff, run v8): four partitions above the 70 um strip, register files along the south edge](doc/images/edremit_pb_placed.png)
 
 The partition alone, placed (04b25eb): [doc/images/pb_partition_placed.png](doc/images/pb_partition_placed.png).
 
 ## Status
 
-The partition is taken through the whole flow to GDS and sign-off, and the top through its clock tree, with its
-global routing still converging. Nothing is signed off. Each figure names its run (runs/) and commit. The bench figures come from
-`signoff run --only lock,design,bench,coverage,mutants` at c7529c3 and pass again on every later commit in CI.
+The partition is taken through the whole flow to GDS and sign-off, and the top through placement, its clock tree
+and into global routing. Nothing is signed off. Each figure names its run (runs/) and commit. The bench figures
+come from `signoff run --only lock,design,bench,coverage,mutants` at c7529c3 and pass again on every later commit
+in CI.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -23,38 +24,47 @@ global routing still converging. Nothing is signed off. Each figure names its ru
 | Read throughput, two failed banks per partition | 100% | 100% | bench `workload` |
 | Read latency, dequeue accepted to cell out | at most 12 cycles | 11 cycles | bench, every run |
 | Partition cells (estimate) | about 26,000 | 16,619 after synthesis at RECON_LANES 8 (25,041 routed) | runs/part-route-2.rst (e4302c9) |
-| Top's own cells (estimate) | about 16,000 | 44,530 after synthesis | runs/top-place-2.rst (d8f09dd) |
+| Top's own cells (estimate) | about 16,000 | 44,515 after synthesis | runs/top-route-1.rst (v8, f90faff) |
 | Partition utilization at floorplan | 52% | 52.0% (55.9% routed, die 84.078 x 237.6 um) | runs/part-route-2.rst (e4302c9) |
-| Channels between partitions | at most 10 um | 5.112 um (8.208 um to the die edges) | top run v4 (a8f4b47) |
+| Channels between partitions | at most 10 um | 5.112 um (8.208 um to the die edges) | top runs v4 to v8 |
 | Partition placed timing, slow corner | WNS within about -42 ps | met, no setup violation after placement repair | runs/part-route-1.rst |
-| Top placed timing, slow corner | WNS within about -42 ps | +12.1 ps, TNS 0 | runs/top-place-2.rst (v3, d8f09dd) |
-| Top global route at placement | no overflow | 1,906 (open) | runs/top-place-2.rst (v3) |
+| Top placed timing, slow corner | WNS within about -42 ps | +0.3 ps, TNS 0 | runs/top-route-1.rst (v8, f90faff) |
+| Top global route at placement | no overflow | 0 | runs/top-route-1.rst (v6 to v8) |
 | Partition DRC, LVS, antennas | clean | pass | signoff, runs/part-route-2.rst (e4302c9) |
-| Partition sign-off timing, SS setup / FF hold | met | -90.4 ps / -26.4 ps (open, port registers) | signoff, runs/part-route-2.rst (e4302c9) |
+| Partition sign-off timing, SS setup / FF hold | met | -90.4 ps / -26.4 ps (e4302c9); -53.6 ps / -34.8 ps with the new tree and slew margin (p2), both on input ports | signoff, runs/part-route-2.rst, runs/part-route-3.rst |
+| Partition port-register skew | within 41.7 ps | 56.0 ps (e4302c9); 34.6 ps (p2) | signoff clocks, runs/part-route-3.rst |
+| Partition slew at SS | 320 ps | 386 ps on 82 pins (e4302c9); 363 ps on 45 pins (p2) | signoff electrical, runs/part-route-3.rst |
 | Partition static IR drop | 0.5% share of 3% | 0.30% | signoff, runs/part-route-2.rst (e4302c9) |
+| Top setup after the clock tree, slow corner | met | -59.3 ps, 958 endpoints (into the far partitions and the read port) | runs/top-route-1.rst (v8) |
 | Mutants, both levels | signoff bars | pass (partition 29 of 30 and 20 of 20, top 27 of 30 and 19 of 20) | signoff mutants, CI |
-| Coverage, both levels | 90% lines and branches | 100% and 100% at both levels | signoff coverage, CI |
+| Coverage, both levels | 90% lines and branches | top 100% and 99.5% (the `else` of a simulation-only reset check in the read return is never reached), partition 100% and 100% | signoff coverage, CI |
 | SLVT share per level | at most 35% | 0% (LVT and RVT only) | flow settings, scripts/figures.sh |
 | Partition gate-level runs, synthesized and final netlists | pass | pass from random and all-ones starts | signoff gatesim (e4302c9 netlist) |
 | Flat timing, top IR drop, top DRC and LVS | met | not run yet | |
 
 What is closed: the specification (doc/), the reference model and its vectors, the two Murphi models (make model),
 the RTL of both levels, the self-checking bench with its twelve runs and coverage in CI, the partition flow to GDS
-with its hand-off views (make pb_partition-views), the top flow through placement, and the CI below.
+with its hand-off views (make pb_partition-views, which also writes the port registers' mean clock arrival for the
+top's tree), the top flow through placement with no global-route overflow, the top's clock tree in branches
+balanced to the partitions' insertion delay, and the CI below.
 
-What is open: the partition's port-register timing (hold against the 0 ps minimum input budget, and the skew
-of port registers on long leaf nets), its slew on 82 pins, the top's global-route overflow around the dequeue
-loop, the top's clock tree (runs/top-place-2.rst, run v4), the top's routing and sign-off, flat timing
-(scripts/flat_timing.sh, run on trial inputs only), the port budget revision, and RTL freeze. Every open
-sign-off item is listed in signoff/pending with its figure.
+What is open: the partition's timing on its input ports (setup on `wr_data`, hold on `wr_valid`, both set by the
+0 ps minimum and 550 ps maximum input budgets, which the revision after the first flat run is for) and its slew
+(the repair margin is now 40%); the top's global routing after the tree, which still overflows over the link
+banks after thirty rounds (65 in v8, 35 in v9; runs/top-route-1.rst); the top's setup after the tree (the write
+broadcast into `u_part3`, which waits on the same revision, and the read port's enable from `rd_ready`); the
+top's routing, GDS and sign-off; flat timing (scripts/flat_timing.sh, run on trial inputs only); the port budget
+revision (scripts/budget_revision.py and make pb_partition-port-slack are ready for it) and the partition rebuild
+after it; and RTL freeze. Every open sign-off item is listed in signoff/pending with its figure.
 
 Mutant survivors, each with the reason no bench check catches it: at the top, the ingress start-field enable
 (only read with the valid), `rd_end` in the reset branch of the read port register (the field is free while
 `rd_valid` is 0), free list 3's register file write enable (it writes only a slot that is free and rewritten
 before use) and u_part0's reset register (its stray response is dropped by the read return, which is still in
-reset), and the second stage of the APB reset's synchronizer in the clk domain stuck at 1 (no bench run asserts
-`presetn` while a settings transfer is in flight, so it still needs a better test); in the partition, `out_valid` of the descriptor stage inverted (the mutant sits in all four copies,
-whose inversions cancel at the top's port).
+reset); in the partition, `out_valid` of the descriptor stage inverted (the mutant sits in all four copies, whose
+inversions cancel at the top's port). The APB reset synchronizer's second stage in the clk domain stuck at 1 is
+now caught by the `both_reset` run, which holds both resets low while a settings transfer is in flight, but only
+at its tightest timing (write, `presetn` and `rst_n` within about 2 ns).
 
 Own checks beside sign-off: `tests/scan/run.sh LEVEL ODB` traces and shifts every scan chain (passes on the
 routed partition; the top's chains shift, and its ten pb_sync flops are off the chains as the plan states),
@@ -86,7 +96,7 @@ The test command, which CI runs through `.ci/run`:
 
     make test
 
-It takes about 10 minutes on this machine (a3fe805). It runs the reference model's self-check and pytest, the unit
+It takes about 10 minutes on this machine (a34a4b4). It runs the reference model's self-check and pytest, the unit
 tests, `signoff run --only lock,design,bench,coverage` and `--only mutants` at both levels, and beside them the
 partition flow through global placement with the floorplan and scan check and `signoff run --early` on the placed
 partition, and the top's synthesis with `signoff run --early` on its netlist.
