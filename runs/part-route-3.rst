@@ -105,3 +105,40 @@ The batch repair left p3's worst port-register leaf at 57.3 ps from the mean (v9
 lands closer, and the BUFx2 put ahead of it in the next round then came out slower than the step it was meant to
 be, so that move was undone and the leaf frozen. The repair is back to one leaf a round (60 rounds in the
 partition, 20 at the top), as in p2 and v8.
+
+Run p4
+======
+
+p4 takes p3's placement through the tree with the one-leaf repair, and through routing, GDS and a whole
+``signoff run`` (``-D part=...p4``). It is this commit's flow end to end and is now the partition's base run,
+whose views the next top run reads (``pb_partition_slow.latency`` 332.2 ps). The e4302c9 run is kept aside.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off item
+     - e4302c9
+     - p4
+   * - Setup, SS
+     - -90.4 ps, 306 endpoints
+     - -74.3 ps, 97 endpoints (``wr_data`` to ``wr_data_q``)
+   * - Hold, FF
+     - -26.4 ps, 40 endpoints
+     - -16.4 ps, 69 endpoints (a scan input after ``wr_data_q``)
+   * - Port-register skew (limit 41.7 ps)
+     - 56.0 ps, fail
+     - 37.7 ps, pass
+   * - Slew over 320 ps, SS
+     - 82 pins, 386 ps
+     - 1 pin, 327.5 ps
+   * - Static IR drop (limit 0.5%)
+     - 0.30%
+     - 0.31%
+   * - DRC, LVS, antennas, equivalence, crossings, grid, power
+     - pass
+     - pass
+   * - Routed cells, utilization
+     - 25,041, 56.3%
+     - 25,577, 56.7%
+
+Sign-off's verdict: 24 passed; open: slack, electrical and record, each with its row in signoff/pending.

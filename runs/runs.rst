@@ -151,6 +151,66 @@ after synthesis, macros aside. A dash means the run did not reach the stage that
      - 0 placed, 0 after the tree
      - \-
      - 44,515 cells
+   * - top-route-1 v7
+     - a9beabc
+     - edremit_pb
+     - global routing, repair stopped
+     - -56.5 after the tree; -196 at global routing
+     - -3.2 after the tree
+     - +5.8 after the tree (8,514 hold buffers)
+     - 0 placed; 0 after the tree (30 rounds)
+     - \-
+     - \-
+   * - top-route-1 v8
+     - f90faff
+     - edremit_pb
+     - global routing, stopped with overflow
+     - +0.3 placed; -59.3 after the tree
+     - 0 placed; -4.3 after the tree
+     - +10.0 after the tree (11,102 hold buffers)
+     - 0 placed; 65 after the tree (30 rounds)
+     - \-
+     - 44,515 cells
+   * - top-route-1 v9
+     - v8 placement, batch port skew
+     - edremit_pb
+     - global routing, stopped with overflow
+     - -56.2 after the tree
+     - -3.0 after the tree
+     - +10.0 after the tree (11,040 hold buffers)
+     - 35 after the tree (30 rounds)
+     - \-
+     - \-
+   * - top-route-1 v10
+     - v8 floorplan, density 0.45
+     - edremit_pb
+     - clock tree, stopped
+     - -123.4 after the tree
+     - -4.9 after the tree
+     - \-
+     - \-
+     - \-
+     - \-
+   * - part-route-3 p3
+     - 19e37d7 SDC, batch port skew
+     - pb_partition
+     - global routing, stopped with overflow
+     - +1.2 after the tree
+     - \-
+     - -35.1 at global routing
+     - 1 after repair
+     - \-
+     - \-
+   * - part-route-3 p4
+     - a34a4b4
+     - pb_partition
+     - sign-off
+     - -74.3 (sign-off)
+     - -1.3 (flow)
+     - -16.4 (sign-off, FF)
+     - 0
+     - 0
+     - 25,577 routed cells, 56.7%
 
 Records of the runs above: `part-synth.rst <part-synth.rst>`_, `part-place-1.rst <part-place-1.rst>`_,
 `top-place-1.rst <top-place-1.rst>`_, `part-route-1.rst <part-route-1.rst>`_, `part-route-2.rst <part-route-2.rst>`_ and

@@ -13,8 +13,8 @@ The partition alone, placed (04b25eb): [doc/images/pb_partition_placed.png](doc/
 
 ## Status
 
-The partition is taken through the whole flow to GDS and sign-off, and the top through placement, its clock tree
-and into global routing. Nothing is signed off. Each figure names its run (runs/) and commit. The bench figures
+The partition is taken through the whole flow to GDS and sign-off (run p4 at a34a4b4 is its base run), and the
+top through placement, its clock tree and into global routing. Nothing is signed off. Each figure names its run (runs/) and commit. The bench figures
 come from `signoff run --only lock,design,bench,coverage,mutants` at c7529c3 and pass again on every later commit
 in CI.
 
@@ -23,18 +23,18 @@ in CI.
 | Write throughput, two failed banks per partition | 100% | 100% | bench `workload` |
 | Read throughput, two failed banks per partition | 100% | 100% | bench `workload` |
 | Read latency, dequeue accepted to cell out | at most 12 cycles | 11 cycles | bench, every run |
-| Partition cells (estimate) | about 26,000 | 16,619 after synthesis at RECON_LANES 8 (25,041 routed) | runs/part-route-2.rst (e4302c9) |
+| Partition cells (estimate) | about 26,000 | 16,619 after synthesis at RECON_LANES 8 (25,577 routed) | runs/part-route-3.rst (p4, a34a4b4) |
 | Top's own cells (estimate) | about 16,000 | 44,515 after synthesis | runs/top-route-1.rst (v8, f90faff) |
-| Partition utilization at floorplan | 52% | 52.0% (55.9% routed, die 84.078 x 237.6 um) | runs/part-route-2.rst (e4302c9) |
+| Partition utilization at floorplan | 52% | 52.0% (56.7% routed, die 84.078 x 237.6 um) | runs/part-route-3.rst (p4, a34a4b4) |
 | Channels between partitions | at most 10 um | 5.112 um (8.208 um to the die edges) | top runs v4 to v8 |
 | Partition placed timing, slow corner | WNS within about -42 ps | met, no setup violation after placement repair | runs/part-route-1.rst |
 | Top placed timing, slow corner | WNS within about -42 ps | +0.3 ps, TNS 0 | runs/top-route-1.rst (v8, f90faff) |
 | Top global route at placement | no overflow | 0 | runs/top-route-1.rst (v6 to v8) |
-| Partition DRC, LVS, antennas | clean | pass | signoff, runs/part-route-2.rst (e4302c9) |
-| Partition sign-off timing, SS setup / FF hold | met | -90.4 ps / -26.4 ps (e4302c9); -53.6 ps / -34.8 ps with the new tree and slew margin (p2), both on input ports | signoff, runs/part-route-2.rst, runs/part-route-3.rst |
-| Partition port-register skew | within 41.7 ps | 56.0 ps (e4302c9); 34.6 ps (p2) | signoff clocks, runs/part-route-3.rst |
-| Partition slew at SS | 320 ps | 386 ps on 82 pins (e4302c9); 363 ps on 45 pins (p2) | signoff electrical, runs/part-route-3.rst |
-| Partition static IR drop | 0.5% share of 3% | 0.30% | signoff, runs/part-route-2.rst (e4302c9) |
+| Partition DRC, LVS, antennas | clean | pass | signoff, runs/part-route-3.rst (p4, a34a4b4) |
+| Partition sign-off timing, SS setup / FF hold | met | -74.3 ps (97 endpoints, input ports) / -16.4 ps (69 endpoints, scan inputs); e4302c9 had -90.4 / -26.4 | signoff, runs/part-route-3.rst (p4, a34a4b4) |
+| Partition port-register skew | within 41.7 ps | 37.7 ps, pass (e4302c9 had 56.0) | signoff clocks, runs/part-route-3.rst (p4, a34a4b4) |
+| Partition slew at SS | 320 ps | 327.5 ps on 1 pin (e4302c9 had 82 pins at 386 ps) | signoff electrical, runs/part-route-3.rst (p4, a34a4b4) |
+| Partition static IR drop | 0.5% share of 3% | 0.31% | signoff, runs/part-route-3.rst (p4, a34a4b4) |
 | Top setup after the clock tree, slow corner | met | -59.3 ps, 958 endpoints (into the far partitions and the read port) | runs/top-route-1.rst (v8) |
 | Mutants, both levels | signoff bars | pass (partition 29 of 30 and 20 of 20, top 27 of 30 and 19 of 20) | signoff mutants, CI |
 | Coverage, both levels | 90% lines and branches | top 100% and 99.5% (the `else` of a simulation-only reset check in the read return is never reached), partition 100% and 100% | signoff coverage, CI |
@@ -48,9 +48,8 @@ with its hand-off views (make pb_partition-views, which also writes the port reg
 top's tree), the top flow through placement with no global-route overflow, the top's clock tree in branches
 balanced to the partitions' insertion delay, and the CI below.
 
-What is open: the partition's timing on its input ports (setup on `wr_data`, hold on `wr_valid`, both set by the
-0 ps minimum and 550 ps maximum input budgets, which the revision after the first flat run is for) and its slew
-(the repair margin is now 40%); the top's global routing after the tree, which still overflows over the link
+What is open: the partition's timing on its input ports (setup on `wr_data`, set by the 550 ps maximum input
+budget, which the revision after the first flat run is for), hold on some scan inputs, and one pin's slew; the top's global routing after the tree, which still overflows over the link
 banks after thirty rounds (65 in v8, 35 in v9; runs/top-route-1.rst); the top's setup after the tree (the write
 broadcast into `u_part3`, which waits on the same revision, and the read port's enable from `rd_ready`); the
 top's routing, GDS and sign-off; flat timing (scripts/flat_timing.sh, run on trial inputs only); the port budget
