@@ -66,7 +66,7 @@ now caught by the `both_reset` run, which holds both resets low while a settings
 at its tightest timing (write, `presetn` and `rst_n` within about 2 ns).
 
 Own checks beside sign-off: `tests/scan/run.sh LEVEL ODB` traces and shifts every scan chain (passes on the
-routed partition; the top's chains shift, and its ten pb_sync flops are off the chains as the plan states),
+routed partition, run p4: six chains, 540 shifts; the top's chains shift, and its ten pb_sync flops are off the chains as the plan states),
 `tests/xprop/run.sh` runs both synthesized levels from unknown state in Icarus (passes at a3fe805: no unknown
 control output in 2,395 clk cycles after both resets at their five-cycle minimum), `scripts/flat_timing.sh` and `scripts/figures.sh`.
 
