@@ -49,8 +49,9 @@ runs are the ``+test=NAME`` runs of the top-level testbench, and an item marked 
      - With the response select at the east end, three 514-bit responses and the 521-bit write bus pass the west
        edge of ``u_part3``, 94% of the strip's M4 and M6 tracks and 104% over the two-port macros.
      - serious
-     - The responses merge in an OR chain along the strip, and the strip grows to 70 um.
-     - top global route without overflow (planned)
+     - The responses merge in an OR chain along the strip, and the strip grows to 70 um, then to 80 um once the
+       clock tree and hold buffers were in.
+     - top global route after the tree: 65 overflow at 70 um (v8), none at 80 um (v12)
    * - R6
      - ``rst_n`` falls just before an edge while the registered ``wr_ready`` is still high, so a cell is accepted
        as the input register resets. ``pready`` is high two ``pclk`` edges before the register file leaves reset.

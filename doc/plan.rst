@@ -404,14 +404,20 @@ converge on the decoder and for the feedthrough. The final outline is fixed at R
 Top outline and strip
 ---------------------
 
-The top strip is 70 um tall, and its height is set by routing, not by area. Along the strip run the write data to
+The top strip is 80 um tall, and its height is set by routing, not by area. Along the strip run the write data to
 the partitions (about 521 wires with the requests) and the merged response (about 514 wires), on the horizontal
 layers M4 and M6. A 70 um strip offers 70 / 0.048 = 1,458 tracks on M4 and 70 / 0.064 = 1,093 on M6, 2,551 in all,
 so the two buses take about 41% before the power straps are counted. The OR chain is what makes this fit, because
 with the select at the east end three responses and the write bus would pass the west edge of ``u_part3``.
 
+The 70 um of the first estimate placed without overflow, but after the clock tree and hold repair (about 11,000
+buffers, most of them on the input ports at the west end) global routing still overflowed above the link banks,
+where the register files take M2 to M4 over 34 um of the strip's height (run v8). With 80 um the same
+netlist routed globally without overflow in its first rounds (run v12). The extra 10 um adds 208 tracks on M4 and
+156 on M6 in every column.
+
 The channels between partitions are 5 um, against a limit of 10 um. With partitions about 90 um wide the block is
-about 4 x 90 + 3 x 5 = 375 um wide plus its edge margins, and 70 + 235 = 305 um tall. The strip's macros take 6 x 8.36 x 28.0 + 4 x 8.36 x 33.6 = 1,404 + 1,124 = 2,528 um2. The top's own cells will likely
+about 4 x 90 + 3 x 5 = 375 um wide plus its edge margins, and 80 + 235 = 315 um tall. The strip's macros take 6 x 8.36 x 28.0 + 4 x 8.36 x 33.6 = 1,404 + 1,124 = 2,528 um2. The top's own cells will likely
 come out above the estimate of 16,000, because the return buffer alone is about 11 x 530 = 5,800 flops. Even at
 twice the estimate the strip stays near a third utilized.
 
