@@ -412,8 +412,8 @@ with the select at the east end three responses and the write bus would pass the
 
 The 70 um of the first estimate placed without overflow, but after the clock tree and hold repair (about 11,000
 buffers, most of them on the input ports at the west end) global routing still overflowed above the link banks,
-where the register files take M2 to M4 over 34 um of the strip's height (run v8). With 80 um the same
-netlist routed globally without overflow in its first rounds (run v12). The extra 10 um adds 208 tracks on M4 and
+where the register files take M2 to M4 over 34 um of the strip's height (65 after thirty rounds in run v8, 46 in v11). With 80 um the same
+netlist routed globally without overflow after 8 of the 30 extra rounds (run v12). The extra 10 um adds 208 tracks on M4 and
 156 on M6 in every column.
 
 The channels between partitions are 5 um, against a limit of 10 um. With partitions about 90 um wide the block is

@@ -65,7 +65,7 @@ export SYNTH_CANONICALIZE_TCL = $(TOP_FLOW)/canonicalize.tcl
 # descriptor stage columns at both ends, and the strip of top logic and register files below.
 export PRE_FLOORPLAN_TCL = $(TOP_FLOW)/outline.tcl
 export TOP_MARGIN = 2.16
-# At 70 um the strip overflowed in global routing after the tree, above the link banks (v8: 65 after 30 rounds).
+# At 70 um the strip overflowed in global routing after the tree, above the link banks (v8: 65 after 30 rounds; v11: 46).
 export TOP_STRIP = 80
 export TOP_CHANNEL = 5
 export TOP_END_COLUMN = 6
