@@ -29,6 +29,8 @@ ifneq ($(wildcard $(PART_VIEWS)/pb_partition.lef),)
 PART_LEF = $(PART_VIEWS)/pb_partition.lef
 PART_SLOW_LIB = $(PART_VIEWS)/pb_partition_slow.lib
 PART_FAST_LIB = $(PART_VIEWS)/pb_partition_fast.lib
+# The partition's layout, merged into the top's GDS
+export ADDITIONAL_GDS = $(PART_VIEWS)/6_final.gds
 else
 # The front end elaborates the whole partition before it makes it a black box, so it reads all of its
 # RTL, and the bank macro's Liberty.

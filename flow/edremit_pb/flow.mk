@@ -20,7 +20,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
            PART_VIEWS=$(PART_VIEWS)
 
 .PHONY: edremit_pb-views edremit_pb-synth edremit_pb-netlist edremit_pb-floorplan edremit_pb-place edremit_pb-cts \
-        edremit_pb-route edremit_pb-final edremit_pb-bumps edremit_pb-congestion \
+        edremit_pb-grt edremit_pb-route edremit_pb-final edremit_pb-bumps edremit_pb-congestion \
         edremit_pb-early edremit_pb-timing edremit_pb-picture edremit_pb-ci edremit_pb-clean
 
 # The top needs the partition's abstract and its slow and fast timing views
@@ -41,6 +41,10 @@ edremit_pb-place: edremit_pb-views
 
 edremit_pb-cts: edremit_pb-views
 	$(TOP_ORFS) cts
+
+# Global route alone, so that detailed routing can run at another thread count
+edremit_pb-grt: edremit_pb-views
+	$(TOP_ORFS) grt
 
 edremit_pb-route: edremit_pb-views
 	$(TOP_ORFS) route
@@ -91,3 +95,27 @@ edremit_pb-clean:
 	       $(TOP_WORK)/logs/asap7/edremit_pb/$(TOP_VARIANT) \
 	       $(TOP_WORK)/reports/asap7/edremit_pb/$(TOP_VARIANT) \
 	       $(TOP_WORK)/objects/asap7/edremit_pb/$(TOP_VARIANT)
+
+# Timing ECO on a routed variant, into TOP_VARIANT, with the partition's script (see flow/pb_partition/flow.mk).
+# The top's setup misses are its own paths, so its repair takes setup as well as hold.
+TOP_ECO_SOURCE ?= base
+TOP_ECO_SIGNOFF ?=
+TOP_ECO_REPAIR ?= -setup -hold
+TOP_ECO_HOLD_MARGIN ?= 5
+TOP_ECO_SLEW_MARGIN ?= 5
+TOP_ECO_REROUTE ?= all
+TOP_ECO_FROM = $(TOP_WORK)/results/asap7/edremit_pb/$(TOP_ECO_SOURCE)
+TOP_ECO_SPEF_SLOW = $(if $(TOP_ECO_SIGNOFF),$(abspath $(TOP_ECO_SIGNOFF))/parasitics/SS.spef,$(TOP_ECO_FROM)/6_final.spef)
+TOP_ECO_SPEF_FAST = $(if $(TOP_ECO_SIGNOFF),$(abspath $(TOP_ECO_SIGNOFF))/parasitics/FF.spef,$(TOP_ECO_FROM)/6_final.spef)
+
+.PHONY: edremit_pb-eco
+edremit_pb-eco: edremit_pb-views
+	@test "$(TOP_VARIANT)" != "$(TOP_ECO_SOURCE)" || { echo "edremit_pb-eco: TOP_VARIANT must differ from $(TOP_ECO_SOURCE)"; exit 1; }
+	mkdir -p $(TOP_RESULTS)
+	cp -p $(TOP_ECO_FROM)/1_2_yosys.v $(TOP_ECO_FROM)/1_2_yosys.sdc $(TOP_RESULTS)/
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	  ECO_SOURCE=$(TOP_ECO_FROM) ECO_SPEF_SLOW=$(TOP_ECO_SPEF_SLOW) ECO_SPEF_FAST=$(TOP_ECO_SPEF_FAST) \
+	  ECO_REPAIR='$(TOP_ECO_REPAIR)' ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
+	  ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(TOP_ECO_SLEW_MARGIN) ECO_REROUTE=$(TOP_ECO_REROUTE)
+	$(TOP_ORFS) do-6_report do-gds
+	cp -p $(TOP_RESULTS)/6_1_fill.sdc $(TOP_RESULTS)/6_final.sdc

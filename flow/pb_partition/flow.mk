@@ -77,3 +77,31 @@ pb_partition-port-slack:
 	  $(PART_ORFS) run RUN_SCRIPT=$(PART_ROOT)/scripts/port_slack.tcl RUN_LOG_NAME_STEM=port_slack_$$corner \
 	    CORNERS=$$corner PORT_SLACK_CSV=$(PART_WORK)/port_slack_$(PART_VARIANT)_$$corner.csv || exit 1; \
 	done
+
+# Timing ECO on a routed variant, into PART_VARIANT: repair with extracted parasitics of each corner, route
+# the changed nets, then ORFS's final report and GDS. Sign-off's parasitics are read when PART_ECO_SIGNOFF
+# names its output folder, else the source's own 6_final.spef, which is the same extraction.
+# The session reads the source's slack within 1 ps of sign-off, so the margins only cover the estimated
+# wires of the changed nets. Setup waits on the port budget revision: every setup miss at SS is an input
+# path, and a setup pass on the base run sped up the same inputs and took hold at FF from -12.3 to -19.1 ps.
+PART_ECO_SOURCE ?= base
+PART_ECO_SIGNOFF ?=
+PART_ECO_REPAIR ?= -hold
+PART_ECO_HOLD_MARGIN ?= 5
+PART_ECO_SLEW_MARGIN ?= 5
+PART_ECO_REROUTE ?= all
+PART_ECO_FROM = $(PART_WORK)/results/asap7/pb_partition/$(PART_ECO_SOURCE)
+PART_ECO_SPEF_SLOW = $(if $(PART_ECO_SIGNOFF),$(abspath $(PART_ECO_SIGNOFF))/parasitics/SS.spef,$(PART_ECO_FROM)/6_final.spef)
+PART_ECO_SPEF_FAST = $(if $(PART_ECO_SIGNOFF),$(abspath $(PART_ECO_SIGNOFF))/parasitics/FF.spef,$(PART_ECO_FROM)/6_final.spef)
+
+.PHONY: pb_partition-eco
+pb_partition-eco:
+	@test "$(PART_VARIANT)" != "$(PART_ECO_SOURCE)" || { echo "pb_partition-eco: PART_VARIANT must differ from $(PART_ECO_SOURCE)"; exit 1; }
+	mkdir -p $(PART_RESULTS)
+	cp -p $(PART_ECO_FROM)/1_2_yosys.v $(PART_ECO_FROM)/1_2_yosys.sdc $(PART_RESULTS)/
+	$(PART_ORFS) run RUN_SCRIPT=$(PART_ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	  ECO_SOURCE=$(PART_ECO_FROM) ECO_SPEF_SLOW=$(PART_ECO_SPEF_SLOW) ECO_SPEF_FAST=$(PART_ECO_SPEF_FAST) \
+	  ECO_REPAIR='$(PART_ECO_REPAIR)' ECO_HOLD_MARGIN=$(PART_ECO_HOLD_MARGIN) \
+	  ECO_SLEW_MARGIN=$(PART_ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(PART_ECO_SLEW_MARGIN) ECO_REROUTE=$(PART_ECO_REROUTE)
+	$(PART_ORFS) do-6_report do-gds
+	cp -p $(PART_RESULTS)/6_1_fill.sdc $(PART_RESULTS)/6_final.sdc

@@ -1,0 +1,182 @@
+# Timing ECO on a routed database, written as the fill stage of a new variant
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_SOURCE)/6_final.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+
+# Extracted parasitics, one file a corner
+read_spef -corner slow $::env(ECO_SPEF_SLOW)
+read_spef -corner fast $::env(ECO_SPEF_FAST)
+
+# Nets that repair changes are estimated from their Steiner trees, and the others keep their extracted
+# parasitics. Without a source the resizer gave the changed nets no wire at all (EST-0027), and read setup
+# as met where sign-off would not. The global routes of a routed database are incomplete, so buffering
+# from them stops (RSZ-0074).
+est::set_parasitics_src placement
+
+# Constraints against the built tree
+# The SDC comes after the parasitics, because the port budgets count from the mean clock arrival, and
+# that must be the extracted one, as in sign-off. The flow's mode leaves scan_en free, so scan paths are
+# repaired as well.
+set ::clock_tree_built 1
+source $::env(PART_SDC_FILE)
+set_propagated_clock [all_clocks]
+
+proc eco_report {stage} {
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    puts [format "eco: %s %s setup %.1f ps, hold %.1f ps" $stage $corner \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
+  }
+  report_tns
+  report_check_types -max_slew -max_capacitance -violators
+}
+
+# Pins of every signal net, with each instance's master and place, so that a net whose pins were changed,
+# swapped or moved can be found after repair and legalisation
+proc net_pins {block} {
+  set pins {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set terms {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend terms [list [$inst getName] [[$inst getMaster] getName] [$inst getLocation] \
+        [$inst getOrient] [[$iterm getMTerm] getName]]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend terms [$bterm getName]
+    }
+    dict set pins [$net getName] [lsort $terms]
+  }
+  return $pins
+}
+
+eco_report before
+
+# Repair
+remove_fillers
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+set pins_before [net_pins $block]
+
+# The session routes every net globally afresh here. The source's route.guide cannot seed it: after
+# read_guides, global_route -end_incremental stopped with GRT-0265 (a guide segment that is not a line or a via).
+global_route -start_incremental
+
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
+
+repair_timing {*}$::env(ECO_REPAIR) -setup_margin 0 -hold_margin $::env(ECO_HOLD_MARGIN) -repair_tns 100 \
+  -verbose
+
+eco_report repaired
+
+# Legalise only new and resized cells
+set locked {}
+set added 0
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name]} {
+    incr added
+  } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+    incr resized
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+puts "eco: $added cells added, $resized resized, [llength $locked] held in place"
+
+# Wires of changed nets, or of every signal net with ECO_REROUTE = all
+# Rerouting only the changed nets of the partition's base run left 308 violations that 60 more iterations did
+# not move (shorts and spacing beside the west inputs and the bank clock gates), where its full route had
+# none; so the partition reroutes every signal net from the new guides.
+set reroute_all [expr {[info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE) eq "all"}]
+set rerouted 0
+dict for {name terms} [net_pins $block] {
+  if {!$reroute_all && [dict exists $pins_before $name] && [dict get $pins_before $name] eq $terms} {
+    continue
+  }
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr rerouted
+}
+puts "eco: $rerouted nets to reroute"
+
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+# Detailed route
+# An ECO route can stop with DRT-1231 (a pin without access point) on a net that was not changed. The
+# wires of each net named are destroyed too and the route runs again.
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
+  -output_maze $::env(RESULTS_DIR)/maze.log \
+  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
+set route_rounds 1
+while {1} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route {*}$route_args} message]
+  set route_log [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log]
+  if {[llength $pins] == 0 || $route_rounds == 3} {
+    error $message
+  }
+  foreach {line pin} $pins {
+    regexp {^(.*)/([^/]+)$} $pin -> inst_name term_name
+    set net [[[$block findInst $inst_name] findITerm $term_name] getNet]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    puts "eco: route round $route_rounds stopped at $pin, wires of [$net getName] destroyed"
+  }
+  incr route_rounds
+}
+
+# Rerouted long nets can break antenna rules again, so repair and route until they pass.
+set antenna_rounds 0
+while {[check_antennas] && $antenna_rounds < 3} {
+  repair_antennas
+  detailed_route {*}$route_args
+  incr antenna_rounds
+}
+check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.log
+if {![design_is_routed]} {
+  error "eco: the design has unrouted nets"
+}
+# The router ends at its last iteration with violations left, and the flow goes on to GDS: stop here.
+set drc_file [open $::env(REPORTS_DIR)/5_route_drc.rpt]
+set violations [regexp -all -line {^violation type:} [read $drc_file]]
+close $drc_file
+if {$violations > 0} {
+  error "eco: $violations routing violations remain ($::env(REPORTS_DIR)/5_route_drc.rpt)"
+}
+
+# Fill and supplies
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
