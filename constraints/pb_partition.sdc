@@ -87,28 +87,28 @@ set outside [at_mean_arrival clk]
 # Budgets by port bus (maximum and minimum, ps), one set for all four instances. The south edge faces the top
 # strip, and the descriptor feedthrough enters on the west edge and leaves on the east edge.
 set budgets {
-  rst_n                 {550 0}
+  rst_n                 {550 110}
   scan_en               {550 0}
   test_mode             {550 0}
-  scan_in*              {550 0}
-  wr_valid              {550 0}
-  wr_addr*              {550 0}
+  scan_in*              {400 10}
+  wr_valid              {470 40}
+  wr_addr*              {550 60}
   wr_data*              {550 0}
-  rd_valid              {550 0}
-  rd_addr*              {550 0}
-  rd_fail_mask*         {550 0}
+  rd_valid              {510 50}
+  rd_addr*              {550 40}
+  rd_fail_mask*         {510 0}
   cfg_inject_en         {550 0}
   cfg_inject_bank*      {550 0}
   cfg_inject_pattern*   {550 0}
-  scan_out*             {550 0}
+  scan_out*             {320 20}
   rsp_valid             {550 0}
-  rsp_error             {550 0}
-  rsp_unchecked         {550 0}
+  rsp_error             {550 10}
+  rsp_unchecked         {550 20}
   rsp_data*             {550 0}
-  desc_in_valid         {450 0}
-  desc_in_data*         {450 0}
-  desc_out_valid        {450 0}
-  desc_out_data*        {450 0}
+  desc_in_valid         {240 0}
+  desc_in_data*         {270 0}
+  desc_out_valid        {290 0}
+  desc_out_data*        {240 0}
 }
 set budgeted {}
 foreach {pattern delays} $budgets {

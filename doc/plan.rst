@@ -692,6 +692,19 @@ so the 450 ps outside covers the other partition's 358 ps and 92 ps for the chan
 After the first flat run with extracted parasitics of both levels, the budgets are revised once. The record with the
 constraint set keeps each port's budget before and after and its worst slack over the four instances.
 
+The revision was made from flat run v12 (the routed top before any ECO, with the partition's base run; both
+levels' 6_final netlists and SPEF, ``func`` at SS and FF) by ``scripts/budget_revision.py`` with a 20 ps
+margin. For each port bus the delay that the top presents outside the partition is the old budget plus the
+partition's own slack less the worst flat slack. The new maximum is that plus the margin, rounded up to 10 ps,
+and the new minimum the presented minimum less the margin, rounded down and at least 0. Where the top presents
+more than the old maximum (``wr_data``, ``rsp_data``, the inject settings, the addresses, the reset and two
+response flags) the maximum is kept: the routed top has slew misses up to 1.67 ns on the write broadcast and
+setup misses up to -282 ps through the read-return merge chain, which are the top's own repair, and the
+partition cannot give up more than its 283 ps inside. The table, generated with the CSV in
+runs/budget-revision-1.csv, is in `budget_revision.rst <budget_revision.rst>`_; the budgets table in
+constraints/pb_partition.sdc and the ``[[timing.port]]`` entries of signoff/pb_partition.toml carry the new
+set, which the partition run p5 was built with.
+
 Reconstruction lanes
 ====================
 

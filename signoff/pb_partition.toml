@@ -40,11 +40,79 @@ sdc = ["constraints/pb_partition.sdc"]
 name = "shift"
 sdc = ["constraints/pb_partition.sdc"]
 
-# Port budgets: 550 ps outside at the south edge, 450 ps on each side of the descriptor stage
+# Port budgets after the revision from flat run v12 (runs/budget-revision-1.csv, doc/budget_revision.rst), the
+# same as the budgets table in constraints/pb_partition.sdc: [minimum, maximum] outside the partition. Before the
+# revision every port had [0, 550 ps] outside at the south edge and [0, 450 ps] on each side of the descriptor
+# stage. A port that the top drives slower than its budget kept its maximum.
 [[timing.port]]
-name = ["desc_in_*", "desc_out_*"]
-input_ns = [0.0, 0.45]
-output_ns = [0.0, 0.45]
+name = "rst_n"
+input_ns = [0.11, 0.55]
+output_ns = [0.11, 0.55]
+
+[[timing.port]]
+name = "scan_in*"
+input_ns = [0.01, 0.40]
+output_ns = [0.01, 0.40]
+
+[[timing.port]]
+name = "scan_out*"
+input_ns = [0.02, 0.32]
+output_ns = [0.02, 0.32]
+
+[[timing.port]]
+name = "wr_valid"
+input_ns = [0.04, 0.47]
+output_ns = [0.04, 0.47]
+
+[[timing.port]]
+name = "wr_addr*"
+input_ns = [0.06, 0.55]
+output_ns = [0.06, 0.55]
+
+[[timing.port]]
+name = "rd_valid"
+input_ns = [0.05, 0.51]
+output_ns = [0.05, 0.51]
+
+[[timing.port]]
+name = "rd_addr*"
+input_ns = [0.04, 0.55]
+output_ns = [0.04, 0.55]
+
+[[timing.port]]
+name = "rd_fail_mask*"
+input_ns = [0.0, 0.51]
+output_ns = [0.0, 0.51]
+
+[[timing.port]]
+name = "rsp_error"
+input_ns = [0.01, 0.55]
+output_ns = [0.01, 0.55]
+
+[[timing.port]]
+name = "rsp_unchecked"
+input_ns = [0.02, 0.55]
+output_ns = [0.02, 0.55]
+
+[[timing.port]]
+name = "desc_in_valid"
+input_ns = [0.0, 0.24]
+output_ns = [0.0, 0.24]
+
+[[timing.port]]
+name = "desc_in_data*"
+input_ns = [0.0, 0.27]
+output_ns = [0.0, 0.27]
+
+[[timing.port]]
+name = "desc_out_valid"
+input_ns = [0.0, 0.29]
+output_ns = [0.0, 0.29]
+
+[[timing.port]]
+name = "desc_out_data*"
+input_ns = [0.0, 0.24]
+output_ns = [0.0, 0.24]
 
 [[timing.port]]
 name = "*"
