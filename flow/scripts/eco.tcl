@@ -68,9 +68,14 @@ foreach inst [$block getInsts] {
 }
 set pins_before [net_pins $block]
 
-# The session routes every net globally afresh here. The source's route.guide cannot seed it: after
-# read_guides, global_route -end_incremental stopped with GRT-0265 (a guide segment that is not a line or a via).
-global_route -start_incremental
+# With ECO_REROUTE = all, every net is routed globally afresh after the repair. Otherwise the incremental
+# route starts here and takes the changed nets at its end. The source's route.guide cannot seed it: after
+# read_guides, global_route -end_incremental stopped with GRT-0265 (a guide segment that is not a line or a
+# via). On the top, repair_timing during the incremental route stopped with GRT-0703.
+set reroute_all [expr {[info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE) eq "all"}]
+if {!$reroute_all} {
+  global_route -start_incremental
+}
 
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
 
@@ -108,7 +113,6 @@ puts "eco: $added cells added, $resized resized, [llength $locked] held in place
 # Rerouting only the changed nets of the partition's base run left 308 violations that 60 more iterations did
 # not move (shorts and spacing beside the west inputs and the bank clock gates), where its full route had
 # none; so the partition reroutes every signal net from the new guides.
-set reroute_all [expr {[info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE) eq "all"}]
 set rerouted 0
 dict for {name terms} [net_pins $block] {
   if {!$reroute_all && [dict exists $pins_before $name] && [dict get $pins_before $name] eq $terms} {
@@ -122,7 +126,12 @@ dict for {name terms} [net_pins $block] {
 }
 puts "eco: $rerouted nets to reroute"
 
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+if {$reroute_all} {
+  pin_access
+  global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+} else {
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+}
 
 # Detailed route
 # An ECO route can stop with DRT-1231 (a pin without access point) on a net that was not changed. The
