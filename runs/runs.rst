@@ -211,9 +211,49 @@ after synthesis, macros aside. A dash means the run did not reach the stage that
      - 0
      - 0
      - 25,577 routed cells, 56.7%
+   * - top-route-2 v11
+     - 8b8c3c7's parent (70 um strip)
+     - edremit_pb
+     - global routing, stopped with overflow
+     - -31.9 after the tree
+     - \-
+     - +10.0 after the tree (11,363 hold buffers)
+     - 46 after the tree (30 rounds)
+     - \-
+     - \-
+   * - top-route-2 v12
+     - 84df570 (80 um strip, as 8b8c3c7)
+     - edremit_pb
+     - GDS, sign-off of timing, layout and logic
+     - -47.5 after the tree; -94.5 at global routing; -178.0 (sign-off)
+     - -146.7 (sign-off)
+     - -15.4 (sign-off, FF)
+     - 0 after 8 extra rounds
+     - 0
+     - 9,793.2 um2 in all at sign-off
+   * - part-eco-1 p4eco
+     - 1bc82ce's parent, on base (p4)
+     - pb_partition
+     - ECO, changed nets rerouted
+     - -75.0 (ECO session)
+     - \-
+     - -6.8 (ECO session, FF)
+     - \-
+     - 308
+     - \-
+   * - part-eco-1 p4eco2
+     - 1bc82ce, on base (p4)
+     - pb_partition
+     - ECO, every net rerouted; sign-off of timing
+     - -77.1 (sign-off)
+     - -1.84 (sign-off)
+     - -11.0 (sign-off, FF)
+     - \-
+     - 0
+     - 25,603 cells
 
 Records of the runs above: `part-synth.rst <part-synth.rst>`_, `part-place-1.rst <part-place-1.rst>`_,
 `top-place-1.rst <top-place-1.rst>`_, `part-route-1.rst <part-route-1.rst>`_, `part-route-2.rst <part-route-2.rst>`_ and
 `top-place-2.rst <top-place-2.rst>`_ (with run v4), `part-route-3.rst <part-route-3.rst>`_ and
-`top-route-1.rst <top-route-1.rst>`_.
+`top-route-1.rst <top-route-1.rst>`_, `top-route-2.rst <top-route-2.rst>`_ and `part-eco-1.rst <part-eco-1.rst>`_.
 The part-route-1 slack is the flow's own after global routing, and its DRC count is the detailed router's markers.

@@ -7,16 +7,17 @@ buffer writes one cell and reads one cell every cycle with two banks failed in e
 the partitions holds write steering, the queue manager with its head, tail and link tables, four free lists, the
 read return and an APB register file.
 
-![Top level placed (f90faff, run v8): four partitions above the 70 um strip, register files along the south edge](doc/images/edremit_pb_placed.png)
+![Top level routed (run v12, 84df570): four partitions above the 80 um strip, register files along the south edge; picture from ORFS's final report](doc/images/edremit_pb_routed.png)
 
+The top placed (f90faff, run v8, 70 um strip): [doc/images/edremit_pb_placed.png](doc/images/edremit_pb_placed.png).
 The partition alone, placed (04b25eb): [doc/images/pb_partition_placed.png](doc/images/pb_partition_placed.png).
 
 ## Status
 
-The partition is taken through the whole flow to GDS and sign-off (run p4 at a34a4b4 is its base run), and the
-top through placement, its clock tree and into global routing. Nothing is signed off. Each figure names its run (runs/) and commit. The bench figures
-come from `signoff run --only lock,design,bench,coverage,mutants` at c7529c3 and pass again on every later commit
-in CI.
+Both levels are taken through the whole flow to GDS: the partition's base run (p4, rebuilt at 84df570 with the
+same 25,577 cells) and the top's run v12 (84df570, 80 um strip), which routes with no violation. Nothing is
+signed off. Each figure names its run (runs/) and commit. The bench figures come from `signoff run --only
+lock,design,bench,coverage,mutants` at c7529c3 and pass again on every later commit in CI.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -24,37 +25,53 @@ in CI.
 | Read throughput, two failed banks per partition | 100% | 100% | bench `workload` |
 | Read latency, dequeue accepted to cell out | at most 12 cycles | 11 cycles | bench, every run |
 | Partition cells (estimate) | about 26,000 | 16,619 after synthesis at RECON_LANES 8 (25,577 routed) | runs/part-route-3.rst (p4, a34a4b4) |
-| Top's own cells (estimate) | about 16,000 | 44,515 after synthesis | runs/top-route-1.rst (v8, f90faff) |
-| Partition utilization at floorplan | 52% | 52.0% (56.7% routed, die 84.078 x 237.6 um) | runs/part-route-3.rst (p4, a34a4b4) |
-| Channels between partitions | at most 10 um | 5.112 um (8.208 um to the die edges) | top runs v4 to v8 |
-| Partition placed timing, slow corner | WNS within about -42 ps | met, no setup violation after placement repair | runs/part-route-1.rst |
-| Top placed timing, slow corner | WNS within about -42 ps | +0.3 ps, TNS 0 | runs/top-route-1.rst (v8, f90faff) |
-| Top global route at placement | no overflow | 0 | runs/top-route-1.rst (v6 to v8) |
+| Top's own cells (estimate) | about 16,000 | 50,983 after synthesis (signoff size) | signoff logic on v12 (84df570) |
+| Partition utilization at floorplan | 52% | 52.0% (56.4% routed, die 84.078 x 237.6 um) | runs/part-route-3.rst, scripts/figures.sh on base (84df570) |
+| Top outline | - | die 367.902 x 324.270 um (119,299.6 um2), strip 80 um | runs/top-route-2.rst (v12) |
+| Channels between partitions | at most 10 um | 5.058 um (8.208 um to the die edges) | runs/top-route-2.rst (v12) |
+| Top global route after the tree | no overflow | 0 after 8 extra rounds (70 um strip: 46 in v11) | runs/top-route-2.rst (v11, v12) |
+| Top detailed route | no violation | 0 after 68 min at 14 threads; sign-off routing, antenna, placement, grid, macros pass | runs/top-route-2.rst (v12) |
 | Partition DRC, LVS, antennas | clean | pass | signoff, runs/part-route-3.rst (p4, a34a4b4) |
-| Partition sign-off timing, SS setup / FF hold | met | -74.3 ps (97 endpoints, input ports) / -16.4 ps (69 endpoints, scan inputs); e4302c9 had -90.4 / -26.4 | signoff, runs/part-route-3.rst (p4, a34a4b4) |
-| Partition port-register skew | within 41.7 ps | 37.7 ps, pass (e4302c9 had 56.0) | signoff clocks, runs/part-route-3.rst (p4, a34a4b4) |
-| Partition slew at SS | 320 ps | 327.5 ps on 1 pin (e4302c9 had 82 pins at 386 ps) | signoff electrical, runs/part-route-3.rst (p4, a34a4b4) |
+| Partition sign-off timing, SS setup / FF hold | met | -74.3 ps (97 endpoints, `wr_data` inputs) / -16.4 ps (69 endpoints, scan inputs); after the ECO (p4eco2) -77.1 / -11.0 ps, both on `wr_data` | signoff, runs/part-route-3.rst, runs/part-eco-1.rst |
+| Partition port-register skew | within 41.7 ps | 37.7 ps, pass; p4eco2 41.67 ps (2 of 1,375 over) | signoff clocks, runs/part-route-3.rst, runs/part-eco-1.rst |
+| Partition slew at SS | 320 ps | 327.5 ps on 1 pin; p4eco2 passes | signoff electrical, runs/part-eco-1.rst |
 | Partition static IR drop | 0.5% share of 3% | 0.31% | signoff, runs/part-route-3.rst (p4, a34a4b4) |
-| Top setup after the clock tree, slow corner | met | -59.3 ps, 958 endpoints (into the far partitions and the read port) | runs/top-route-1.rst (v8) |
+| Top sign-off timing, SS setup / FF hold | met | -178.0 ps (3,682 endpoints, read-return merge chain) / -15.4 ps (21 endpoints, scan shift) | signoff, runs/top-route-2.rst (v12) |
+| Top slew at SS | 320 ps | 815 pins over, worst 1.671 ns on the write broadcast into `u_part3` | signoff electrical, runs/top-route-2.rst (v12) |
+| Top port-register skew | within 41.7 ps | 93.1 ps (`u_read_return.rd_data`, 12 of 1,613 over) | signoff clocks, runs/top-route-2.rst (v12) |
+| Top static IR drop | 2.5% | VDD 4.54%, VSS 8.68% (strip south edge) | signoff ir, runs/top-route-2.rst (v12) |
+| Top power | - | 107.4 mW at TT | signoff power, v12 |
+| Top equivalence, RTL match, structure, crossings | pass | pass | signoff logic on v12 (84df570) |
+| Flat timing, func SS setup / FF hold | met | -282.4 ps (into `u_part3`, 3,721 endpoints) / -17.7 ps (into `u_part2`, 86 endpoints); shift SS setup +204.6 ps | scripts/flat_timing.sh, runs/top-route-2.rst (v12 with base) |
 | Mutants, both levels | signoff bars | pass (partition 29 of 30 and 20 of 20, top 27 of 30 and 19 of 20) | signoff mutants, CI |
 | Coverage, both levels | 90% lines and branches | top 100% and 99.5% (the `else` of a simulation-only reset check in the read return is never reached), partition 100% and 100% | signoff coverage, CI |
-| SLVT share per level | at most 35% | 0% (LVT and RVT only) | flow settings, scripts/figures.sh |
+| SLVT share per level | at most 35% | 0% (LVT and RVT only) | flow settings, scripts/figures.sh on base (84df570) |
 | Partition gate-level runs, synthesized and final netlists | pass | pass from random and all-ones starts | signoff gatesim (e4302c9 netlist) |
-| Flat timing, top IR drop, top DRC and LVS | met | not run yet | |
+| Top DRC, LVS, gate-level runs | pass | not run on v12 yet | |
 
 What is closed: the specification (doc/), the reference model and its vectors, the two Murphi models (make model),
 the RTL of both levels, the self-checking bench with its twelve runs and coverage in CI, the partition flow to GDS
-with its hand-off views (make pb_partition-views, which also writes the port registers' mean clock arrival for the
-top's tree), the top flow through placement with no global-route overflow, the top's clock tree in branches
-balanced to the partitions' insertion delay, and the CI below.
+with its hand-off views (make pb_partition-views, one corner a session, which also writes the port registers' mean
+clock arrival for the top's tree), the top flow to GDS with an 80 um strip (global and detailed routing without
+overflow or violation), the top's clock tree in branches balanced to the partitions' insertion delay, an ECO stage
+on a routed database at both levels (make pb_partition-eco, make edremit_pb-eco; runs/part-eco-1.rst), the first
+flat run with extracted parasitics of both levels, the port budget revision from it (doc/budget_revision.rst,
+runs/budget-revision-1.csv; the new set is in constraints/pb_partition.sdc and signoff/pb_partition.toml), and the CI
+below.
 
-What is open: the partition's timing on its input ports (setup on `wr_data`, set by the 550 ps maximum input
-budget, which the revision after the first flat run is for), hold on some scan inputs, and one pin's slew; the top's global routing after the tree, which still overflows over the link
-banks after thirty rounds (65 in v8, 35 in v9; runs/top-route-1.rst); the top's setup after the tree (the write
-broadcast into `u_part3`, which waits on the same revision, and the read port's enable from `rd_ready`); the
-top's routing, GDS and sign-off; flat timing (scripts/flat_timing.sh, run on trial inputs only); the port budget
-revision (scripts/budget_revision.py and make pb_partition-port-slack are ready for it) and the partition rebuild
-after it; and RTL freeze. Every open sign-off item is listed in signoff/pending with its figure.
+What is open, by class (every open sign-off item is listed in signoff/pending with its figure):
+
+- Timing at the top: the read-return merge chain from the partitions' `rsp_data` (-178 ps at SS), the write
+  broadcast into the far partitions, whose nets run about 350 um from one buffer on low metal (slew up to 1.67 ns),
+  and scan-shift hold in the queue manager (-15.4 ps at FF). The ECO stage's repair session on v12 read -10.8 ps
+  setup and +5.1 ps hold before routing; its routed run (v12eco) is the next step.
+- Timing in the partition: `wr_data` into `wr_data_q`, where the 550 ps budget leaves 283 ps inside and the path
+  with its hold buffer and port buffer needs 360; the revision kept this maximum, since the top presents 785 ps.
+- Clocks: the top's port-register skew (93 ps at `u_read_return.rd_data`), and the partition's after a full
+  reroute (41.67 ps against 41.65).
+- Power: the top's static drop at the strip's south edge (VSS 8.7%, VDD 4.5%, against 2.5%).
+- Decks and function at the top: DRC, LVS and the gate-level bench on the routed netlist are not run yet.
+- Rebuild: the partition with the revised budgets (run p5), its views, and a top run with them; then RTL freeze.
 
 Mutant survivors, each with the reason no bench check catches it: at the top, the ingress start-field enable
 (only read with the valid), `rd_end` in the reset branch of the read port register (the field is free while
