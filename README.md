@@ -15,8 +15,9 @@ The partition alone, placed (04b25eb): [doc/images/pb_partition_placed.png](doc/
 ## Status
 
 Both levels are taken through the whole flow to GDS: the partition's base run (p4, rebuilt at 84df570 with the
-same 25,577 cells) and the top's run v12 (84df570, 80 um strip), which routes with no violation. Nothing is
-signed off. Each figure names its run (runs/) and commit. The bench figures come from `signoff run --only
+same 25,577 cells), its rebuild with the revised port budgets (p5, 07a6d6b), and the top's run v12 (84df570,
+80 um strip, on p4's views), which routes with no violation. Nothing is signed off. The RTL is frozen at
+07a6d6b: the flat run and the sign-off reports call for no RTL change, only physical repair (below). Each figure names its run (runs/) and commit. The bench figures come from `signoff run --only
 lock,design,bench,coverage,mutants` at c7529c3 and pass again on every later commit in CI.
 
 | Target | Specification | Measured | Run |
@@ -30,12 +31,13 @@ lock,design,bench,coverage,mutants` at c7529c3 and pass again on every later com
 | Top outline | - | die 367.902 x 324.270 um (119,299.6 um2), strip 80 um | runs/top-route-2.rst (v12) |
 | Channels between partitions | at most 10 um | 5.058 um (8.208 um to the die edges) | runs/top-route-2.rst (v12) |
 | Top global route after the tree | no overflow | 0 after 8 extra rounds (70 um strip: 46 in v11) | runs/top-route-2.rst (v11, v12) |
-| Top detailed route | no violation | 0 after 68 min at 14 threads; sign-off routing, antenna, placement, grid, macros pass | runs/top-route-2.rst (v12) |
-| Partition DRC, LVS, antennas | clean | pass | signoff, runs/part-route-3.rst (p4, a34a4b4) |
-| Partition sign-off timing, SS setup / FF hold | met | -74.3 ps (97 endpoints, `wr_data` inputs) / -16.4 ps (69 endpoints, scan inputs); after the ECO (p4eco2) -77.1 / -11.0 ps, both on `wr_data` | signoff, runs/part-route-3.rst, runs/part-eco-1.rst |
-| Partition port-register skew | within 41.7 ps | 37.7 ps, pass; p4eco2 41.67 ps (2 of 1,375 over) | signoff clocks, runs/part-route-3.rst, runs/part-eco-1.rst |
-| Partition slew at SS | 320 ps | 327.5 ps on 1 pin; p4eco2 passes | signoff electrical, runs/part-eco-1.rst |
-| Partition static IR drop | 0.5% share of 3% | 0.31% | signoff, runs/part-route-3.rst (p4, a34a4b4) |
+| Top detailed route | no violation | 0 after 68 min at 14 threads; sign-off routing, antenna, placement, grid, macros, DRC and LVS pass | runs/top-route-2.rst (v12) |
+| Partition sign-off, whole run | SIGNOFF PASS | 24 of 28 checks pass (p5); open slack, electrical, clocks, record | signoff, runs/part-route-4.rst (p5, 07a6d6b) |
+| Partition DRC, LVS, gate-level runs, equivalence | clean | pass | signoff, runs/part-route-4.rst (p5) |
+| Partition sign-off timing, SS setup / FF hold | met | -32.0 ps (56 endpoints) / -16.7 ps (50 endpoints), all on `wr_data`; p4 -74.3 / -16.4 ps; p4 after the ECO (p4eco2) -77.1 / -11.0 ps | signoff, runs/part-route-4.rst, runs/part-eco-1.rst |
+| Partition port-register skew | within 41.65 ps | 43.0 ps, 1 of 1,375 over (p5); p4 37.7 ps | signoff clocks, runs/part-route-4.rst |
+| Partition slew at SS | 320 ps | 368 ps on 5 pins (p5); p4 327.5 ps on 1; p4eco2 passes | signoff electrical, runs/part-route-4.rst, runs/part-eco-1.rst |
+| Partition static IR drop | 0.5% share of 3% | pass (p5); 0.31% (p4) | signoff ir, runs/part-route-4.rst |
 | Top sign-off timing, SS setup / FF hold | met | -178.0 ps (3,682 endpoints, read-return merge chain) / -15.4 ps (21 endpoints, scan shift) | signoff, runs/top-route-2.rst (v12) |
 | Top slew at SS | 320 ps | 815 pins over, worst 1.671 ns on the write broadcast into `u_part3` | signoff electrical, runs/top-route-2.rst (v12) |
 | Top port-register skew | within 41.7 ps | 93.1 ps (`u_read_return.rd_data`, 12 of 1,613 over) | signoff clocks, runs/top-route-2.rst (v12) |
@@ -47,7 +49,8 @@ lock,design,bench,coverage,mutants` at c7529c3 and pass again on every later com
 | Coverage, both levels | 90% lines and branches | top 100% and 99.5% (the `else` of a simulation-only reset check in the read return is never reached), partition 100% and 100% | signoff coverage, CI |
 | SLVT share per level | at most 35% | 0% (LVT and RVT only) | flow settings, scripts/figures.sh on base (84df570) |
 | Partition gate-level runs, synthesized and final netlists | pass | pass from random and all-ones starts | signoff gatesim (e4302c9 netlist) |
-| Top DRC, LVS, gate-level runs | pass | not run on v12 yet | |
+| Top DRC, LVS | pass | pass (the deck on 245 of 1,221 windows, as sign-off draws them; the partitions traced to their pins) | signoff drc, lvs on v12 (84df570) |
+| Top gate-level runs | pass | not run on v12 | |
 
 What is closed: the specification (doc/), the reference model and its vectors, the two Murphi models (make model),
 the RTL of both levels, the self-checking bench with its twelve runs and coverage in CI, the partition flow to GDS
@@ -65,13 +68,14 @@ What is open, by class (every open sign-off item is listed in signoff/pending wi
   broadcast into the far partitions, whose nets run about 350 um from one buffer on low metal (slew up to 1.67 ns),
   and scan-shift hold in the queue manager (-15.4 ps at FF). The ECO stage's repair session on v12 read -10.8 ps
   setup and +5.1 ps hold before routing; its routed run (v12eco) is the next step.
-- Timing in the partition: `wr_data` into `wr_data_q`, where the 550 ps budget leaves 283 ps inside and the path
-  with its hold buffer and port buffer needs 360; the revision kept this maximum, since the top presents 785 ps.
-- Clocks: the top's port-register skew (93 ps at `u_read_return.rd_data`), and the partition's after a full
-  reroute (41.67 ps against 41.65).
+- Timing in the partition: `wr_data` into `wr_data_q` (p5: -32.0 ps at SS, -16.7 ps at FF), where the 550 ps
+  budget leaves 283 ps inside, and the port buffer and a hold buffer sit on the path; the revision kept this
+  maximum, since the top presents 785 ps. Five pins over the slew limit in p5.
+- Clocks: the top's port-register skew (93 ps at `u_read_return.rd_data`), and the partition's (p5: 43.0 ps at
+  `u_desc_stage.out_data[56]`, against 41.65).
 - Power: the top's static drop at the strip's south edge (VSS 8.7%, VDD 4.5%, against 2.5%).
-- Decks and function at the top: DRC, LVS and the gate-level bench on the routed netlist are not run yet.
-- Rebuild: the partition with the revised budgets (run p5), its views, and a top run with them; then RTL freeze.
+- Function at the top: the gate-level bench on the routed netlist.
+- A top run on p5's views (v12 used p4's).
 
 Mutant survivors, each with the reason no bench check catches it: at the top, the ingress start-field enable
 (only read with the valid), `rd_end` in the reset branch of the read port register (the field is free while
@@ -83,9 +87,13 @@ now caught by the `both_reset` run, which holds both resets low while a settings
 at its tightest timing (write, `presetn` and `rst_n` within about 2 ns).
 
 Own checks beside sign-off: `tests/scan/run.sh LEVEL ODB` traces and shifts every scan chain (passes on the
-routed partition, run p4: six chains, 540 shifts; the top's chains shift, and its ten pb_sync flops are off the chains as the plan states),
-`tests/xprop/run.sh` runs both synthesized levels from unknown state in Icarus (passes at a3fe805: no unknown
-control output in 2,395 clk cycles after both resets at their five-cycle minimum), `scripts/flat_timing.sh` and `scripts/figures.sh`.
+routed partition, base run: six chains, 540 shifts; passes on the routed top v12 with the base partition: 24,066
+scan flops on 40 chains, the longest 812 flops, 876 shifts, and the top's 16 flops without scan, the ten pb_sync
+stages and the six reset synchronizer stages, are off the chains as the plan states), `tests/xprop/run.sh` runs both synthesized levels from
+unknown state in Icarus (passes at a3fe805, whose RTL the frozen RTL keeps: no unknown control output in 2,395 clk
+cycles after both resets at their five-cycle minimum), `scripts/flat_timing.sh` (run on v12 with the base
+partition, runs/top-route-2.rst) and `scripts/figures.sh` (utilization, SLVT share, channels and clock arrivals,
+runs/top-route-2.rst).
 
 ## Layout
 
