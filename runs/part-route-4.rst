@@ -7,7 +7,7 @@ Run p5 builds the partition from synthesis at 07a6d6b, the first commit with the
 ``signoff run signoff/pb_partition.toml -D part=...p5`` (build/signoff/p5). It is the same RTL and flow as the
 base run (p4); only the budgets table in constraints/pb_partition.sdc differs.
 
-ORFS's final report: setup -46.2 ps at SS, hold -5.8 ps. Views: mean port-register clock arrival 330.9 ps at SS,
+ORFS's final report: setup -46.2 ps at SS, hold -5.8 ps; 25,330 cells, utilization 56.22% (scripts/figures.sh). Views: mean port-register clock arrival 330.9 ps at SS,
 265.9 ps at TT and 228.1 ps at FF (p4: 332.2 ps at SS).
 
 Sign-off::

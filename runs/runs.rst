@@ -252,8 +252,18 @@ after synthesis, macros aside. A dash means the run did not reach the stage that
      - 0
      - 25,603 cells
 
+   * - part-route-4 p5
+     - 07a6d6b (revised budgets)
+     - pb_partition
+     - sign-off
+     - -32.0 (sign-off)
+     - -0.67 (sign-off)
+     - -16.7 (sign-off, FF)
+     - 0
+     - 0
+     - 25,330 routed cells, 56.2%
 Records of the runs above: `part-synth.rst <part-synth.rst>`_, `part-place-1.rst <part-place-1.rst>`_,
 `top-place-1.rst <top-place-1.rst>`_, `part-route-1.rst <part-route-1.rst>`_, `part-route-2.rst <part-route-2.rst>`_ and
 `top-place-2.rst <top-place-2.rst>`_ (with run v4), `part-route-3.rst <part-route-3.rst>`_ and
-`top-route-1.rst <top-route-1.rst>`_, `top-route-2.rst <top-route-2.rst>`_ and `part-eco-1.rst <part-eco-1.rst>`_.
+`top-route-1.rst <top-route-1.rst>`_, `top-route-2.rst <top-route-2.rst>`_, `part-eco-1.rst <part-eco-1.rst>`_ and `part-route-4.rst <part-route-4.rst>`_.
 The part-route-1 slack is the flow's own after global routing, and its DRC count is the detailed router's markers.

@@ -50,7 +50,7 @@ lock,design,bench,coverage,mutants` at c7529c3 and pass again on every later com
 | SLVT share per level | at most 35% | 0% (LVT and RVT only) | flow settings, scripts/figures.sh on base (84df570) |
 | Partition gate-level runs, synthesized and final netlists | pass | pass from random and all-ones starts | signoff gatesim (e4302c9 netlist) |
 | Top DRC, LVS | pass | pass (the deck on 245 of 1,221 windows, as sign-off draws them; the partitions traced to their pins) | signoff drc, lvs on v12 (84df570) |
-| Top gate-level runs | pass | not run on v12 | |
+| Top gate-level runs | pass | synthesized netlist: all 12 runs from every start; final netlist: 36 of 48 pass, every run from seed 3 stops at 1 ns on the partition's read-and-write assertion while `rst_n` is still low (listed miss, not traced yet) | signoff gatesim on v12 (84df570) |
 
 What is closed: the specification (doc/), the reference model and its vectors, the two Murphi models (make model),
 the RTL of both levels, the self-checking bench with its twelve runs and coverage in CI, the partition flow to GDS
@@ -74,7 +74,8 @@ What is open, by class (every open sign-off item is listed in signoff/pending wi
 - Clocks: the top's port-register skew (93 ps at `u_read_return.rd_data`), and the partition's (p5: 43.0 ps at
   `u_desc_stage.out_data[56]`, against 41.65).
 - Power: the top's static drop at the strip's south edge (VSS 8.7%, VDD 4.5%, against 2.5%).
-- Function at the top: the gate-level bench on the routed netlist.
+- Function at the top: the gate-level bench on the final netlist from seed 3 (the partition's read-and-write
+  assertion fires in the first nanosecond, while the reset is held).
 - A top run on p5's views (v12 used p4's).
 
 Mutant survivors, each with the reason no bench check catches it: at the top, the ingress start-field enable
