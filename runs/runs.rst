@@ -262,6 +262,16 @@ after synthesis, macros aside. A dash means the run did not reach the stage that
      - 0
      - 0
      - 25,330 routed cells, 56.2%
+   * - top-route-2 v12eco
+     - 1e35e4c, on v12
+     - edremit_pb
+     - ECO, every net rerouted; sign-off of timing
+     - -230.5 (sign-off)
+     - -57.1 (sign-off)
+     - -32.2 (sign-off, FF)
+     - 0 after 8 extra rounds
+     - 0
+     - 625 cells added, 430 resized
 Records of the runs above: `part-synth.rst <part-synth.rst>`_, `part-place-1.rst <part-place-1.rst>`_,
 `top-place-1.rst <top-place-1.rst>`_, `part-route-1.rst <part-route-1.rst>`_, `part-route-2.rst <part-route-2.rst>`_ and
 `top-place-2.rst <top-place-2.rst>`_ (with run v4), `part-route-3.rst <part-route-3.rst>`_ and

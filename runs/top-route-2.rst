@@ -210,3 +210,56 @@ Scan shift (v12)
 ``tests/scan/run.sh edremit_pb ...v12/6_final.odb ...base/6_final.odb``: 24,066 of 24,066 scan flops on 40
 chains (16 of the top's, 6 in each partition), the longest 812 flops; 876 shifts, every chain passes. The 16
 flops without scan are the ten ``pb_sync`` stages of the APB register file and the six reset synchronizer stages.
+
+ECO on v12 (v12eco)
+===================
+
+``make edremit_pb-eco TOP_VARIANT=v12eco TOP_ECO_SOURCE=v12 TOP_THREADS=10`` (1e35e4c): repair with v12's
+extracted parasitics, setup and hold with a 5 ps hold margin and a 5% slew margin. The first attempt rerouted
+only the changed nets with the incremental global route seeded by v12's route.guide, and stopped with GRT-0265 at
+the end of the incremental route. The second, without the seed, stopped with GRT-0703 inside repair_timing. The
+third repairs with no incremental route, then routes every net globally afresh and in detail. It finished: 0
+overflow after 8 extra rounds, and 0 violations after 8 passes of detailed routing (34,499, 7,534, 5,964, 614,
+142, 43, 12, 0).
+
+The ECO session, before routing (changed nets estimated from placement)::
+
+    eco: before slow setup -178.0 ps, hold 14.9 ps
+    eco: before fast setup 112.4 ps, hold -15.4 ps
+    eco: repaired slow setup -10.8 ps, hold 19.8 ps
+    eco: repaired fast setup 151.8 ps, hold 5.1 ps
+    eco: 625 cells added, 430 resized, 68646 held in place
+
+``signoff run signoff/edremit_pb.toml --only timing,routing,placement -D top=...v12eco`` (build/signoff/v12eco-t)
+and flat timing (build/flat-v12eco) against v12:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - v12
+     - v12eco
+   * - Setup, SS (sign-off)
+     - -178.0 ps, 3,682 endpoints, TNS -146.7 ns
+     - -230.5 ps, 1,950 endpoints, TNS -57.1 ns
+   * - Hold, FF (sign-off)
+     - -15.4 ps, 21 endpoints
+     - -32.2 ps, 155 endpoints
+   * - Slew over 320 ps, SS
+     - 815 pins, worst 1.671 ns
+     - 421 pins, worst 1.100 ns (``u_part3/wr_data[433]``)
+   * - Flat, func SS setup
+     - -282.4 ps, 3,721 endpoints
+     - -305.4 ps, 2,001 endpoints, TNS -62.4 ns
+   * - Flat, func FF hold
+     - -17.7 ps, 86 endpoints
+     - -33.2 ps, 426 endpoints
+
+The repair halved the failing endpoints, the total negative slack and the slew misses. The fresh route took back
+what the session had estimated, though. The worst setup path is now in the queue manager
+(``transport_queue[1]`` to ``lookup_first[10]``). On it, OR3x1 and AND3x1 gates drive about 19 fF with edges of
+290 to 305 ps. The fresh global route laid those nets differently from v12, without the flow's repair after
+global routing. Hold got worse on scan shift paths in the queue manager: ``first_cell[944]`` to
+``first_cell[942]/SI`` has 90 ps between the two leaves after the clock nets were rerouted. The write broadcast
+still reaches ``u_part3`` with 1.1 ns edges after buffering, so its wires need upper layers. v12 stays the top's
+reference run.

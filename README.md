@@ -38,7 +38,7 @@ lock,design,bench,coverage,mutants` at c7529c3 and pass again on every later com
 | Partition port-register skew | within 41.65 ps | 43.0 ps, 1 of 1,375 over (p5); p4 37.7 ps | signoff clocks, runs/part-route-4.rst |
 | Partition slew at SS | 320 ps | 368 ps on 5 pins (p5); p4 327.5 ps on 1; p4eco2 passes | signoff electrical, runs/part-route-4.rst, runs/part-eco-1.rst |
 | Partition static IR drop | 0.5% share of 3% | pass (p5); 0.31% (p4) | signoff ir, runs/part-route-4.rst |
-| Top sign-off timing, SS setup / FF hold | met | -178.0 ps (3,682 endpoints, read-return merge chain) / -15.4 ps (21 endpoints, scan shift) | signoff, runs/top-route-2.rst (v12) |
+| Top sign-off timing, SS setup / FF hold | met | -178.0 ps (3,682 endpoints, read-return merge chain) / -15.4 ps (21 endpoints, scan shift); after the ECO (v12eco) -230.5 ps (1,950 endpoints) / -32.2 ps | signoff, runs/top-route-2.rst (v12, v12eco) |
 | Top slew at SS | 320 ps | 815 pins over, worst 1.671 ns on the write broadcast into `u_part3` | signoff electrical, runs/top-route-2.rst (v12) |
 | Top port-register skew | within 41.7 ps | 93.1 ps (`u_read_return.rd_data`, 12 of 1,613 over) | signoff clocks, runs/top-route-2.rst (v12) |
 | Top static IR drop | 2.5% | VDD 4.54%, VSS 8.68% (strip south edge) | signoff ir, runs/top-route-2.rst (v12) |
@@ -66,8 +66,10 @@ What is open, by class (every open sign-off item is listed in signoff/pending wi
 
 - Timing at the top: the read-return merge chain from the partitions' `rsp_data` (-178 ps at SS), the write
   broadcast into the far partitions, whose nets run about 350 um from one buffer on low metal (slew up to 1.67 ns),
-  and scan-shift hold in the queue manager (-15.4 ps at FF). The ECO stage's repair session on v12 read -10.8 ps
-  setup and +5.1 ps hold before routing; its routed run (v12eco) is the next step.
+  and scan-shift hold in the queue manager (-15.4 ps at FF). The ECO on v12 (v12eco) read -10.8 ps setup and
+  +5.1 ps hold in its own session before routing. Routed afresh, it signed off at -230.5 ps setup with half the
+  failing endpoints and half the TNS, -32.2 ps hold, and 421 slew pins (worst 1.1 ns). v12 stays the reference
+  (runs/top-route-2.rst). The broadcast wires need upper layers.
 - Timing in the partition: `wr_data` into `wr_data_q` (p5: -32.0 ps at SS, -16.7 ps at FF), where the 550 ps
   budget leaves 283 ps inside, and the port buffer and a hold buffer sit on the path; the revision kept this
   maximum, since the top presents 785 ps. Five pins over the slew limit in p5.
