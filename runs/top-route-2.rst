@@ -263,3 +263,9 @@ global routing. Hold got worse on scan shift paths in the queue manager: ``first
 ``first_cell[942]/SI`` has 90 ps between the two leaves after the clock nets were rerouted. The write broadcast
 still reaches ``u_part3`` with 1.1 ns edges after buffering, so its wires need upper layers. v12 stays the top's
 reference run.
+
+Four-state run
+==============
+
+``tests/xprop/run.sh ...v12/1_2_yosys.v ...p5/1_2_yosys.v`` (the synthesized netlists of the frozen RTL, in
+Icarus): PASS, no unknown control output in 2,395 clk and 194 pclk cycles after reset, 31 s.

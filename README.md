@@ -59,8 +59,8 @@ clock arrival for the top's tree), the top flow to GDS with an 80 um strip (glob
 overflow or violation), the top's clock tree in branches balanced to the partitions' insertion delay, an ECO stage
 on a routed database at both levels (make pb_partition-eco, make edremit_pb-eco; runs/part-eco-1.rst), the first
 flat run with extracted parasitics of both levels, the port budget revision from it (doc/budget_revision.rst,
-runs/budget-revision-1.csv; the new set is in constraints/pb_partition.sdc and signoff/pb_partition.toml), and the CI
-below.
+runs/budget-revision-1.csv; the new set is in constraints/pb_partition.sdc and signoff/pb_partition.toml), the
+partition rebuilt with that set (p5, runs/part-route-4.rst), RTL freeze at 07a6d6b, and the CI below.
 
 What is open, by class (every open sign-off item is listed in signoff/pending with its figure):
 
@@ -93,8 +93,8 @@ Own checks beside sign-off: `tests/scan/run.sh LEVEL ODB` traces and shifts ever
 routed partition, base run: six chains, 540 shifts; passes on the routed top v12 with the base partition: 24,066
 scan flops on 40 chains, the longest 812 flops, 876 shifts, and the top's 16 flops without scan, the ten pb_sync
 stages and the six reset synchronizer stages, are off the chains as the plan states), `tests/xprop/run.sh` runs both synthesized levels from
-unknown state in Icarus (passes at a3fe805, whose RTL the frozen RTL keeps: no unknown control output in 2,395 clk
-cycles after both resets at their five-cycle minimum), `scripts/flat_timing.sh` (run on v12 with the base
+unknown state in Icarus (passes on the synthesized netlists of v12 and p5, the frozen RTL: no unknown control
+output in 2,395 clk and 194 pclk cycles after both resets at their five-cycle minimum), `scripts/flat_timing.sh` (run on v12 with the base
 partition, runs/top-route-2.rst) and `scripts/figures.sh` (utilization, SLVT share, channels and clock arrivals,
 runs/top-route-2.rst).
 
@@ -123,12 +123,15 @@ The test command, which CI runs through `.ci/run`:
 
     make test
 
-It takes about 10 minutes on this machine (a34a4b4). It runs the reference model's self-check and pytest, the unit
+It takes about 10 minutes on this machine (a34a4b4; 9 minutes at f790ed8 with flow runs beside it). It runs the reference model's self-check and pytest, the unit
 tests, `signoff run --only lock,design,bench,coverage` and `--only mutants` at both levels, and beside them the
 partition flow through global placement with the floorplan and scan check and `signoff run --early` on the placed
 partition, and the top's synthesis with `signoff run --early` on its netlist.
 Other targets: `make model` (Murphi, outside CI), `make pb_partition-final`, `make pb_partition-views` (LEF,
 netlist and Liberty for slow, typ and fast, each corner in a session of its own; GDS, SPEF and SDC are the
-flow's 6_final files), `make edremit_pb-final`, `make edremit_pb-congestion`, `make edremit_pb-bumps`,
+flow's 6_final files), `make pb_partition-port-slack`, `make edremit_pb-grt` (global route alone),
+`make edremit_pb-final`, `make edremit_pb-congestion`, `make edremit_pb-bumps`, `make pb_partition-eco` and
+`make edremit_pb-eco` (a timing ECO on a routed variant into a new one: PART_VARIANT or TOP_VARIANT, with
+PART_ECO_SOURCE or TOP_ECO_SOURCE),
 `make own-checks` and `make signoff` (every level from a clean checkout, then sign-off and the own checks).
 `build/` holds every result and may be a link.
