@@ -264,6 +264,12 @@ global routing. Hold got worse on scan shift paths in the queue manager: ``first
 still reaches ``u_part3`` with 1.1 ns edges after buffering, so its wires need upper layers. v12 stays the top's
 reference run.
 
+Clocks in v12eco: port-register skew passes at SS and misses at FF by 0.7 ps (42.3 ps,
+``u_desc_east.out_data[238]``, 7 of 1,613). 124 clock pins are over the 60 ps clock slew at TT (worst 154.3 ps,
+``u_queue_mgr.first_cell[547]``), which v12 passed. The ECO session's fresh global route is a likely cause. It
+ran with the routing layers stored in the database, and no clock layer range is set in the session, so the
+flow's MIN_CLK_ROUTING_LAYER = M4 may not have held for the clock nets. This was not checked.
+
 Four-state run
 ==============
 
