@@ -86,3 +86,8 @@ min = 100.0
 [[goal]]
 figure = "bench_max_read_latency_cycles"
 max = 12.0
+
+# outline fixed at RTL freeze: 367.902 x 324.270 um, four partitions above an 80 um strip
+[[goal]]
+figure = "die_area_um2"
+max = 119300.0

@@ -27,3 +27,8 @@ name = ["clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.025]
+
+# outline fixed at RTL freeze: 84.078 x 237.6 um at 52% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 19977.0
