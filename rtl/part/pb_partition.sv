@@ -69,15 +69,20 @@ module pb_partition
   end
 
 `ifndef SYNTHESIS
-  // The checks below start at the first reset, not in the power-up state.
+  // The checks below start at the first reset, not in the power-up state. A low rst_n_q counts as a
+  // reset only from the second edge on, because before the first edge it holds its power-up value, and
+  // the requests registered at that edge come from top flops that no reset has reached yet.
+  bit rst_n_q_loaded;
   bit reset_seen;
 
   initial begin
+    rst_n_q_loaded = 1'b0;
     reset_seen = 1'b0;
   end
 
   always @(posedge clk) begin
-    if (!rst_n_q) begin
+    rst_n_q_loaded <= 1'b1;
+    if (rst_n_q_loaded && !rst_n_q) begin
       reset_seen <= 1'b1;
     end
   end
