@@ -5,7 +5,8 @@ Edremit-PB design review
 The plan was reviewed independently against the statement of work before design work began. Each finding below was
 shown with a concrete failing case. Rows R1 to R16 come from that review, and rows S1 to S4 from a second review of
 the fixed plan. Each fix is part of the Edremit-PB design plan and the Edremit-PB interface specification. Bench
-runs are the ``+test=NAME`` runs of the top-level testbench, and an item marked planned does not exist yet.
+runs are the ``+test=NAME`` runs of the top-level testbench. Where a run still misses its target, the row gives
+the figure, and the miss is open in signoff/pending or in the run record.
 
 .. list-table:: Findings
    :header-rows: 1
@@ -30,7 +31,7 @@ runs are the ``+test=NAME`` runs of the top-level testbench, and an item marked 
      - serious
      - Only the two candidate partitions are carried from edge 2, ranked by free count net of writes in flight.
        At edge 4 only the chosen list pops.
-     - ``pb_messages.m`` (ownership, planned), bench ``full`` and ``workload``
+     - ``pb_messages.m`` (ownership invariants, ``make model``), bench ``full`` and ``workload``
    * - R3
      - The buffer is full, five reads of one queue free five cells in ``u_part2``, and four writes are accepted. At
        edge 4 the only partition with space is being read, and a stall would run from the link loop to 1,500 flop
@@ -57,7 +58,8 @@ runs are the ``+test=NAME`` runs of the top-level testbench, and an item marked 
        as the input register resets. ``pready`` is high two ``pclk`` edges before the register file leaves reset.
      - moderate
      - ``wr_ready``, ``dq_ready`` and ``pready`` are gated by their domain's synchronized reset.
-     - bench ``core_reset`` and ``apb_reset``, four-state reset simulation (planned)
+     - bench ``core_reset`` and ``apb_reset``, four-state run (``tests/xprop/run.sh``, passes on the synthesized
+       netlists of v12 and p5)
    * - R7
      - At four lanes the mask reached the decoder as a static setting. Reads issued at full rate before a mask change
        arrive at a decoder that now needs two cycles for each.
@@ -73,18 +75,21 @@ runs are the ``+test=NAME`` runs of the top-level testbench, and an item marked 
      - ``desc_in`` has no ready, so descriptors in flight and those arriving during a core reset were dropped.
      - moderate
      - The descriptor stages have no reset and keep their latency through any reset.
-     - bench ``core_reset``, four-state reset simulation with a reset of five cycles (planned)
+     - bench ``core_reset``, four-state run with both resets at five cycles (``tests/xprop/run.sh``, v12 and p5),
+       which checks that ``desc_out_valid`` is known after the reset
    * - R10
      - The partition's pins were planned on M7, above its M6 routing limit.
      - moderate
      - South-edge pins on M3 and M5 only.
-     - ``scripts/check_floorplan`` (pin layers, planned), partition global route without overflow (planned)
+     - pin sides and layers in ``scripts/check_floorplan.tcl`` on the placed partition in CI, partition global
+       route with no overflow (p4 at a34a4b4, p5 at 07a6d6b)
    * - R11
      - ``rclk`` and ``wclk`` of a two-port each cost 1.345 pJ an edge, 6.5 mW when clocked every cycle against the
        estimate of 1.5 mW, so the IR split was set without the top's real load.
      - moderate
      - SRAM power is the larger of Liberty's figure and the estimate, and the drop is split 0.5% and 2.5%.
-     - signoff power and ir at both levels (planned)
+     - signoff ``power`` and ``ir`` at both levels. The partition passes (p5, 07a6d6b). The top reads 4.54% on
+       VDD and 8.68% on VSS against its 2.5% (v12, 84df570), open in signoff/pending
    * - R12
      - Link entries share rows in pairs and free list entries in eights. An enqueue writing the entry of address 40
        and a dequeue reading that of address 41 meet on row 20 without an entry-level bypass.
@@ -108,13 +113,18 @@ runs are the ``+test=NAME`` runs of the top-level testbench, and an item marked 
        its bank read.
      - minor
      - Both states are in the rule, with the reason why the second is safe.
-     - ``pb_messages.m`` (planned)
+     - ``pb_messages.m`` (``make model``). The write in flight is a holder in the ownership invariant. An address
+       popped again before the bank read of its previous life is reached as a cover, and its bank write asserts
+       that the earlier read has been served
    * - R16
      - The partition budgets of 550 ps outside and 260 ps inside sum to 810 ps, above the 808 ps left after
        uncertainty.
      - minor
      - 550 ps outside and 240 ps inside, 790 ps in all.
-     - first flat timing run of both levels (planned)
+     - flat run of v12 with the base partition, both at 84df570 (``scripts/flat_timing.sh``,
+       runs/top-route-2.rst). It misses in func, -282.4 ps setup at SS into ``u_part3`` and -17.7 ps hold at FF
+       into ``u_part2``, and shift setup has +204.6 ps at SS. The budgets were revised from it
+       (doc/budget_revision.rst)
    * - S1
      - Dequeues alternate between two backlogged queues while two empty queues receive single cells in consecutive
        cycles. That needs four head table writes in two cycles, more than the pending head write can hold.
@@ -126,7 +136,8 @@ runs are the ``+test=NAME`` runs of the top-level testbench, and an item marked 
        moment.
      - moderate
      - Two plain retiming flops after each reset synchronizer.
-     - four-state reset simulation (planned), bench ``core_reset``, ``apb_reset`` and ``both_reset``
+     - four-state run (``tests/xprop/run.sh``, v12 and p5), bench ``core_reset``, ``apb_reset`` and
+       ``both_reset``
    * - S3
      - After overlapping resets the core and the register file each wait for the other's settings, and neither
        becomes ready.
@@ -139,5 +150,5 @@ runs are the ``+test=NAME`` runs of the top-level testbench, and an item marked 
      - ``pready`` stays low until the reload or the defaults are in place, so the write lands after them.
      - bench ``apb_reset``
 
-The Murphi models are in ``model/murphi`` and run with ``make model``, and the unit tests run with ``make unit``.
-Both targets are planned, as are the flow runs and checks marked above.
+The Murphi models are in ``model/murphi`` and run with ``make model`` outside CI, with their last results in
+model/murphi/results.txt. The unit tests run with ``make unit``, which CI runs.

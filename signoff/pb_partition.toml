@@ -128,3 +128,10 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched in the layout after global placement"
+
+# The partition's own bench, from its ports alone: the descriptor stage's one-cycle delay and the read
+# responses, which the top's bench sees only through four copies
+[[extra_bench]]
+top = "pb_partition_tb"
+files = ["tb/pb_partition_tb.sv"]
+plusargs = ["+seed=1"]
