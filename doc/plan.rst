@@ -353,6 +353,190 @@ old row. Link entries share rows in pairs and free list entries in eights, so th
 entries. For example, an enqueue writing the link entry of address 40 and a dequeue reading that of address 41 meet
 on row 20.
 
+Size
+====
+
+The statement of work estimates about 26,000 cells for each partition and 16,000 for the top's own logic, about
+120,000 in all. After synthesis the block needs 117,459 standard cells, 2% under that total, but the levels split
+it differently. A partition is 36% under its estimate, and the top is more than three times over. These are now the
+planned sizes. The design is neither padded nor cut, so each figure is what the function needs.
+
+.. list-table:: Planned size against the statement of work (standard cells after synthesis, macros not counted)
+   :header-rows: 1
+   :widths: 30 12 20 18 20
+
+   * - Level
+     - Instances
+     - Estimate each
+     - Synthesized each
+     - Synthesized in all
+   * - partition (``pb_partition``)
+     - 4
+     - 26,000
+     - 16,619
+     - 66,476
+   * - top's own logic (``edremit_pb``)
+     - 1
+     - 16,000
+     - 50,983
+     - 50,983
+   * - block
+     -
+     - 120,000 in all
+     -
+     - 117,459
+
+The counts are the flow's own, from the synthesized netlists of run p5 (partition, 07a6d6b, ``RECON_LANES`` 8) and
+run v12 (top, 84df570). Placement and repair add buffers at both levels, so the routed counts are higher (25,330
+cells in the partition of run p5, 69,111 in the top's own logic of v12).
+
+Size by unit
+------------
+
+The flow synthesizes each level flat, so its logic cells carry no unit name. ``scripts/size_breakdown.sh`` runs the
+flow's synthesis again with the same settings but keeps each unit as a module, and writes the counts to
+runs/size-pb_partition.csv and runs/size-edremit_pb.csv. The tables below come from its run at f70db99, which has
+the same RTL as p5 and v12. Clock gates are counted as logic cells.
+
+.. list-table:: Partition by unit (scripts/size_breakdown.sh at f70db99)
+   :header-rows: 1
+   :widths: 22 10 12 10 46
+
+   * - Unit
+     - Flops
+     - Logic cells
+     - Total
+     - Contents
+   * - ``u_encoder``
+     - 0
+     - 2,444
+     - 2,444
+     - constant multipliers and XOR trees for the two check bytes of eight codewords
+   * - ``u_syndrome``
+     - 0
+     - 3,021
+     - 3,021
+     - S0' and S1' of eight codewords over ten banks, with the erased banks masked
+   * - ``u_decoder``
+     - 94
+     - 5,035
+     - 5,129
+     - plan lookup and register, eight lanes
+   * - ``u_desc_stage``
+     - 257
+     - 257
+     - 514
+     - one descriptor stage
+   * - ``pb_partition`` itself
+     - 2,503
+     - 4,460
+     - 6,963
+     - port registers (603 flops), bank data (640), syndrome register (648), response register (515), read
+       control (97), error injection, response zeroing
+   * - total, units kept
+     - 2,854
+     - 15,217
+     - 18,071
+     -
+   * - total, flat (run p5)
+     - 2,854
+     - 13,765
+     - 16,619
+     -
+
+.. list-table:: Top by unit (scripts/size_breakdown.sh at f70db99)
+   :header-rows: 1
+   :widths: 22 10 12 10 46
+
+   * - Unit
+     - Flops
+     - Logic cells
+     - Total
+     - Contents
+   * - ``u_ingress``
+     - 2,067
+     - 2,126
+     - 4,193
+     - write port registers and four 512-bit write data stages
+   * - ``u_steer``
+     - 55
+     - 1,008
+     - 1,063
+     - candidate ranking and partition choice
+   * - ``u_free_list0`` to ``3``
+     - 296
+     - 2,824
+     - 3,120
+     - prefetch queues and pointers of the four lists (the entries are in register files)
+   * - ``u_queue_mgr``
+     - 2,178
+     - 13,700
+     - 15,878
+     - counts (704 flops) and first cells (1,280) of the 64 queues with their selects, access register
+   * - ``u_read_return``
+     - 6,474
+     - 12,507
+     - 18,981
+     - 11 return buffer places of 530 bits, the ``rd_`` register, the OR merge chain
+   * - ``u_apb_regs``
+     - 1,074
+     - 3,739
+     - 4,813
+     - settings on both sides of the crossing (312 and 316 bits), error counters, their snapshot and the
+       APB copy (128 bits each)
+   * - ``u_desc_west``, ``u_desc_east``
+     - 514
+     - 514
+     - 1,028
+     - two descriptor stages
+   * - three ``pb_reset_sync``
+     - 12
+     - 15
+     - 27
+     - reset synchronizers
+   * - ``edremit_pb`` itself
+     - 0
+     - 19
+     - 19
+     -
+   * - total, units kept
+     - 12,670
+     - 36,452
+     - 49,122
+     -
+   * - total, flat (run v12)
+     - 12,666
+     - 38,317
+     - 50,983
+     -
+
+Kept modules stop optimization at their ports, so the unit totals differ from the flat counts, by +8.7% in the
+partition and -3.7% at the top. The script fails when the difference exceeds 10%. In the partition the extra cells
+are mostly inverters and buffers (922 and 537 more than flat), which suggests that flat synthesis folds the
+inversion of a flop's output into the next gate where a unit port is in the way. At the top the mix of cell types
+differs in both directions, and we have not traced it to particular paths. The flop counts agree, except for four
+flops at the top (``bank_failed`` and ``update`` in the APB register file, ``tag_part`` in the queue manager)
+whose outputs are not used at eight lanes, so flat synthesis removes them.
+
+Why the levels differ from the estimates
+----------------------------------------
+
+The partition's saving is mostly in the decoder. The failed banks are known from the read's mask, so a lane only
+forms m = a S0' + b S1' with coefficients looked up once per read, and eight lanes with their plan take about
+5,100 cells. The encoder and the syndromes are XOR trees over constant multipliers. About 2,500 of the partition's
+2,854 flops are its own pipeline registers, those of the Partition pipeline table. At four lanes the partition
+grows to 17,043 cells (run lanes4 in runs/part-synth.rst, recorded at edccda5 on RTL before the freeze), because
+the two-pass decoder needs a 512-bit hold register and a lane input mux, and degraded reads then fall to one cell
+per two cycles. ``RECON_LANES`` therefore stays at 8.
+
+At the top, three structures in flops make up most of the difference. The statement of work gives the top ten
+register files, none of them for the return buffer, so its 11 places of 530 bits are 5,830 flops, and the read
+return is the largest unit. The queue manager keeps the count and first cell of each of the 64 queues in flops
+(1,984 of its 2,178), because the dequeue decision and the enqueue commit can both read and update them at one edge,
+and their 64-way selects make it the largest unit in logic. The write data crosses the strip in four 512-bit stages
+(2,048 flops). The kit's flop has an inverted output only, so most flops also drive an inverter, which the
+descriptor stage shows plainly with 257 flops and 257 logic cells.
+
 Floorplan
 =========
 
@@ -417,9 +601,9 @@ netlist routed globally without overflow after 8 of the 30 extra rounds (run v12
 156 on M6 in every column.
 
 The channels between partitions are 5 um, against a limit of 10 um. With partitions about 90 um wide the block is
-about 4 x 90 + 3 x 5 = 375 um wide plus its edge margins, and 80 + 235 = 315 um tall. The strip's macros take 6 x 8.36 x 28.0 + 4 x 8.36 x 33.6 = 1,404 + 1,124 = 2,528 um2. The top's own cells will likely
-come out above the estimate of 16,000, because the return buffer alone is about 11 x 530 = 5,800 flops. Even at
-twice the estimate the strip stays near a third utilized.
+about 4 x 90 + 3 x 5 = 375 um wide plus its edge margins, and 80 + 235 = 315 um tall. The strip's macros take 6 x 8.36 x 28.0 + 4 x 8.36 x 33.6 = 1,404 + 1,124 = 2,528 um2. The top's own logic
+synthesizes to 50,983 cells (run v12), more than three times the estimate of 16,000, mainly because the return
+buffer, the per-queue tables and the write data stages are in flops (see Size).
 
 Pins
 ----
