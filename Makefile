@@ -7,7 +7,8 @@ PYTHON ?= python3
 include flow/pb_partition/flow.mk
 include flow/edremit_pb/flow.mk
 
-.PHONY: test source-checks layout-checks own-checks unit model model-check bench mutants early check ci signoff views clean
+.PHONY: test source-checks layout-checks own-checks unit model model-check bench mutants early check ci signoff views flat \
+        flat-excerpt clean
 
 # What CI runs on every landing: the checks of the sources one after another, beside the flow runs.
 # Sign-off runs use many threads of their own, and two of them side by side once failed to start a bench
@@ -58,11 +59,37 @@ own-checks:
 	tests/scan/run.sh pb_partition $(PART_FINAL)/6_final.odb
 	tests/scan/run.sh edremit_pb $(TOP_FINAL)/6_final.odb $(PART_FINAL)/6_final.odb
 	tests/xprop/run.sh $(TOP_FINAL)/1_2_yosys.v $(PART_FINAL)/1_2_yosys.v
-	for mode in func shift; do for corner in slow fast; do \
-	  scripts/flat_timing.sh $$mode $$corner build/flat/ports_$${mode}_$${corner}.csv || exit 1; \
-	done; done
+	$(MAKE) --no-print-directory flat
 	scripts/figures.sh $(PART_FINAL)/6_final.odb
 	scripts/figures.sh --spef $(TOP_FINAL)/6_final.spef --part-lib $(PART_FINAL)/pb_partition_slow.lib $(TOP_FINAL)/6_final.odb
+
+# Hand-off views of both levels into HANDOFF_DIR (flow/*/flow.mk), from the final databases: the partition's
+# from PART_VARIANT, the top's from TOP_VARIANT with the partition views in PART_VIEWS
+views:
+	$(MAKE) --no-print-directory pb_partition-handoff
+	$(MAKE) --no-print-directory edremit_pb-handoff
+	@if [ "$(realpath $(PART_VIEWS))" != "$(realpath $(PART_RESULTS))" ]; then \
+	  echo "views: the top was built on $(PART_VIEWS), not on the partition handed off ($(PART_RESULTS))"; \
+	fi
+
+# Flat timing through the four partitions, func and shift at SS and FF, from both levels' netlists and SPEF.
+# Every mode and corner runs before a miss fails the target. The func runs also list the worst path through each
+# port bus for the check of the partition's timing model.
+FLAT_DIR ?= build/flat
+FLAT_THREADS ?= 4
+FLAT_RUN ?= $(TOP_VARIANT) with $(notdir $(PART_VIEWS))
+flat:
+	@missed=; for mode in func shift; do for corner in slow fast; do \
+	  scripts/flat_timing.sh --threads $(FLAT_THREADS) $$([ $$mode = func ] && echo --bus-paths) \
+	    --top $(TOP_RESULTS) --part $(PART_VIEWS) $$mode $$corner $(FLAT_DIR)/ports_$${mode}_$${corner}.csv \
+	    || missed="$$missed $$mode/$$corner"; \
+	done; done; \
+	$(PYTHON) scripts/flat_excerpt.py --dir $(FLAT_DIR) --run "$(FLAT_RUN)" --rst $(FLAT_DIR)/flat-excerpt.rst || exit 1; \
+	if [ -n "$$missed" ]; then echo "flat: FAIL in$$missed"; exit 1; fi
+
+# The excerpt kept in runs/, from the reports of a flat run already made
+flat-excerpt:
+	$(PYTHON) scripts/flat_excerpt.py --dir $(FLAT_DIR) --run "$(FLAT_RUN)" --rst runs/flat-excerpt.rst
 
 clean:
 	rm -rf build/*

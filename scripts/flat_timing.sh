@@ -4,13 +4,16 @@ set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 usage="usage: scripts/flat_timing.sh [--trial] [--part DIR] [--top DIR] [--part-netlist FILE] [--top-netlist FILE]
-       [--part-spef FILE] [--top-spef FILE] MODE CORNER CSV
+       [--part-spef FILE] [--top-spef FILE] [--threads N] [--bus-paths] MODE CORNER CSV
 MODE is func or shift, CORNER slow or fast, CSV the port table to write. DIR holds 6_final.v and
-6_final.spef (default: each level's ORFS results). --trial times without a missing SPEF."
+6_final.spef (default: each level's ORFS results). --trial times without a missing SPEF. --bus-paths also
+lists the worst path through each port bus of each instance, with the macros on it."
 
 part=$root/build/pb_partition/results/asap7/pb_partition/base
 top=$root/build/edremit_pb/results/asap7/edremit_pb/base
 trial=0
+threads=4
+bus_paths=0
 part_netlist=
 top_netlist=
 part_spef=
@@ -18,6 +21,8 @@ top_spef=
 while [[ $# -gt 0 && $1 == --* ]]; do
   case $1 in
     --trial) trial=1; shift ;;
+    --threads) threads=$2; shift 2 ;;
+    --bus-paths) bus_paths=1; shift ;;
     --part) part=$2; shift 2 ;;
     --top) top=$2; shift 2 ;;
     --part-netlist) part_netlist=$2; shift 2 ;;
@@ -36,6 +41,8 @@ export FLAT_MODE=$1
 export FLAT_CORNER=$2
 export FLAT_PORTS_CSV=$(realpath -m "$3")
 export FLAT_TRIAL=$trial
+export FLAT_THREADS=$threads
+export FLAT_BUS_PATHS=$bus_paths
 export FLAT_PART_NETLIST=$(realpath -m "${part_netlist:-$part/6_final.v}")
 export FLAT_TOP_NETLIST=$(realpath -m "${top_netlist:-$top/6_final.v}")
 export FLAT_PART_SPEF=$(realpath -m "${part_spef:-$part/6_final.spef}")
@@ -43,4 +50,4 @@ export FLAT_TOP_SPEF=$(realpath -m "${top_spef:-$top/6_final.spef}")
 
 log=${FLAT_PORTS_CSV%.csv}.log
 mkdir -p "$(dirname "$log")"
-sta -no_init -no_splash -threads 4 -exit "$root/scripts/flat_timing.tcl" 2>&1 | tee "$log"
+sta -no_init -no_splash -threads "$threads" -exit "$root/scripts/flat_timing.tcl" 2>&1 | tee "$log"

@@ -10,8 +10,11 @@ TOP_RESULTS = $(TOP_WORK)/results/asap7/edremit_pb/$(TOP_VARIANT)
 # The partition's views, from its own flow unless PART_VIEWS names another folder
 PART_VIEWS ?= $(TOP_ROOT)/build/pb_partition/results/asap7/pb_partition/base
 
-# DFFHQx4 has no scan twin, and the platform sets this list with '=', so it is given here.
-TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+# DFFHQx4 has no scan twin, and the platform sets this list with '=', so it is given here. The platform's
+# *xp* pattern also bars the kit's hold delay cells (HB1xp67 to HB4xp67), which hold repair needs in place
+# of chains of BUFx2, so the pattern is written out by first letter without them.
+TOP_DONT_USE = *x1p*_ASAP7* A*xp*_ASAP7* HA*xp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* N*xp*_ASAP7* O*xp*_ASAP7* \
+  X*xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
 TOP_ORFS = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
            DESIGN_CONFIG=$(TOP_ROOT)/flow/edremit_pb/config.mk \
@@ -119,3 +122,50 @@ edremit_pb-eco: edremit_pb-views
 	  ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(TOP_ECO_SLEW_MARGIN) ECO_REROUTE=$(TOP_ECO_REROUTE)
 	$(TOP_ORFS) do-6_report do-gds
 	cp -p $(TOP_RESULTS)/6_1_fill.sdc $(TOP_RESULTS)/6_final.sdc
+
+# Hand-off set for chip integration, in HANDOFF_DIR/edremit_pb: the block's own abstract and timing models, each
+# corner in a session of its own, the netlist, SPEF, GDS and the SDC of each mode, written and checked as for
+# the partition (flow/pb_partition/flow.mk). The top's configuration names no typical corner, so its Liberty
+# files are given here.
+HANDOFF_DIR ?= $(TOP_ROOT)/build/handoff
+TOP_HANDOFF = $(abspath $(HANDOFF_DIR))/edremit_pb
+TOP_VIEW_SOURCE ?= 6_final
+TOP_HANDOFF_ORFS = $(TOP_ORFS) LOG_DIR=$(TOP_HANDOFF)/logs REPORTS_DIR=$(TOP_HANDOFF)/logs \
+                   OBJECTS_DIR=$(TOP_HANDOFF)/logs VIEW_SOURCE=$(TOP_VIEW_SOURCE) \
+                   TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(REGFILE_LIBS) $(PART_VIEWS)/pb_partition_typ.lib'
+
+.PHONY: edremit_pb-views-handoff edremit_pb-handoff-sdc edremit_pb-handoff
+
+edremit_pb-views-handoff: edremit_pb-views
+	@test -f $(PART_VIEWS)/pb_partition_typ.lib || { echo "edremit_pb: $(PART_VIEWS)/pb_partition_typ.lib is missing"; exit 1; }
+	@for corner in slow typ fast; do \
+	  $(TOP_HANDOFF_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/scripts/write_top_views.tcl \
+	    RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner VIEW_DIR=$(TOP_HANDOFF) || exit 1; \
+	done
+
+# The func sessions at the slow and fast corners also list the slack at each partition pin, for the check of
+# the partition's timing model against the flat run.
+edremit_pb-handoff-sdc: edremit_pb-views
+	@test -f $(PART_VIEWS)/pb_partition_typ.lib || { echo "edremit_pb: $(PART_VIEWS)/pb_partition_typ.lib is missing"; exit 1; }
+	@mkdir -p $(TOP_HANDOFF)/check
+	@for mode in func shift; do for corner in slow typ fast; do \
+	  pins=; \
+	  if [ $$mode = func ] && [ $$corner != typ ]; then pins=$(TOP_HANDOFF)/check/partition_pins_$$corner.csv; fi; \
+	  $(TOP_HANDOFF_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/scripts/handoff_sdc.tcl \
+	    RUN_LOG_NAME_STEM=sdc_write_$${mode}_$$corner CORNERS=$$corner HANDOFF_STEP=write HANDOFF_MODE=$$mode \
+	    HANDOFF_SDC=$(TOP_HANDOFF)/edremit_pb_$${mode}_$$corner.sdc HANDOFF_PIN_CSV=$$pins \
+	    HANDOFF_SLACK_CSV=$(TOP_HANDOFF)/check/flow_$${mode}_$$corner.csv || exit 1; \
+	  $(PYTHON) $(TOP_ROOT)/scripts/handoff_sdc_check.py plain $(TOP_HANDOFF)/edremit_pb_$${mode}_$$corner.sdc || exit 1; \
+	  $(TOP_HANDOFF_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/scripts/handoff_sdc.tcl \
+	    RUN_LOG_NAME_STEM=sdc_check_$${mode}_$$corner CORNERS=$$corner HANDOFF_STEP=check HANDOFF_MODE=$$mode \
+	    HANDOFF_SDC=$(TOP_HANDOFF)/edremit_pb_$${mode}_$$corner.sdc \
+	    HANDOFF_SLACK_CSV=$(TOP_HANDOFF)/check/handoff_$${mode}_$$corner.csv || exit 1; \
+	done; done
+	$(PYTHON) $(TOP_ROOT)/scripts/handoff_sdc_check.py compare --dir $(TOP_HANDOFF)/check --level edremit_pb \
+	  --table $(TOP_HANDOFF)/check/compare.rst
+
+# The GDS is the flow's 6_final.gds, which holds the partitions' layout from PART_VIEWS. SPEF as for the partition.
+edremit_pb-handoff: edremit_pb-views-handoff edremit_pb-handoff-sdc
+	cp -p $(TOP_RESULTS)/6_final.v $(TOP_HANDOFF)/edremit_pb.v
+	cp -p $(TOP_RESULTS)/6_final.gds $(TOP_HANDOFF)/edremit_pb.gds
+	for corner in slow typ fast; do cp -p $(TOP_RESULTS)/6_final.spef $(TOP_HANDOFF)/edremit_pb_$$corner.spef; done

@@ -105,3 +105,42 @@ pb_partition-eco:
 	  ECO_SLEW_MARGIN=$(PART_ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(PART_ECO_SLEW_MARGIN) ECO_REROUTE=$(PART_ECO_REROUTE)
 	$(PART_ORFS) do-6_report do-gds
 	cp -p $(PART_RESULTS)/6_1_fill.sdc $(PART_RESULTS)/6_final.sdc
+
+# Hand-off set for chip integration, in HANDOFF_DIR/pb_partition: abstract, timing models, netlist, SPEF, GDS and
+# the SDC of each mode. The SDC is written from the constraints on the final database in a session for each mode
+# and corner, read back alone in another and timed, and the two sessions' slacks are compared.
+HANDOFF_DIR ?= $(PART_ROOT)/build/handoff
+PART_HANDOFF = $(abspath $(HANDOFF_DIR))/pb_partition
+PART_HANDOFF_RUN = $(PART_ORFS) run RUN_SCRIPT=$(PART_ROOT)/flow/scripts/handoff_sdc.tcl \
+                   VIEW_SOURCE=$(PART_VIEW_SOURCE) LOG_DIR=$(PART_HANDOFF)/logs \
+                   REPORTS_DIR=$(PART_HANDOFF)/logs OBJECTS_DIR=$(PART_HANDOFF)/logs
+
+.PHONY: pb_partition-handoff pb_partition-handoff-sdc
+
+$(PART_RESULTS)/pb_partition.lef $(PART_RESULTS)/pb_partition_slow.lib $(PART_RESULTS)/pb_partition_typ.lib \
+$(PART_RESULTS)/pb_partition_fast.lib &: $(PART_RESULTS)/$(PART_VIEW_SOURCE).odb
+	$(MAKE) --no-print-directory -f $(PART_MK) pb_partition-views
+
+pb_partition-handoff-sdc:
+	@mkdir -p $(PART_HANDOFF)/check
+	@for mode in func shift; do for corner in slow typ fast; do \
+	  $(PART_HANDOFF_RUN) RUN_LOG_NAME_STEM=sdc_write_$${mode}_$$corner CORNERS=$$corner HANDOFF_STEP=write \
+	    HANDOFF_MODE=$$mode HANDOFF_SDC=$(PART_HANDOFF)/pb_partition_$${mode}_$$corner.sdc \
+	    HANDOFF_SLACK_CSV=$(PART_HANDOFF)/check/flow_$${mode}_$$corner.csv || exit 1; \
+	  $(PYTHON) $(PART_ROOT)/scripts/handoff_sdc_check.py plain $(PART_HANDOFF)/pb_partition_$${mode}_$$corner.sdc || exit 1; \
+	  $(PART_HANDOFF_RUN) RUN_LOG_NAME_STEM=sdc_check_$${mode}_$$corner CORNERS=$$corner HANDOFF_STEP=check \
+	    HANDOFF_MODE=$$mode HANDOFF_SDC=$(PART_HANDOFF)/pb_partition_$${mode}_$$corner.sdc \
+	    HANDOFF_SLACK_CSV=$(PART_HANDOFF)/check/handoff_$${mode}_$$corner.csv || exit 1; \
+	done; done
+	$(PYTHON) $(PART_ROOT)/scripts/handoff_sdc_check.py compare --dir $(PART_HANDOFF)/check --level pb_partition \
+	  --table $(PART_HANDOFF)/check/compare.rst
+
+# The netlist is the flow's 6_final.v, without fill and tap cells. The kit has one set of extraction rules, so
+# each corner's SPEF is the same 6_final.spef, which is what sign-off extracts as well.
+pb_partition-handoff: $(PART_RESULTS)/pb_partition.lef $(PART_RESULTS)/pb_partition_slow.lib \
+                      $(PART_RESULTS)/pb_partition_typ.lib $(PART_RESULTS)/pb_partition_fast.lib pb_partition-handoff-sdc
+	cp -p $(PART_RESULTS)/pb_partition.lef $(PART_RESULTS)/pb_partition_slow.lib $(PART_RESULTS)/pb_partition_typ.lib \
+	  $(PART_RESULTS)/pb_partition_fast.lib $(PART_HANDOFF)/
+	cp -p $(PART_RESULTS)/6_final.v $(PART_HANDOFF)/pb_partition.v
+	cp -p $(PART_RESULTS)/6_final.gds $(PART_HANDOFF)/pb_partition.gds
+	for corner in slow typ fast; do cp -p $(PART_RESULTS)/6_final.spef $(PART_HANDOFF)/pb_partition_$$corner.spef; done
