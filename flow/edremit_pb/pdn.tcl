@@ -1,7 +1,8 @@
 # Top power grid: M1 and M2 rails, M5 and M6 straps over the strip, M7 straps over everything, joining each
-# partition's M6 supply pins, and M8 and M9 above for the micro-bumps
+# partition's M6 supply pins, and M8 and M9 above, up to the micro-bumps of bump_plan.tcl
 
 source [file join [file dirname [info script]] geometry.tcl]
+source [file join [file dirname [info script]] bump_plan.tcl]
 
 add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
@@ -58,8 +59,19 @@ add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch
 add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch -offset $m6_offset \
   -starts_with $m6_first
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.576 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 10.9 -pitch 25.0 -offset 5.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 10.9 -pitch 25.0 -offset 5.0
+
+# M8 and M9 carry no signal, so they take straps of the layers' greatest width (2 um). M8 pairs repeat
+# every 10 um, which keeps each M7 strap's run to M8 within 5 um. Each bump column gets a group of M9
+# straps of its own rail, all under its pad.
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 3.0 -pitch 10.0 -offset 4.0 -starts_with GROUND
+set m9_width 2.0
+set m9_group {-3.5 0.0 3.5}
+set m9_spacing [expr {[lindex [top_bump_columns VSS] 0] - [lindex [top_bump_columns VDD] 0] - $m9_width}]
+foreach shift $m9_group {
+  set offset [expr {[lindex [top_bump_columns VDD] 0] + $shift - $core_x}]
+  add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $m9_spacing -pitch $::top_bump_pitch \
+    -offset $offset -starts_with POWER
+}
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -85,7 +97,14 @@ if {$first + $pair > $east_high} {
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells pb_partition -halo {1 1 1 1}
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 
-# Register files: the rails are on M4 across the macro, and the core grid's M5 straps run over it
+# Register files: the rails are on M4 across the macro. Each file draws about 6.5 mW on 8.4 um of width,
+# so it gets five M5 pairs and three M7 pairs of its own, which replace the core grid's over it. The M5
+# pairs keep 1.1 um or more from both edges, clear of the pins whichever way the file faces.
 define_pdn_grid -name regfiles -voltage_domains CORE -macro -cells {fakeregfile_64x64 fakeregfile_128x64} \
   -halo {2 2 2 2}
+add_pdn_stripe -grid regfiles -layer M5 -width 0.12 -spacing 0.072 -pitch 1.35 -offset 1.5 -number_of_straps 5
 add_pdn_connect -grid regfiles -layers {M4 M5}
+add_pdn_connect -grid regfiles -layers {M5 M6}
+add_pdn_stripe -grid regfiles -layer M7 -width 0.544 -spacing 0.576 -pitch 2.7 -offset 0.8
+add_pdn_connect -grid regfiles -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid regfiles -layers {M7 M8} -cut_pitch 0.078
