@@ -90,6 +90,15 @@ export POST_TAPCELL_TCL = $(TOP_FLOW)/rows.tcl
 # rows are legal.
 export PDN_TCL = $(TOP_FLOW)/pdn.tcl
 
+# Wire estimates scaled to the extraction (layer_rc.tcl)
+export LAYER_PARASITICS_FILE = $(TOP_FLOW)/layer_rc.tcl
+export TOP_WIRE_CAP_SCALE = 1.4
+
+# Slew and capacitance repair keeps 20% in hand, for the spread of the extraction over the estimate
+# (a quarter of the sampled v12 nets came out over 1.7 times their estimate).
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+
 # Routing layers: signals on M1 to M7, M8 and M9 for power only
 export FASTROUTE_TCL = $(TOP_FLOW)/fastroute.tcl
 export MIN_ROUTING_LAYER = M2
@@ -101,7 +110,11 @@ export MAX_ROUTING_LAYER = M7
 # placer spreads by density alone and global routing judges the congestion.
 export PLACE_DENSITY = 0.55
 export GPL_ROUTABILITY_DRIVEN = 0
-export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/scan_stitch.tcl
+# Write broadcast and merge chain placed and buffered by script (buses.tcl), then the scan chains
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/buses.tcl
+export TOP_BUS_REPEATER = BUFx6f_ASAP7_75t_L
+# the partitions' placement halo, which the bus rows keep clear of
+export TOP_BUS_CLEARANCE = 2
 export TOP_SCAN_FIRST = 24
 export TOP_SCAN_CHAINS = 16
 export TOP_SCAN_MAX_LENGTH = 1000

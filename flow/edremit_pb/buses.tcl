@@ -1,0 +1,187 @@
+# Write broadcast and response merge chain along the strip's north edge, then the scan chains
+
+# The placer sees each broadcast bit as one net of five pins, so its last ingress register can sit
+# anywhere inside the span of the four partition pins at no cost. In v12 it sat at the west end, and
+# one buffer drove about 350 um of wire to u_part1 to u_part3 (1.67 ns edges). Here the register goes to
+# the middle of its four pins, with a repeater between each pair of partitions. The merge chain's OR of
+# each partition goes beside that partition's pin, and u_part0's bits get a repeater of their own, since
+# the partition's output buffer would otherwise drive the whole first hop.
+source [file join [file dirname [info script]] geometry.tcl]
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set row_height [top_um [[[lindex [$block getRows] 0] getSite] getHeight]]
+set halo $::env(TOP_BUS_CLEARANCE)
+set strip_top [expr {[top_um [lindex [[$block findInst u_part0] getLocation] 1]] - $halo}]
+set repeater_cell $::env(TOP_BUS_REPEATER)
+
+proc bus_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# The pin of a partition bus bit, in um
+proc part_pin {part term} {
+  set inst [[ord::get_db_block] findInst $part]
+  set iterm [$inst findITerm $term]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    utl::error FLW 990 "buses: $part has no connected pin $term"
+  }
+  return $iterm
+}
+
+proc iterm_xy {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [$box yMin]
+  }
+  return [list [top_um $x] [top_um $y]]
+}
+
+# Buffers that placement put on a net, walking from a load pin back to the real driver
+proc placement_buffers {iterm buffers_var} {
+  upvar $buffers_var buffers
+  set driver [bus_driver [$iterm getNet]]
+  while {$driver ne "NULL"} {
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {![string match BUF* $master]} {
+      return $driver
+    }
+    dict set buffers [$inst getName] 1
+    set driver [bus_driver [[$inst findITerm A] getNet]]
+  }
+  return NULL
+}
+
+proc move_inst {inst x y} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set width [[$inst getMaster] getWidth]
+  set x [expr {max([$core xMin], min([$core xMax] - $width, round($x * $dbu) - $width / 2))}]
+  $inst setLocation $x [expr {round($y * $dbu)}]
+  $inst setPlacementStatus PLACED
+}
+
+# The buffer that insert_buffer put ahead of a load pin. It appends a number to the name it is given, and
+# only warns where it inserts nothing, so each one is found again from the load.
+proc inserted_buffer {iterm prefix} {
+  set driver [bus_driver [$iterm getNet]]
+  if {$driver eq "NULL" || ![string match "*$prefix*" [[$driver getInst] getName]]} {
+    utl::error FLW 995 "buses: no $prefix ahead of [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [[$driver getInst] getName]
+}
+
+set bits [expr {[llength [lsearch -all [lmap iterm [[$block findInst u_part0] getITerms] {[$iterm getMTerm] getName}] wr_data*]]}]
+if {$bits != 512} {
+  utl::error FLW 991 "buses: u_part0 has $bits wr_data pins, not 512"
+}
+
+# Placement's own buffers off both buses
+set buffers {}
+for {set bit 0} {$bit < $bits} {incr bit} {
+  for {set part 0} {$part < 4} {incr part} {
+    placement_buffers [part_pin u_part$part "wr_data\[$bit\]"] buffers
+    placement_buffers [part_pin u_part$part "rsp_data\[$bit\]"] buffers
+  }
+}
+if {[dict size $buffers]} {
+  remove_buffers {*}[dict keys $buffers]
+}
+puts "buses: [dict size $buffers] placement buffers removed from the write and response buses"
+
+# Write broadcast
+# Rows counted down from the strip's north edge: the merge chain takes the first six, the broadcast
+# registers and repeaters the next eight.
+set merge_rows 6
+set broadcast_rows 8
+for {set bit 0} {$bit < $bits} {incr bit} {
+  set pins {}
+  set xs {}
+  for {set part 0} {$part < 4} {incr part} {
+    set pin [part_pin u_part$part "wr_data\[$bit\]"]
+    lappend pins $pin
+    lappend xs [lindex [iterm_xy $pin] 0]
+  }
+  set driver [bus_driver [[lindex $pins 0] getNet]]
+  if {$driver eq "NULL"} {
+    utl::error FLW 992 "buses: nothing drives u_part0/wr_data\[$bit\]"
+  }
+  foreach pin [lrange $pins 1 end] {
+    if {[[$pin getNet] getId] != [[$driver getNet] getId]} {
+      utl::error FLW 993 "buses: wr_data\[$bit\] of the four partitions is not one net"
+    }
+  }
+  set row [expr {$merge_rows + $bit % $broadcast_rows}]
+  set y [expr {$strip_top - ($row + 1) * $row_height}]
+  set middle [expr {([lindex $xs 0] + [lindex $xs 3]) / 2}]
+
+  # the driving register, and the inverter behind it if synthesis put one there
+  set source [$driver getInst]
+  move_inst $source $middle $y
+  if {![regexp {^(SDF|DFF)} [[$source getMaster] getName]]} {
+    set input_driver [bus_driver [[$source findITerm A] getNet]]
+    if {$input_driver ne "NULL"} {
+      move_inst [$input_driver getInst] $middle [expr {$y - $row_height}]
+    }
+  }
+
+  set repeaters {}
+  foreach {side first second} {west 0 1 east 2 3} {
+    set x [expr {([lindex $xs $first] + [lindex $xs $second]) / 2}]
+    set loads [list "[[[lindex $pins $first] getInst] getName]/wr_data\[$bit\]" \
+                    "[[[lindex $pins $second] getInst] getName]/wr_data\[$bit\]"]
+    insert_buffer -net [get_nets -of_objects [get_pins [lindex $loads 0]]] -load_pins [get_pins $loads] \
+      -buffer_cell $repeater_cell -location [list $x $y] \
+      -buffer_name broadcast_${side}_$bit -net_name broadcast_${side}_$bit
+    lappend repeaters [inserted_buffer [lindex $pins $first] broadcast_${side}_$bit]
+  }
+  insert_buffer -net [get_nets -of_objects [get_pins "[lindex $repeaters 0]/A"]] \
+    -load_pins [get_pins [lmap name $repeaters {string cat $name /A}]] \
+    -buffer_cell $repeater_cell -location [list $middle $y] \
+    -buffer_name broadcast_root_$bit -net_name broadcast_root_$bit
+  inserted_buffer [[$block findInst [lindex $repeaters 0]] findITerm A] broadcast_root_$bit
+}
+puts "buses: $bits broadcast registers between their pins, each with a root and 2 repeaters"
+
+# Response merge chain
+for {set bit 0} {$bit < $bits} {incr bit} {
+  set row [expr {$bit % $merge_rows}]
+  set y [expr {$strip_top - ($row + 1) * $row_height}]
+  for {set part 0} {$part < 4} {incr part} {
+    set pin [part_pin u_part$part "rsp_data\[$bit\]"]
+    set x [lindex [iterm_xy $pin] 0]
+    set net [$pin getNet]
+    set gate ""
+    foreach iterm [$net getITerms] {
+      set name [[$iterm getInst] getName]
+      if {[$iterm isInputSignal] && [string match "u_read_return.g_merge*" $name]} {
+        set gate [$iterm getInst]
+        set gate_pin $iterm
+      }
+    }
+    if {$gate eq ""} {
+      utl::error FLW 994 "buses: u_part$part/rsp_data\[$bit\] reaches no merge gate"
+    }
+    if {$part == 0} {
+      insert_buffer -net [get_nets -of_objects [get_pins "u_part0/rsp_data\[$bit\]"]] \
+        -load_pins [get_pins "[$gate getName]/[[$gate_pin getMTerm] getName]"] \
+        -buffer_cell $repeater_cell -location [list $x $y] \
+        -buffer_name merge_repeater_$bit -net_name merge_repeater_$bit
+      inserted_buffer $gate_pin merge_repeater_$bit
+    } else {
+      move_inst $gate $x $y
+    }
+  }
+}
+puts "buses: [expr {3 * $bits}] merge gates beside their partitions' pins, $bits repeaters at u_part0"
+
+source [file join [file dirname [info script]] scan_stitch.tcl]
