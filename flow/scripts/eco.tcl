@@ -126,6 +126,15 @@ dict for {name terms} [net_pins $block] {
 }
 puts "eco: $rerouted nets to reroute"
 
+# The session reads no FASTROUTE_TCL, so the layer ranges and adjustments come here. v12eco, routed afresh
+# without them, had 124 clock pins over the clock slew limit; which layers its clock nets took was not traced.
+if {[info exists ::env(FASTROUTE_TCL)] && $::env(FASTROUTE_TCL) ne ""} {
+  source $::env(FASTROUTE_TCL)
+} else {
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+}
+
 if {$reroute_all} {
   pin_access
   global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
