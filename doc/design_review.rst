@@ -150,5 +150,95 @@ the figure, and the miss is open in signoff/pending or in the run record.
      - ``pready`` stays low until the reload or the defaults are in place, so the write lands after them.
      - bench ``apb_reset``
 
+The routed runs of both levels were then read against their reports, and the findings below came from that
+reading. Each was first shown on the design as it stood. Rows that did not hold, or were not examined yet, say so.
+
+.. list-table:: Findings from the routed runs
+   :header-rows: 1
+   :widths: 5 37 9 27 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - C1
+     - The last ingress register of each write broadcast bit sits at the west end of its four partition pins
+       (x = 99 um in v12), and one buffer drives about 350 um of low-metal wire, with 1.67 ns edges at
+       ``u_part3``.
+     - serious
+     - Register at the middle of its pins with a root buffer and a repeater per pair of partitions, placed by
+       ``flow/edremit_pb/buses.tcl``; wire capacitance estimates scaled to the extraction (``layer_rc.tcl``).
+     - runs/top-route-3.rst: global route did not converge in v13, v13b or v13c; open
+   * - C2
+     - ``u_part0``'s output buffer and each merge OR2x2 drive a whole 89 um hop of 31 to 37 fF, which the flow
+       estimated at about half that, so the chain reaches the return buffer 178 ps late.
+     - serious
+     - ORs beside their pins and a repeater at each of ``u_part0``'s pins (``buses.tcl``), estimates as in C1.
+       Global routing did not converge with the designed buses (v13 to v13c), so the chain's timing after
+       routing is not known, and no register stage was added.
+     - runs/top-route-3.rst; open
+   * - C3
+     - The top's tree, estimated at 51 ohm/um, was padded to 653 ps, but sign-off read the top's registers at
+       558.6 ps and the partitions' port registers at 607 to 624 ps.
+     - moderate
+     - Clock wires estimated as M5 (``layer_rc.tcl``). The partition's own insertion (332 ps) was not changed.
+     - runs/top-route-3.rst; the skew at sign-off is not yet measured
+   * - C4
+     - v12 holds 11,098 hold buffers, chains of BUFx2 on the write and descriptor inputs.
+     - moderate
+     - HB delay cells freed at the top (the tree's step in v13 inserted 2,767 hold buffers). In the partition the
+       freed cells were also used by synthesis as plain buffers (p6), so the partition keeps the platform's list.
+     - runs/top-route-3.rst, runs/part-route-5.rst
+   * - C5
+     - The strip holds two rows of VDD bumps and one of VSS, and the register files draw 66 of the strip's
+       107 mW on one strap pair each, so VSS drops 8.68% against the top's 2.5% share.
+     - serious
+     - Both rails' bumps in two strip rows, M8 straps on a 10 um pitch, straps of their own over each register
+       file (``pdn.tcl``, ``bump_plan.tcl``).
+     - runs/top-ir-1.rst: 1.46% and 1.91% estimated on v12's placement and power; not yet signed off
+   * - C6
+     - Port-register skew: 93.1 ps at the top (``u_read_return.rd_data[246]``), 43.0 ps against 41.65 ps in the
+       partition (``u_desc_stage.out_data[56]``).
+     - moderate
+     - Not examined yet.
+     - signoff/pending
+   * - C7
+     - Scan-shift hold in the queue manager, -15.4 ps at FF, where a chain link crosses leaves 90 ps apart.
+     - minor
+     - Not examined yet beyond the freed HB cells (C4).
+     - signoff/pending
+   * - C8
+     - Gate-level run from seed 3: the partition's ``rst_n_q`` starts at 0 and the top's ``retime[1]`` at 1, so
+       the read-and-write assertion is armed at the second edge while the requests come from top flops that no
+       reset has reached.
+     - minor
+     - The check counts a low ``rst_n_q`` as a reset only from the second edge on. The design was correct.
+     - signoff gatesim on v12 (all 24 runs), runs/top-gatesim-1.rst
+   * - C9
+     - The ECO stage's fresh global route had no clock layer range, and v12eco had 124 clock pins over the clock
+       slew limit.
+     - moderate
+     - The ECO session now sets the level's layer ranges. GRT-0265, GRT-0703 and p4eco's 308 violations were not
+       examined again.
+     - not yet run
+   * - C10
+     - The partition's ``wr_data_q`` registers stand 91 um from their pins, so the input path uses 180 ps of the
+       258 ps inside.
+     - serious
+     - Moving them into the port band (p6) met setup but left -57 ps of hold and vertical congestion in the band.
+       Open.
+     - runs/part-route-5.rst
+   * - C11
+     - The planned sizes (26,000 and 16,000 cells) were estimates.
+     - minor
+     - Sizes by unit from the synthesized netlists: 4 x 16,619 + 50,983 = 117,459 cells.
+     - doc/plan.rst, scripts/size_breakdown.sh
+   * - C12
+     - The top ran on p4's views, not on the partition of record.
+     - minor
+     - v13 and v13b run on p5's views. Flat timing on that pair waits for a routed top.
+     - runs/top-route-3.rst
+
 The Murphi models are in ``model/murphi`` and run with ``make model`` outside CI, with their last results in
 model/murphi/results.txt. The unit tests run with ``make unit``, which CI runs.

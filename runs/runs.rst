@@ -272,8 +272,28 @@ after synthesis, macros aside. A dash means the run did not reach the stage that
      - 0 after 8 extra rounds
      - 0
      - 625 cells added, 430 resized
+   * - part-route-5 p6
+     - f70db99 with the port band
+     - pb_partition
+     - global route, stopped (GRT-0232)
+     - +11 (flow, global route)
+     - \-
+     - -57.0 (flow, global route)
+     - GRT-0232 after repair
+     - \-
+     - \-
+   * - top-route-3 v13, v13b, v13c
+     - 05ade55 and later, on p5's views
+     - edremit_pb
+     - global route, stopped after 20 to 25 extra rounds
+     - -39.2 (v13c, after the tree)
+     - \-
+     - met after the tree
+     - 3,216 edges (v13c, 20 rounds)
+     - \-
+     - \-
 Records of the runs above: `part-synth.rst <part-synth.rst>`_, `part-place-1.rst <part-place-1.rst>`_,
 `top-place-1.rst <top-place-1.rst>`_, `part-route-1.rst <part-route-1.rst>`_, `part-route-2.rst <part-route-2.rst>`_ and
 `top-place-2.rst <top-place-2.rst>`_ (with run v4), `part-route-3.rst <part-route-3.rst>`_ and
-`top-route-1.rst <top-route-1.rst>`_, `top-route-2.rst <top-route-2.rst>`_, `part-eco-1.rst <part-eco-1.rst>`_ and `part-route-4.rst <part-route-4.rst>`_.
+`top-route-1.rst <top-route-1.rst>`_, `top-route-2.rst <top-route-2.rst>`_, `top-route-3.rst <top-route-3.rst>`_, `part-route-5.rst <part-route-5.rst>`_, `top-ir-1.rst <top-ir-1.rst>`_, `top-gatesim-1.rst <top-gatesim-1.rst>`_, `handoff-sdc-1.rst <handoff-sdc-1.rst>`_, `part-eco-1.rst <part-eco-1.rst>`_ and `part-route-4.rst <part-route-4.rst>`_.
 The part-route-1 slack is the flow's own after global routing, and its DRC count is the detailed router's markers.

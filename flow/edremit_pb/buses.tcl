@@ -99,10 +99,27 @@ if {[dict size $buffers]} {
 puts "buses: [dict size $buffers] placement buffers removed from the write and response buses"
 
 # Write broadcast
-# Rows counted down from the strip's north edge: the merge chain takes the first six, the broadcast
-# registers and repeaters the next eight.
-set merge_rows 6
-set broadcast_rows 8
+# Rows counted down from the strip's north edge: the merge chain takes the first TOP_BUS_MERGE_ROWS, the
+# broadcast registers and repeaters the next TOP_BUS_BROADCAST_ROWS. Each bit's wires run along its own row,
+# so the 1,500 or so horizontal bus wires at any point of the strip spread over the rows. With 6 and 8 rows
+# (v13) global routing did not converge: 3,556 congested edges after 20 extra rounds, with the buses pushed
+# down among the register files.
+set merge_rows $::env(TOP_BUS_MERGE_ROWS)
+set broadcast_rows $::env(TOP_BUS_BROADCAST_ROWS)
+
+# The lowest bus row must stay above the register files, which take M1 to M4 beneath them. With 150
+# broadcast rows (v13b) it reached y = 29 um, and the routes congested over the tail table and link banks.
+set regfile_top 0
+foreach inst [$block getInsts] {
+  if {[string match fakeregfile_* [[$inst getMaster] getName]]} {
+    set regfile_top [expr {max($regfile_top, [top_um [[$inst getBBox] yMax]])}]
+  }
+}
+set lowest_row [expr {$strip_top - ($merge_rows + $broadcast_rows) * $row_height}]
+if {$lowest_row < $regfile_top + $halo} {
+  utl::error FLW 996 [format "buses: the lowest bus row at %.1f um reaches the register files (%.1f um)" \
+    $lowest_row $regfile_top]
+}
 for {set bit 0} {$bit < $bits} {incr bit} {
   set pins {}
   set xs {}

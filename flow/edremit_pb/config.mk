@@ -115,6 +115,8 @@ export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/buses.tcl
 export TOP_BUS_REPEATER = BUFx6f_ASAP7_75t_L
 # the partitions' placement halo, which the bus rows keep clear of
 export TOP_BUS_CLEARANCE = 2
+export TOP_BUS_MERGE_ROWS = 40
+export TOP_BUS_BROADCAST_ROWS = 100
 export TOP_SCAN_FIRST = 24
 export TOP_SCAN_CHAINS = 16
 export TOP_SCAN_MAX_LENGTH = 1000

@@ -17,16 +17,21 @@ The partition alone, placed (04b25eb): [doc/images/pb_partition_placed.png](doc/
 Both levels are taken through the whole flow to GDS: the partition's base run (p4, rebuilt at 84df570 with the
 same 25,577 cells), its rebuild with the revised port budgets (p5, 07a6d6b), and the top's run v12 (84df570,
 80 um strip, on p4's views), which routes with no violation. Nothing is signed off. The RTL is frozen at
-07a6d6b: the flat run and the sign-off reports call for no RTL change, only physical repair (below). Each figure names its run (runs/) and commit. The bench figures come from `signoff run --only
-lock,design,bench,coverage,mutants` at c7529c3 and pass again on every later commit in CI.
+07a6d6b (the one later RTL change, at 1a20d6f, is to simulation-only check code). The closure runs of the last
+round, each judged at global route, are the partition's p6 (write data registers in the port band, stopped in
+global route, runs/part-route-5.rst) and the top's v13, v13b and v13c on p5's views (designed write broadcast and
+merge chain, scaled wire estimates, new bump plan and grid, runs/top-route-3.rst). None of them reached
+detailed routing, so the sign-off figures below are still those of p5 and v12. Each figure names its run (runs/)
+and commit. The bench figures come from `signoff run --only lock,design,bench,coverage,mutants` and pass on every
+commit in CI (last checked on a clean clone of 7493113 and later commits).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Write throughput, two failed banks per partition | 100% | 100% | bench `workload` |
 | Read throughput, two failed banks per partition | 100% | 100% | bench `workload` |
 | Read latency, dequeue accepted to cell out | at most 12 cycles | 11 cycles | bench, every run |
-| Partition cells (estimate) | about 26,000 | 16,619 after synthesis at RECON_LANES 8 (25,577 routed) | runs/part-route-3.rst (p4, a34a4b4) |
-| Top's own cells (estimate) | about 16,000 | 50,983 after synthesis (signoff size) | signoff logic on v12 (84df570) |
+| Partition cells (estimate) | about 26,000 | 16,619 after synthesis at RECON_LANES 8 (25,577 routed); by unit in doc/plan.rst (Size) | runs/part-route-3.rst (p4, a34a4b4), scripts/size_breakdown.sh (f70db99) |
+| Top's own cells (estimate) | about 16,000 | 50,983 after synthesis (signoff size); the block 117,459 against about 120,000 | signoff logic on v12 (84df570), doc/plan.rst (Size) |
 | Partition utilization at floorplan | 52% | 52.0% (56.4% routed, die 84.078 x 237.6 um) | runs/part-route-3.rst, scripts/figures.sh on base (84df570) |
 | Top outline | - | die 367.902 x 324.270 um (119,299.6 um2), strip 80 um | runs/top-route-2.rst (v12) |
 | Channels between partitions | at most 10 um | 5.058 um (8.208 um to the die edges) | runs/top-route-2.rst (v12) |
@@ -41,53 +46,60 @@ lock,design,bench,coverage,mutants` at c7529c3 and pass again on every later com
 | Top sign-off timing, SS setup / FF hold | met | -178.0 ps (3,682 endpoints, read-return merge chain) / -15.4 ps (21 endpoints, scan shift); after the ECO (v12eco) -230.5 ps (1,950 endpoints) / -32.2 ps | signoff, runs/top-route-2.rst (v12, v12eco) |
 | Top slew at SS | 320 ps | 815 pins over, worst 1.671 ns on the write broadcast into `u_part3` | signoff electrical, runs/top-route-2.rst (v12) |
 | Top port-register skew | within 41.7 ps | 93.1 ps (`u_read_return.rd_data`, 12 of 1,613 over) | signoff clocks, runs/top-route-2.rst (v12) |
-| Top static IR drop | 2.5% | VDD 4.54%, VSS 8.68% (strip south edge) | signoff ir, runs/top-route-2.rst (v12) |
+| Top static IR drop | 2.5% | VDD 4.54%, VSS 8.68% (strip south edge, v12); new bump plan and grid estimated at 1.46% and 1.91% on v12's placement and power, not yet signed off | signoff ir, runs/top-route-2.rst (v12), runs/top-ir-1.rst (d9779c9) |
 | Top power | - | 107.4 mW at TT | signoff power, v12 |
 | Top equivalence, RTL match, structure, crossings | pass | pass | signoff logic on v12 (84df570) |
 | Flat timing, func SS setup / FF hold | met | -282.4 ps (into `u_part3`, 3,721 endpoints) / -17.7 ps (into `u_part2`, 86 endpoints); shift SS setup +204.6 ps | scripts/flat_timing.sh, runs/top-route-2.rst (v12 with base) |
-| Mutants, both levels | signoff bars | pass (partition 29 of 30 and 20 of 20, top 27 of 30 and 19 of 20) | signoff mutants, CI |
+| Top global route with the designed buses | no overflow | not converged: 3,556, 3,175 and 3,216 congested edges after 20 extra rounds in v13, v13b and v13c (v12: 0 after 8) | runs/top-route-3.rst (05ade55 and later) |
+| Hand-off SDC against the flow's SDC | same slack | same worst slack, TNS and count in every group, mode and corner (p5, v12) | runs/handoff-sdc-1.rst (5ae1093) |
+| Mutants, both levels | signoff bars | pass (partition 30 of 30 and 20 of 20 with its own bench in a trial run, 29 of 30 by the top's bench alone; top 27 of 30 and 19 of 20) | signoff mutants at f70db99, CI |
 | Coverage, both levels | 90% lines and branches | top 100% and 99.5% (the `else` of a simulation-only reset check in the read return is never reached), partition 100% and 100% | signoff coverage, CI |
 | SLVT share per level | at most 35% | 0% (LVT and RVT only) | flow settings, scripts/figures.sh on base (84df570) |
 | Partition gate-level runs, synthesized and final netlists | pass | pass from random and all-ones starts | signoff gatesim (e4302c9 netlist) |
 | Top DRC, LVS | pass | pass (the deck on 245 of 1,221 windows, as sign-off draws them; the partitions traced to their pins) | signoff drc, lvs on v12 (84df570) |
-| Top gate-level runs | pass | synthesized netlist: all 12 runs from every start; final netlist: 36 of 48 pass, every run from seed 3 stops at 1 ns on the partition's read-and-write assertion while `rst_n` is still low (listed miss, not traced yet) | signoff gatesim on v12 (84df570) |
+| Top gate-level runs | pass | all 24 runs from every start on the synthesized and final netlists; the seed-3 failure was the partition assertion's power-up guard, fixed in simulation-only code | signoff gatesim on v12 at 1a20d6f, runs/top-gatesim-1.rst |
 
 What is closed: the specification (doc/), the reference model and its vectors, the two Murphi models (make model),
-the RTL of both levels, the self-checking bench with its twelve runs and coverage in CI, the partition flow to GDS
-with its hand-off views (make pb_partition-views, one corner a session, which also writes the port registers' mean
-clock arrival for the top's tree), the top flow to GDS with an 80 um strip (global and detailed routing without
-overflow or violation), the top's clock tree in branches balanced to the partitions' insertion delay, an ECO stage
-on a routed database at both levels (make pb_partition-eco, make edremit_pb-eco; runs/part-eco-1.rst), the first
-flat run with extracted parasitics of both levels, the port budget revision from it (doc/budget_revision.rst,
-runs/budget-revision-1.csv; the new set is in constraints/pb_partition.sdc and signoff/pb_partition.toml), the
-partition rebuilt with that set (p5, runs/part-route-4.rst), RTL freeze at 07a6d6b, and the CI below.
+the RTL of both levels, the self-checking bench with its twelve runs and coverage in CI, the partition's own bench
+from its ports (tb/pb_partition_tb.sv, an extra bench in signoff/pb_partition.toml), the partition flow to GDS
+with its hand-off views, the top flow to GDS with an 80 um strip, the top's clock tree in branches balanced to the
+partitions' insertion delay, an ECO stage on a routed database at both levels (make pb_partition-eco,
+make edremit_pb-eco; runs/part-eco-1.rst), the first flat run with extracted parasitics of both levels, the port
+budget revision from it (doc/budget_revision.rst, runs/budget-revision-1.csv), the partition rebuilt with that
+set (p5, runs/part-route-4.rst), RTL freeze at 07a6d6b, the planned sizes by unit (doc/plan.rst, Size), the
+hand-off set with plain SDC by mode and corner (make views, runs/handoff-sdc-1.rst), make flat with its
+excerpt (runs/flat-excerpt.rst), and the CI below.
 
 What is open, by class (every open sign-off item is listed in signoff/pending with its figure):
 
-- Timing at the top: the read-return merge chain from the partitions' `rsp_data` (-178 ps at SS), the write
-  broadcast into the far partitions, whose nets run about 350 um from one buffer on low metal (slew up to 1.67 ns),
-  and scan-shift hold in the queue manager (-15.4 ps at FF). The ECO on v12 (v12eco) read -10.8 ps setup and
-  +5.1 ps hold in its own session before routing. Routed afresh, it signed off at -230.5 ps setup with half the
-  failing endpoints and half the TNS, -32.2 ps hold, and 421 slew pins (worst 1.1 ns). v12 stays the reference
-  (runs/top-route-2.rst). The broadcast wires need upper layers.
-- Timing in the partition: `wr_data` into `wr_data_q` (p5: -32.0 ps at SS, -16.7 ps at FF), where the 550 ps
-  budget leaves 283 ps inside, and the port buffer and a hold buffer sit on the path; the revision kept this
-  maximum, since the top presents 785 ps. Five pins over the slew limit in p5.
+- Timing at the top: the read-return merge chain (-178 ps at SS in v12), the write broadcast into the far
+  partitions (slew up to 1.67 ns), and scan-shift hold in the queue manager (-15.4 ps at FF). Both buses are now
+  placed and buffered by script (flow/edremit_pb/buses.tcl) and the estimates carry the extraction's wire
+  capacitance (flow/edremit_pb/layer_rc.tcl), but the bus cells, packed into the strip's upper rows, congest global
+  routing in all three tries (v13, v13b, v13c, runs/top-route-3.rst) in the column over the tail table and link
+  banks, where the broadcast's root nets cross with the merge hops.
+- Timing in the partition: `wr_data` into `wr_data_q` (p5: -32.0 ps at SS, -16.7 ps at FF). The registers stand
+  91 um from their pins. Moving them into the port band (p6) met setup but left -57 ps of hold and congested the
+  band (runs/part-route-5.rst). Five pins over the slew limit in p5.
 - Clocks: the top's port-register skew (93 ps at `u_read_return.rd_data`), and the partition's (p5: 43.0 ps at
   `u_desc_stage.out_data[56]`, against 41.65).
-- Power: the top's static drop at the strip's south edge (VSS 8.7%, VDD 4.5%, against 2.5%).
-- Function at the top: the gate-level bench on the final netlist from seed 3 (the partition's read-and-write
-  assertion fires in the first nanosecond, while the reset is held).
-- A top run on p5's views (v12 used p4's).
+- Power: the top's static drop at the strip's south edge (v12: VSS 8.7%, VDD 4.5%, against 2.5%); the new grid's
+  estimate passes, but it has not been signed off on a routed top.
+- Integration: a routed top on p5's views, and flat timing on that pair. The partition's timing model reads up to
+  208 ps more slack on `wr_data` than flat timing does (doc/budget_revision.rst).
+- Record: runs/signoff.csv at the first whole passing run.
 
-Mutant survivors, each with the reason no bench check catches it: at the top, the ingress start-field enable
-(only read with the valid), `rd_end` in the reset branch of the read port register (the field is free while
-`rd_valid` is 0), free list 3's register file write enable (it writes only a slot that is free and rewritten
-before use) and u_part0's reset register (its stray response is dropped by the read return, which is still in
-reset); in the partition, `out_valid` of the descriptor stage inverted (the mutant sits in all four copies, whose
-inversions cancel at the top's port). The APB reset synchronizer's second stage in the clk domain stuck at 1 is
-now caught by the `both_reset` run, which holds both resets low while a settings transfer is in flight, but only
-at its tightest timing (write, `presetn` and `rst_n` within about 2 ns).
+Mutant survivors at the top (signoff mutants at f70db99), each with the reason no bench check catches it. The
+ingress start-field enable stuck at 1 makes `ing_start` load `wr_start` in every cycle, but the field is read only
+with `ing_valid`. `rd_end` inverted, in the branch of the read port register that clears `rd_valid` as the
+synchronized reset arrives, changes the field only while `rd_valid` is 0, and the specification gives it no value
+there. Free list 3's register file write enable stuck at 1 writes only the slot at the write index, which holds no
+free entry and is written again before it is fetched. u_part0's reset register stuck at 1 lets reads in flight
+finish during the reset, and the read return, still in reset, drops those responses. In the partition, `out_valid`
+of the descriptor stage inverted is caught at the first edge by the partition's own bench. The top's bench cannot
+catch it, because the mutant sits in all four copies, whose inversions cancel at the top's port, and a bench may
+not reach inside the design. The APB reset synchronizer's second stage in the clk domain stuck at 1 is caught by
+the `both_reset` run, but only at its tightest timing (write, `presetn` and `rst_n` within about 2 ns).
 
 Own checks beside sign-off: `tests/scan/run.sh LEVEL ODB` traces and shifts every scan chain (passes on the
 routed partition, base run: six chains, 540 shifts; passes on the routed top v12 with the base partition: 24,066
@@ -97,6 +109,24 @@ unknown state in Icarus (passes on the synthesized netlists of v12 and p5, the f
 output in 2,395 clk and 194 pclk cycles after both resets at their five-cycle minimum), `scripts/flat_timing.sh` (run on v12 with the base
 partition, runs/top-route-2.rst) and `scripts/figures.sh` (utilization, SLVT share, channels and clock arrivals,
 runs/top-route-2.rst).
+
+## Hand-off views
+
+`make views` writes both levels' sets into build/handoff/LEVEL, from the final databases (PART_VARIANT,
+TOP_VARIANT, with the partition views in PART_VIEWS). The set made at 5ae1093 was the p5 partition and the v12
+top, which ran on base's views, so it is a demonstration, not a release.
+
+| View | Target | pb_partition | edremit_pb | Source |
+|---|---|---|---|---|
+| LEF abstract | `pb_partition-views`, `edremit_pb-views-handoff` | `pb_partition.lef` | `edremit_pb.lef` | the slow session on `6_final.odb` |
+| Liberty timing model | same | `pb_partition_{slow,typ,fast}.lib` | `edremit_pb_{slow,typ,fast}.lib` | one corner a session, no driving cell on the clock ports |
+| Netlist | `pb_partition-handoff`, `edremit_pb-handoff` | `pb_partition.v` | `edremit_pb.v` | ORFS `6_final.v` |
+| SPEF | same | `pb_partition_{slow,typ,fast}.spef` | `edremit_pb_{slow,typ,fast}.spef` | ORFS `6_final.spef`, one set of extraction rules |
+| GDS | same | `pb_partition.gds` | `edremit_pb.gds` | ORFS `6_final.gds`, the top's with the partitions merged |
+| SDC | `pb_partition-handoff-sdc`, `edremit_pb-handoff-sdc` | `pb_partition_{func,shift}_{slow,typ,fast}.sdc` | `edremit_pb_{func,shift}_{slow,typ,fast}.sdc` | `write_sdc` on the final database, checked by `scripts/handoff_sdc_check.py` |
+
+The SDC is written for each corner as well as each mode, because the port budgets count from the register nearest
+the mean clock arrival, and that register differs by corner.
 
 ## Layout
 
