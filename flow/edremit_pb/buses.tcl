@@ -1,11 +1,11 @@
 # Write broadcast and response merge chain along the strip's north edge, then the scan chains
 
 # The placer sees each broadcast bit as one net of five pins, so its last ingress register can sit
-# anywhere inside the span of the four partition pins at no cost. In v12 it sat at the west end, and
-# one buffer drove about 350 um of wire to u_part1 to u_part3 (1.67 ns edges). Here the register goes to
-# the middle of its four pins, with a repeater between each pair of partitions. The merge chain's OR of
-# each partition goes beside that partition's pin, and u_part0's bits get a repeater of their own, since
-# the partition's output buffer would otherwise drive the whole first hop.
+# anywhere inside the span of the four partition pins at no cost. In v12 it sat at x = 99 um, and one
+# buffer drove about 350 um of wire to u_part1 to u_part3 (1.67 ns edges). Here the register stands under
+# u_part0's pin and the bit runs east as a chain, with a repeater under u_part1's and u_part2's pins. The
+# merge chain's OR of each partition goes beside that partition's pin, and u_part0's bits get a repeater of
+# their own, since the partition's output buffer would otherwise drive the whole first hop.
 source [file join [file dirname [info script]] geometry.tcl]
 
 set block [ord::get_db_block]
@@ -139,35 +139,34 @@ for {set bit 0} {$bit < $bits} {incr bit} {
   }
   set row [expr {$merge_rows + $bit % $broadcast_rows}]
   set y [expr {$strip_top - ($row + 1) * $row_height}]
-  set middle [expr {([lindex $xs 0] + [lindex $xs 3]) / 2}]
 
-  # the driving register, and the inverter behind it if synthesis put one there
+  # The driving register (and the inverter behind it, since the scan flop has only QN) stays at the west
+  # end, under u_part0's pin, next to the ingress registers that feed it. In v13 to v13c it stood at the
+  # middle of the strip, so its data net ran there from the ingress column (x = 7 to 45 um) beside the root
+  # net and the west repeater's net: three horizontal wires a bit over x = 80 to 160 um, where global
+  # routing did not converge. As a chain from west to east every bit crosses each point of the strip once.
   set source [$driver getInst]
-  move_inst $source $middle $y
+  move_inst $source [lindex $xs 0] $y
   if {![regexp {^(SDF|DFF)} [[$source getMaster] getName]]} {
     set input_driver [bus_driver [[$source findITerm A] getNet]]
     if {$input_driver ne "NULL"} {
-      move_inst [$input_driver getInst] $middle [expr {$y - $row_height}]
+      move_inst [$input_driver getInst] [lindex $xs 0] [expr {$y - $row_height}]
     }
   }
 
-  set repeaters {}
-  foreach {side first second} {west 0 1 east 2 3} {
-    set x [expr {([lindex $xs $first] + [lindex $xs $second]) / 2}]
-    set loads [list "[[[lindex $pins $first] getInst] getName]/wr_data\[$bit\]" \
-                    "[[[lindex $pins $second] getInst] getName]/wr_data\[$bit\]"]
+  # One repeater under u_part1's pin drives on to u_part2 and u_part3, and one under u_part2's pin drives
+  # the last hop, so no driver sees more than one partition pitch of wire.
+  foreach {hop at} {1 1 2 2} {
+    set loads [lmap part [lrange {0 1 2 3} [expr {$at + 1}] end] {
+      string cat "u_part$part/wr_data\[$bit\]"
+    }]
     insert_buffer -net [get_nets -of_objects [get_pins [lindex $loads 0]]] -load_pins [get_pins $loads] \
-      -buffer_cell $repeater_cell -location [list $x $y] \
-      -buffer_name broadcast_${side}_$bit -net_name broadcast_${side}_$bit
-    lappend repeaters [inserted_buffer [lindex $pins $first] broadcast_${side}_$bit]
+      -buffer_cell $repeater_cell -location [list [lindex $xs $at] $y] \
+      -buffer_name broadcast_${hop}_$bit -net_name broadcast_${hop}_$bit
+    inserted_buffer [lindex $pins end] broadcast_${hop}_$bit
   }
-  insert_buffer -net [get_nets -of_objects [get_pins "[lindex $repeaters 0]/A"]] \
-    -load_pins [get_pins [lmap name $repeaters {string cat $name /A}]] \
-    -buffer_cell $repeater_cell -location [list $middle $y] \
-    -buffer_name broadcast_root_$bit -net_name broadcast_root_$bit
-  inserted_buffer [[$block findInst [lindex $repeaters 0]] findITerm A] broadcast_root_$bit
 }
-puts "buses: $bits broadcast registers between their pins, each with a root and 2 repeaters"
+puts "buses: $bits broadcast registers at u_part0's pins, each with a repeater at u_part1 and u_part2"
 
 # Response merge chain
 for {set bit 0} {$bit < $bits} {incr bit} {
