@@ -44,24 +44,36 @@ mutants:
 	signoff run signoff/pb_partition.toml --only mutants --out build/signoff/pb_partition-mutants
 	signoff run signoff/edremit_pb.toml --only mutants --out build/signoff/edremit_pb-mutants
 
-# every level from a clean checkout to GDS, then sign-off and the project's own checks
+# every level from a clean checkout to GDS, then sign-off, the hand-off views and the project's own checks.
+# The partition's sign-off runs beside the top's flow. Every step runs before a failure fails the target,
+# so one run gives every figure.
 PART_FINAL = build/pb_partition/results/asap7/pb_partition/base
 TOP_FINAL = build/edremit_pb/results/asap7/edremit_pb/base
 signoff: pb_partition-final
 	$(MAKE) --no-print-directory pb_partition-views
-	$(MAKE) --no-print-directory edremit_pb-final
-	signoff run signoff/pb_partition.toml
-	signoff run signoff/edremit_pb.toml
-	$(MAKE) --no-print-directory own-checks
+	@mkdir -p build/signoff; failed=; \
+	signoff run signoff/pb_partition.toml --record > build/signoff/pb_partition.log 2>&1 & part=$$!; \
+	$(MAKE) --no-print-directory edremit_pb-final || failed="$$failed edremit_pb-final"; \
+	wait $$part || failed="$$failed pb_partition-signoff"; \
+	tail -n 60 build/signoff/pb_partition.log; \
+	if [ -f $(TOP_FINAL)/6_final.odb ]; then \
+	  signoff run signoff/edremit_pb.toml --record || failed="$$failed edremit_pb-signoff"; \
+	  $(MAKE) --no-print-directory views || failed="$$failed views"; \
+	  $(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
+	fi; \
+	if [ -n "$$failed" ]; then echo "signoff: FAIL in$$failed"; exit 1; fi
 
 # scan shift through every chain, four-state reset run, flat timing, and the figures signoff does not give
 own-checks:
-	tests/scan/run.sh pb_partition $(PART_FINAL)/6_final.odb
-	tests/scan/run.sh edremit_pb $(TOP_FINAL)/6_final.odb $(PART_FINAL)/6_final.odb
-	tests/xprop/run.sh $(TOP_FINAL)/1_2_yosys.v $(PART_FINAL)/1_2_yosys.v
-	$(MAKE) --no-print-directory flat
-	scripts/figures.sh $(PART_FINAL)/6_final.odb
-	scripts/figures.sh --spef $(TOP_FINAL)/6_final.spef --part-lib $(PART_FINAL)/pb_partition_slow.lib $(TOP_FINAL)/6_final.odb
+	@failed=; \
+	tests/scan/run.sh pb_partition $(PART_FINAL)/6_final.odb || failed="$$failed scan-pb_partition"; \
+	tests/scan/run.sh edremit_pb $(TOP_FINAL)/6_final.odb $(PART_FINAL)/6_final.odb || failed="$$failed scan-edremit_pb"; \
+	tests/xprop/run.sh $(TOP_FINAL)/1_2_yosys.v $(PART_FINAL)/1_2_yosys.v || failed="$$failed xprop"; \
+	$(MAKE) --no-print-directory flat || failed="$$failed flat"; \
+	scripts/figures.sh $(PART_FINAL)/6_final.odb || failed="$$failed figures-pb_partition"; \
+	scripts/figures.sh --spef $(TOP_FINAL)/6_final.spef --part-lib $(PART_FINAL)/pb_partition_slow.lib \
+	  $(TOP_FINAL)/6_final.odb || failed="$$failed figures-edremit_pb"; \
+	if [ -n "$$failed" ]; then echo "own-checks: FAIL in$$failed"; exit 1; fi
 
 # Hand-off views of both levels into HANDOFF_DIR (flow/*/flow.mk), from the final databases: the partition's
 # from PART_VARIANT, the top's from TOP_VARIANT with the partition views in PART_VIEWS
