@@ -82,13 +82,16 @@ pb_partition-port-slack:
 # the changed nets, then ORFS's final report and GDS. Sign-off's parasitics are read when PART_ECO_SIGNOFF
 # names its output folder, else the source's own 6_final.spef, which is the same extraction.
 # The session reads the source's slack within 1 ps of sign-off, so the margins only cover the estimated
-# wires of the changed nets. Setup waits on the port budget revision: every setup miss at SS is an input
-# path, and a setup pass on the base run sped up the same inputs and took hold at FF from -12.3 to -19.1 ps.
+# wires of the changed nets (p4eco2, rerouted in full, read setup 2.8 ps and hold 4.2 ps worse at sign-off).
+# On p5 the setup misses at SS and the hold misses at FF on wr_data are on different registers (early and
+# late clock leaves), so both are repaired, and the kit's hold delay cells are free for the hold side.
 PART_ECO_SOURCE ?= base
 PART_ECO_SIGNOFF ?=
-PART_ECO_REPAIR ?= -hold
+PART_ECO_REPAIR ?=
+PART_ECO_SETUP_MARGIN ?= 5
 PART_ECO_HOLD_MARGIN ?= 5
 PART_ECO_SLEW_MARGIN ?= 5
+PART_ECO_FREE_CELLS ?= HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*
 PART_ECO_REROUTE ?= all
 PART_ECO_FROM = $(PART_WORK)/results/asap7/pb_partition/$(PART_ECO_SOURCE)
 PART_ECO_SPEF_SLOW = $(if $(PART_ECO_SIGNOFF),$(abspath $(PART_ECO_SIGNOFF))/parasitics/SS.spef,$(PART_ECO_FROM)/6_final.spef)
@@ -101,7 +104,8 @@ pb_partition-eco:
 	cp -p $(PART_ECO_FROM)/1_2_yosys.v $(PART_ECO_FROM)/1_2_yosys.sdc $(PART_RESULTS)/
 	$(PART_ORFS) run RUN_SCRIPT=$(PART_ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
 	  ECO_SOURCE=$(PART_ECO_FROM) ECO_SPEF_SLOW=$(PART_ECO_SPEF_SLOW) ECO_SPEF_FAST=$(PART_ECO_SPEF_FAST) \
-	  ECO_REPAIR='$(PART_ECO_REPAIR)' ECO_HOLD_MARGIN=$(PART_ECO_HOLD_MARGIN) \
+	  ECO_REPAIR='$(PART_ECO_REPAIR)' ECO_SETUP_MARGIN=$(PART_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(PART_ECO_HOLD_MARGIN) \
+	  ECO_FREE_CELLS='$(PART_ECO_FREE_CELLS)' \
 	  ECO_SLEW_MARGIN=$(PART_ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(PART_ECO_SLEW_MARGIN) ECO_REROUTE=$(PART_ECO_REROUTE)
 	$(PART_ORFS) do-6_report do-gds
 	cp -p $(PART_RESULTS)/6_1_fill.sdc $(PART_RESULTS)/6_final.sdc

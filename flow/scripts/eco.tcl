@@ -5,6 +5,11 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_SOURCE)/6_final.odb
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
+# The platform's *xp* pattern bars the kit's hold delay cells too. Synthesis would take them as plain
+# buffers, so they are freed here only, for the ECO's hold repair.
+if {[info exists ::env(ECO_FREE_CELLS)] && $::env(ECO_FREE_CELLS) ne ""} {
+  unset_dont_use $::env(ECO_FREE_CELLS)
+}
 set block [ord::get_db_block]
 
 # Extracted parasitics, one file a corner
@@ -79,7 +84,7 @@ if {!$reroute_all} {
 
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
 
-repair_timing {*}$::env(ECO_REPAIR) -setup_margin 0 -hold_margin $::env(ECO_HOLD_MARGIN) -repair_tns 100 \
+repair_timing {*}$::env(ECO_REPAIR) -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) -repair_tns 100 \
   -verbose
 
 eco_report repaired
