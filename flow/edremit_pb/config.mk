@@ -101,6 +101,11 @@ export CAP_MARGIN = 20
 
 # Routing layers: signals on M1 to M7, M8 and M9 for power only
 export FASTROUTE_TCL = $(TOP_FLOW)/fastroute.tcl
+# Timing-critical nets first in the congestion rounds, and on the low-resistance layers. Without this, v14's
+# route reached no overflow by detours: the broadcast's first hop of bit 308 took 117 um of M2 and 121 um of
+# M3 for an 89 um span (674 ps edge at u_part1), and the merge hops 455 ps edges.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -critical_nets_percentage 10 -verbose
+export ENABLE_RESISTANCE_AWARE = 1
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7

@@ -2,7 +2,7 @@
 
 # The builder's tree hangs on one buffer beside the clock port, and the branches on another, each
 # running on repeaters to its region. The four partition clk pins sit on a small H-tree (a root between
-# the middle two pins, a buffer between each outer pair, one under each pin), and each descriptor column
+# the middle two pins, a driver for each arm, a buffer between each outer pair, one under each pin), and each descriptor column
 # on a binary tree along its height. The partitions' registers, behind the insertion delay in their
 # views, come latest, so the columns, each clock gate's registers and the ungated registers are padded
 # with delay cells at their start until all are clocked together.
@@ -92,8 +92,13 @@ set root_net [top_clock_repeaters clk_partition [list $port_x $port_y] [list $ro
 for {set side 0} {$side < 2} {incr side} {
   set west [lindex $pins [expr {2 * $side}]]
   set east [lindex $pins [expr {2 * $side + 1}]]
+  # Each arm gets its own driver beside the root. With one buffer driving both 90 um arms, v14's global
+  # route gave the fork 78.9 fF and a 322 ps edge at clk_partition_pair0.
+  set pair_x [expr {([lindex $west 1] + [lindex $east 1]) / 2}]
+  set arm_net [top_clock_buffer clk_partition_arm$side $::top_clock_buffer_master \
+    [expr {$root_x + ($pair_x > $root_x ? 2 : -2)}] [expr {$pin_y - 8}] $root_net]
   set pair_net [top_clock_buffer clk_partition_pair$side $::top_clock_buffer_master \
-    [expr {([lindex $west 1] + [lindex $east 1]) / 2}] [expr {$pin_y - 6}] $root_net]
+    $pair_x [expr {$pin_y - 6}] $arm_net]
   foreach pin [list $west $east] {
     lassign $pin iterm x y
     [lindex $pin 0] connect [top_clock_buffer clk_partition_[[$iterm getInst] getName] \
