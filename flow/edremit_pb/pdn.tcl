@@ -65,6 +65,8 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.576 -pitch 10.8 -off
 # straps of its own rail, all under its pad.
 add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 3.0 -pitch 10.0 -offset 4.0 -starts_with GROUND
 set m9_width 2.0
+# pdngen builds only the outer two of these, with no message (v14's floorplan), and the bump file and the IR
+# estimate of runs/top-ir-1.rst follow the grid as built.
 set m9_group {-3.5 0.0 3.5}
 set m9_spacing [expr {[lindex [top_bump_columns VSS] 0] - [lindex [top_bump_columns VDD] 0] - $m9_width}]
 foreach shift $m9_group {
