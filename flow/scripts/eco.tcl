@@ -114,13 +114,17 @@ foreach inst $locked {
 check_placement -verbose
 puts "eco: $added cells added, $resized resized, [llength $locked] held in place"
 
-# Wires of changed nets, or of every signal net with ECO_REROUTE = all
+# Wires of changed nets, or of every signal net but the unchanged clock nets with ECO_REROUTE = all
 # Rerouting only the changed nets of the partition's base run left 308 violations that 60 more iterations did
 # not move (shorts and spacing beside the west inputs and the bank clock gates), where its full route had
 # none; so the partition reroutes every signal net from the new guides.
 set rerouted 0
+# Clock nets keep their wires unless their pins changed. p5eco rerouted them with the rest, and the leaf net
+# under clkbuf_2_0__f_clk_regs came out with 95 ps of wire delay (p5: 56 ps), which took setup at SS from
+# +5.2 ps in the ECO's session to -100.7 ps in the final report.
 dict for {name terms} [net_pins $block] {
-  if {!$reroute_all && [dict exists $pins_before $name] && [dict get $pins_before $name] eq $terms} {
+  set unchanged [expr {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $terms}]
+  if {$unchanged && (!$reroute_all || [[$block findNet $name] getSigType] eq "CLOCK")} {
     continue
   }
   set wire [[$block findNet $name] getWire]
