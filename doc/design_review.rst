@@ -167,17 +167,20 @@ reading. Each was first shown on the design as it stood. Rows that did not hold,
        (x = 99 um in v12), and one buffer drives about 350 um of low-metal wire, with 1.67 ns edges at
        ``u_part3``.
      - serious
-     - Register at the middle of its pins with a root buffer and a repeater per pair of partitions, placed by
-       ``flow/edremit_pb/buses.tcl``; wire capacitance estimates scaled to the extraction (``layer_rc.tcl``).
-     - runs/top-route-3.rst: global route did not converge in v13, v13b or v13c; open
+     - The register at the middle of its pins (v13 to v13c) put three wires a bit over the strip's middle column,
+       since its data comes from the ingress at the west end, and global routing did not converge. The register
+       now stays under ``u_part0``'s pin and the bit runs east as a chain with a repeater under ``u_part1`` and
+       ``u_part2`` (``buses.tcl``); global routing takes the critical nets first and by resistance.
+     - runs/top-route-3.rst, runs/top-route-4.rst: v14b routes globally with no overflow; 43 slew pins remain
+       after global routing, on first hops that the router still detours; open
    * - C2
      - ``u_part0``'s output buffer and each merge OR2x2 drive a whole 89 um hop of 31 to 37 fF, which the flow
        estimated at about half that, so the chain reaches the return buffer 178 ps late.
      - serious
      - ORs beside their pins and a repeater at each of ``u_part0``'s pins (``buses.tcl``), estimates as in C1.
-       Global routing did not converge with the designed buses (v13 to v13c), so the chain's timing after
-       routing is not known, and no register stage was added.
-     - runs/top-route-3.rst; open
+       In v14 the router detoured the hops (455 ps edges); with timing-driven global routing (v14b) the worst
+       path after global routing is a merge path at -20.7 ps. No register stage was added.
+     - runs/top-route-4.rst; open until sign-off on a routed top
    * - C3
      - The top's tree, estimated at 51 ohm/um, was padded to 653 ps, but sign-off read the top's registers at
        558.6 ps and the partitions' port registers at 607 to 624 ps.
@@ -187,9 +190,10 @@ reading. Each was first shown on the design as it stood. Rows that did not hold,
    * - C4
      - v12 holds 11,098 hold buffers, chains of BUFx2 on the write and descriptor inputs.
      - moderate
-     - HB delay cells freed at the top (the tree's step in v13 inserted 2,767 hold buffers). In the partition the
-       freed cells were also used by synthesis as plain buffers (p6), so the partition keeps the platform's list.
-     - runs/top-route-3.rst, runs/part-route-5.rst
+     - HB delay cells freed at the top (the tree's step inserted 2,767 hold buffers in v13 and 1,764 in v14b). In
+       the partition the freed cells were also used by synthesis as plain buffers (p6), so the partition frees
+       them in its ECO session only. At the top synthesis may still use them as buffers, which is not checked.
+     - runs/top-route-3.rst, runs/top-route-4.rst, runs/part-route-5.rst, runs/part-eco-2.rst
    * - C5
      - The strip holds two rows of VDD bumps and one of VSS, and the register files draw 66 of the strip's
        107 mW on one strap pair each, so VSS drops 8.68% against the top's 2.5% share.
@@ -219,16 +223,18 @@ reading. Each was first shown on the design as it stood. Rows that did not hold,
      - The ECO stage's fresh global route had no clock layer range, and v12eco had 124 clock pins over the clock
        slew limit.
      - moderate
-     - The ECO session now sets the level's layer ranges. GRT-0265, GRT-0703 and p4eco's 308 violations were not
-       examined again.
-     - not yet run
+     - The ECO session now sets the level's layer ranges and keeps the wires of unchanged clock nets (p5eco,
+       which rerouted them, lost 56 ps on one leaf stage). GRT-0265, GRT-0703 and p4eco's 308 violations were
+       not examined again.
+     - runs/part-eco-2.rst (p5eco, p5eco2); not yet run at the top
    * - C10
      - The partition's ``wr_data_q`` registers stand 91 um from their pins, so the input path uses 180 ps of the
        258 ps inside.
      - serious
      - Moving them into the port band (p6) met setup but left -57 ps of hold and vertical congestion in the band.
-       Open.
-     - runs/part-route-5.rst
+       The setup and hold misses of p5 are on different registers (early and late leaves). The ECO p5eco2
+       repaired setup to -20.4 ps but not hold (-17.2 ps), and was not kept. Open, on the clock side.
+     - runs/part-route-5.rst, runs/part-eco-2.rst
    * - C11
      - The planned sizes (26,000 and 16,000 cells) were estimates.
      - minor
@@ -237,8 +243,8 @@ reading. Each was first shown on the design as it stood. Rows that did not hold,
    * - C12
      - The top ran on p4's views, not on the partition of record.
      - minor
-     - v13 and v13b run on p5's views. Flat timing on that pair waits for a routed top.
-     - runs/top-route-3.rst
+     - v13 to v14b run on p5's views. Flat timing on that pair waits for a routed top.
+     - runs/top-route-3.rst, runs/top-route-4.rst
 
 The Murphi models are in ``model/murphi`` and run with ``make model`` outside CI, with their last results in
 model/murphi/results.txt. The unit tests run with ``make unit``, which CI runs.

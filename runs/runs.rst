@@ -292,8 +292,48 @@ after synthesis, macros aside. A dash means the run did not reach the stage that
      - 3,216 edges (v13c, 20 rounds)
      - \-
      - \-
+   * - part-eco-2 p5eco
+     - 33ce97a, from p5
+     - pb_partition
+     - GDS (ECO, every net rerouted)
+     - -100.7 (ORFS final)
+     - -5.4 (ORFS final)
+     - -70.9 (ORFS final, FF)
+     - 9 extra rounds
+     - 0
+     - 27 cells added, 49 resized
+   * - part-eco-2 p5eco2
+     - 8cd698b, from p5
+     - pb_partition
+     - GDS (ECO, clock wires kept), sign-off
+     - -20.4 (sign-off)
+     - \-
+     - -17.2 (sign-off, FF)
+     - 12 extra rounds
+     - 0
+     - 13 cells added, 49 resized
+   * - top-route-4 v14
+     - 9a3ebb0, on p5's views
+     - edremit_pb
+     - global route (detailed route stopped)
+     - -246.0 (ORFS, global route)
+     - -63.2
+     - met within margin
+     - 0 after 5 extra rounds
+     - \-
+     - \-
+   * - top-route-4 v14b
+     - 36dafac, on p5's views
+     - edremit_pb
+     - see the record
+     - -20.7 (ORFS, global route)
+     - -0.29
+     - met within margin
+     - 0 after 6 extra rounds
+     - see the record
+     - \-
 Records of the runs above: `part-synth.rst <part-synth.rst>`_, `part-place-1.rst <part-place-1.rst>`_,
 `top-place-1.rst <top-place-1.rst>`_, `part-route-1.rst <part-route-1.rst>`_, `part-route-2.rst <part-route-2.rst>`_ and
 `top-place-2.rst <top-place-2.rst>`_ (with run v4), `part-route-3.rst <part-route-3.rst>`_ and
-`top-route-1.rst <top-route-1.rst>`_, `top-route-2.rst <top-route-2.rst>`_, `top-route-3.rst <top-route-3.rst>`_, `part-route-5.rst <part-route-5.rst>`_, `top-ir-1.rst <top-ir-1.rst>`_, `top-gatesim-1.rst <top-gatesim-1.rst>`_, `handoff-sdc-1.rst <handoff-sdc-1.rst>`_, `part-eco-1.rst <part-eco-1.rst>`_ and `part-route-4.rst <part-route-4.rst>`_.
+`top-route-1.rst <top-route-1.rst>`_, `top-route-2.rst <top-route-2.rst>`_, `top-route-3.rst <top-route-3.rst>`_, `part-route-5.rst <part-route-5.rst>`_, `top-ir-1.rst <top-ir-1.rst>`_, `top-gatesim-1.rst <top-gatesim-1.rst>`_, `handoff-sdc-1.rst <handoff-sdc-1.rst>`_, `part-eco-1.rst <part-eco-1.rst>`_, `part-eco-2.rst <part-eco-2.rst>`_, `top-route-4.rst <top-route-4.rst>`_ and `part-route-4.rst <part-route-4.rst>`_.
 The part-route-1 slack is the flow's own after global routing, and its DRC count is the detailed router's markers.
