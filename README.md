@@ -7,23 +7,23 @@ buffer writes one cell and reads one cell every cycle with two banks failed in e
 the partitions holds write steering, the queue manager with its head, tail and link tables, four free lists, the
 read return and an APB register file.
 
-![Top level routed (run v12, 84df570): four partitions above the 80 um strip, register files along the south edge; picture from ORFS's final report](doc/images/edremit_pb_routed.png)
+![Top level routed (run v12, 84df570): four partitions above the 80 um strip, register files along the south edge; ORFS's final routing picture, scaled by scripts/readme_picture.py](doc/images/edremit_pb_routed_small.png)
+
+The same picture at full size: [doc/images/edremit_pb_routed.png](doc/images/edremit_pb_routed.png).
 
 The top placed (f90faff, run v8, 70 um strip): [doc/images/edremit_pb_placed.png](doc/images/edremit_pb_placed.png).
 The partition alone, placed (04b25eb): [doc/images/pb_partition_placed.png](doc/images/pb_partition_placed.png).
 
 ## Status
 
-Both levels are taken through the whole flow to GDS: the partition's base run (p4, rebuilt at 84df570 with the
-same 25,577 cells), its rebuild with the revised port budgets (p5, 07a6d6b), and the top's run v12 (84df570,
-80 um strip, on p4's views), which routes with no violation. Nothing is signed off. The RTL is frozen at
-07a6d6b (the one later RTL change, at 1a20d6f, is to simulation-only check code). The closure runs of the last
-round, each judged at global route, are the partition's p6 (write data registers in the port band, stopped in
-global route, runs/part-route-5.rst) and the top's v13, v13b and v13c on p5's views (designed write broadcast and
-merge chain, scaled wire estimates, new bump plan and grid, runs/top-route-3.rst). None of them reached
-detailed routing, so the sign-off figures below are still those of p5 and v12. Each figure names its run (runs/)
-and commit. The bench figures come from `signoff run --only lock,design,bench,coverage,mutants` and pass on every
-commit in CI (last checked on a clean clone of 7493113 and later commits).
+Nothing is signed off. Both levels are taken through the whole flow to GDS. The partition of record is p5
+(07a6d6b, revised budgets), with its timing ECO p5eco2 (runs/part-eco-2.rst). The top's last routed
+runs are v12 (84df570, on p4's views) and v14b (36dafac, on p5's views, runs/top-route-4.rst). v14b carries the
+write broadcast as a west-to-east chain of repeaters (flow/edremit_pb/buses.tcl), the merge chain beside the
+partition pins, scaled wire estimates, the new bump plan and grid, and timing-driven global routing. Figures
+below name their run and commit. The RTL is frozen at 07a6d6b (the one later RTL change, at 1a20d6f, is to
+simulation-only check code). The bench figures come from `signoff run --only lock,design,bench,coverage,mutants`
+and pass on every commit in CI. Release 1.0 (one `make signoff` from a clean checkout) has not been run yet.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -39,9 +39,9 @@ commit in CI (last checked on a clean clone of 7493113 and later commits).
 | Top detailed route | no violation | 0 after 68 min at 14 threads; sign-off routing, antenna, placement, grid, macros, DRC and LVS pass | runs/top-route-2.rst (v12) |
 | Partition sign-off, whole run | SIGNOFF PASS | 24 of 28 checks pass (p5); open slack, electrical, clocks, record | signoff, runs/part-route-4.rst (p5, 07a6d6b) |
 | Partition DRC, LVS, gate-level runs, equivalence | clean | pass | signoff, runs/part-route-4.rst (p5) |
-| Partition sign-off timing, SS setup / FF hold | met | -32.0 ps (56 endpoints) / -16.7 ps (50 endpoints), all on `wr_data`; p4 -74.3 / -16.4 ps; p4 after the ECO (p4eco2) -77.1 / -11.0 ps | signoff, runs/part-route-4.rst, runs/part-eco-1.rst |
-| Partition port-register skew | within 41.65 ps | 43.0 ps, 1 of 1,375 over (p5); p4 37.7 ps | signoff clocks, runs/part-route-4.rst |
-| Partition slew at SS | 320 ps | 368 ps on 5 pins (p5); p4 327.5 ps on 1; p4eco2 passes | signoff electrical, runs/part-route-4.rst, runs/part-eco-1.rst |
+| Partition sign-off timing, SS setup / FF hold | met | -32.0 ps (56 endpoints) / -16.7 ps (50 endpoints), all on `wr_data` (p5); the ECO p5eco2 -20.4 ps (28) / -17.2 ps (62), not kept since hold and skew got worse; p4 -74.3 / -16.4 ps | signoff, runs/part-route-4.rst, runs/part-eco-2.rst (8cd698b) |
+| Partition port-register skew | within 41.65 ps | 43.0 ps, 1 of 1,375 over (p5); p5eco2 44.0 ps; p4 37.7 ps | signoff clocks, runs/part-route-4.rst, runs/part-eco-2.rst |
+| Partition slew at SS | 320 ps | 368 ps on 5 pins (p5); p5eco2 350 ps on 3; p4eco2 passes | signoff electrical, runs/part-route-4.rst, runs/part-eco-2.rst |
 | Partition static IR drop | 0.5% share of 3% | pass (p5); 0.31% (p4) | signoff ir, runs/part-route-4.rst |
 | Top sign-off timing, SS setup / FF hold | met | -178.0 ps (3,682 endpoints, read-return merge chain) / -15.4 ps (21 endpoints, scan shift); after the ECO (v12eco) -230.5 ps (1,950 endpoints) / -32.2 ps | signoff, runs/top-route-2.rst (v12, v12eco) |
 | Top slew at SS | 320 ps | 815 pins over, worst 1.671 ns on the write broadcast into `u_part3` | signoff electrical, runs/top-route-2.rst (v12) |
@@ -50,7 +50,7 @@ commit in CI (last checked on a clean clone of 7493113 and later commits).
 | Top power | - | 107.4 mW at TT | signoff power, v12 |
 | Top equivalence, RTL match, structure, crossings | pass | pass | signoff logic on v12 (84df570) |
 | Flat timing, func SS setup / FF hold | met | -282.4 ps (into `u_part3`, 3,721 endpoints) / -17.7 ps (into `u_part2`, 86 endpoints); shift SS setup +204.6 ps | scripts/flat_timing.sh, runs/top-route-2.rst (v12 with base) |
-| Top global route with the designed buses | no overflow | not converged: 3,556, 3,175 and 3,216 congested edges after 20 extra rounds in v13, v13b and v13c (v12: 0 after 8) | runs/top-route-3.rst (05ade55 and later) |
+| Top global route with the designed buses | no overflow | 0 after 6 extra rounds with the broadcast as a chain (v14b); setup -20.7 ps and 43 slew pins in ORFS's report after it (v14: -246.0 ps, 81 pins, before timing-driven routing); v13 to v13c did not converge | runs/top-route-4.rst (36dafac), runs/top-route-3.rst |
 | Hand-off SDC against the flow's SDC | same slack | same worst slack, TNS and count in every group, mode and corner (p5, v12) | runs/handoff-sdc-1.rst (5ae1093) |
 | Mutants, both levels | signoff bars | pass (partition 30 of 30 and 20 of 20 with its own bench in a trial run, 29 of 30 by the top's bench alone; top 27 of 30 and 19 of 20) | signoff mutants at f70db99, CI |
 | Coverage, both levels | 90% lines and branches | top 100% and 99.5% (the `else` of a simulation-only reset check in the read return is never reached), partition 100% and 100% | signoff coverage, CI |
@@ -72,15 +72,14 @@ excerpt (runs/flat-excerpt.rst), and the CI below.
 
 What is open, by class (every open sign-off item is listed in signoff/pending with its figure):
 
-- Timing at the top: the read-return merge chain (-178 ps at SS in v12), the write broadcast into the far
-  partitions (slew up to 1.67 ns), and scan-shift hold in the queue manager (-15.4 ps at FF). Both buses are now
-  placed and buffered by script (flow/edremit_pb/buses.tcl) and the estimates carry the extraction's wire
-  capacitance (flow/edremit_pb/layer_rc.tcl), but the bus cells, packed into the strip's upper rows, congest global
-  routing in all three tries (v13, v13b, v13c, runs/top-route-3.rst) in the column over the tail table and link
-  banks, where the broadcast's root nets cross with the merge hops.
-- Timing in the partition: `wr_data` into `wr_data_q` (p5: -32.0 ps at SS, -16.7 ps at FF). The registers stand
-  91 um from their pins. Moving them into the port band (p6) met setup but left -57 ps of hold and congested the
-  band (runs/part-route-5.rst). Five pins over the slew limit in p5.
+- Timing at the top: v12 missed by 178 ps on the read-return merge chain, with write broadcast edges up to
+  1.67 ns. Both buses are now placed and buffered by script (flow/edremit_pb/buses.tcl), the broadcast as a
+  west-to-east chain beside its ingress feed, and global routing takes the critical nets first and by
+  resistance. v14b reads -20.7 ps and 43 slew pins after global routing (runs/top-route-4.rst). Scan-shift
+  hold in the queue manager (-15.4 ps at FF in v12) has not been looked at again.
+- Timing in the partition: `wr_data` into `wr_data_q` (p5: -32.0 ps at SS, -16.7 ps at FF). The setup and hold
+  misses are on different registers, on early and late clock leaves. The ECO p5eco2 repairs setup but cannot
+  fit the late leaves' hold window within its margin (runs/part-eco-2.rst); the clock side is the open fix.
 - Clocks: the top's port-register skew (93 ps at `u_read_return.rd_data`), and the partition's (p5: 43.0 ps at
   `u_desc_stage.out_data[56]`, against 41.65).
 - Power: the top's static drop at the strip's south edge (v12: VSS 8.7%, VDD 4.5%, against 2.5%); the new grid's
