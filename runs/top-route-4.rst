@@ -72,10 +72,11 @@ comment added to pdn.tcl meanwhile made ORFS rebuild the variant from the power 
 placement has the same legalized wire length (720,914.3 um) as v14's and v14b's, so the rebuild is taken as the same
 run.
 
-Detailed routing of v14b (12 threads, from 20:45) brought the violations down over 14 iterations, then stalled::
+Detailed routing of v14b (12 threads, from 20:45) brought the violations down over 14 iterations, then crawled::
 
-    41493 13542 11573 2392 1288 780 516 374 261 218 82 66 65 61
+    41493 13542 11573 2392 1288 780 516 374 261 218 82 66 65 61 58 57 54
 
+    after the 13th iteration:
     Viol/Layer          M2     V2     M3     V3     M4     V4     M5     M6
     CutSpcTbl            0      0      0      3      0      1      0      0
     EOL                  2      0      1      0      1      0      0      0

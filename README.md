@@ -50,7 +50,7 @@ and pass on every commit in CI. Release 1.0 (one `make signoff` from a clean che
 | Top power | - | 107.4 mW at TT | signoff power, v12 |
 | Top equivalence, RTL match, structure, crossings | pass | pass | signoff logic on v12 (84df570) |
 | Flat timing, func SS setup / FF hold | met | -282.4 ps (into `u_part3`, 3,721 endpoints) / -17.7 ps (into `u_part2`, 86 endpoints); shift SS setup +204.6 ps | scripts/flat_timing.sh, runs/top-route-2.rst (v12 with base) |
-| Top global route with the designed buses | no overflow | 0 after 6 extra rounds with the broadcast as a chain (v14b; its detailed route stopped at 61 violations after 14 iterations); setup -20.7 ps and 43 slew pins in ORFS's report after it (v14: -246.0 ps, 81 pins, before timing-driven routing); v13 to v13c did not converge | runs/top-route-4.rst (36dafac), runs/top-route-3.rst |
+| Top global route with the designed buses | no overflow | 0 after 6 extra rounds with the broadcast as a chain (v14b; its detailed route stopped at 54 violations after 17 iterations); setup -20.7 ps and 43 slew pins in ORFS's report after it (v14: -246.0 ps, 81 pins, before timing-driven routing); v13 to v13c did not converge | runs/top-route-4.rst (36dafac), runs/top-route-3.rst |
 | Hand-off SDC against the flow's SDC | same slack | same worst slack, TNS and count in every group, mode and corner (p5, v12) | runs/handoff-sdc-1.rst (5ae1093) |
 | Mutants, both levels | signoff bars | pass (partition 30 of 30 and 20 of 20 with its own bench in a trial run, 29 of 30 by the top's bench alone; top 27 of 30 and 19 of 20) | signoff mutants at f70db99, CI |
 | Coverage, both levels | 90% lines and branches | top 100% and 99.5% (the `else` of a simulation-only reset check in the read return is never reached), partition 100% and 100% | signoff coverage, CI |
@@ -75,8 +75,8 @@ What is open, by class (every open sign-off item is listed in signoff/pending wi
 - Timing at the top: v12 missed by 178 ps on the read-return merge chain, with write broadcast edges up to
   1.67 ns. Both buses are now placed and buffered by script (flow/edremit_pb/buses.tcl), the broadcast as a
   west-to-east chain beside its ingress feed, and global routing takes the critical nets first and by
-  resistance. v14b reads -20.7 ps and 43 slew pins after global routing, but its detailed route stalled at 61
-  violations after 14 iterations and was stopped, so it has no sign-off yet (runs/top-route-4.rst). Scan-shift
+  resistance. v14b reads -20.7 ps and 43 slew pins after global routing, but its detailed route crawled to 54
+  violations after 17 iterations and was stopped, so it has no sign-off yet (runs/top-route-4.rst). Scan-shift
   hold in the queue manager (-15.4 ps at FF in v12) has not been looked at again.
 - Timing in the partition: `wr_data` into `wr_data_q` (p5: -32.0 ps at SS, -16.7 ps at FF). The setup and hold
   misses are on different registers, on early and late clock leaves. The ECO p5eco2 repairs setup but cannot
