@@ -45,21 +45,25 @@ mutants:
 	signoff run signoff/edremit_pb.toml --only mutants --out build/signoff/edremit_pb-mutants
 
 # every level from a clean checkout to GDS, then sign-off, the hand-off views and the project's own checks.
-# The partition's sign-off runs beside the top's flow. Every step runs before a failure fails the target,
-# so one run gives every figure.
+# The partition's sign-off runs beside the top's flow, on SIGNOFF_PART_JOBS cores, and the top's sign-off beside
+# the views and the own checks, which read the flow's databases and SPEF, not sign-off's. Every step runs before
+# a failure fails the target, so one run gives every figure. On 15 cores: make signoff PART_THREADS=14 TOP_THREADS=12
 PART_FINAL = build/pb_partition/results/asap7/pb_partition/base
 TOP_FINAL = build/edremit_pb/results/asap7/edremit_pb/base
+SIGNOFF_PART_JOBS ?= 3
 signoff: pb_partition-final
 	$(MAKE) --no-print-directory pb_partition-views
 	@mkdir -p build/signoff; failed=; \
-	signoff run signoff/pb_partition.toml --record > build/signoff/pb_partition.log 2>&1 & part=$$!; \
+	signoff run signoff/pb_partition.toml -j $(SIGNOFF_PART_JOBS) --record > build/signoff/pb_partition.log 2>&1 & part=$$!; \
 	$(MAKE) --no-print-directory edremit_pb-final || failed="$$failed edremit_pb-final"; \
 	wait $$part || failed="$$failed pb_partition-signoff"; \
 	tail -n 60 build/signoff/pb_partition.log; \
 	if [ -f $(TOP_FINAL)/6_final.odb ]; then \
-	  signoff run signoff/edremit_pb.toml --record || failed="$$failed edremit_pb-signoff"; \
-	  $(MAKE) --no-print-directory views || failed="$$failed views"; \
-	  $(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
+	  signoff run signoff/edremit_pb.toml --record > build/signoff/edremit_pb.log 2>&1 & top=$$!; \
+	  { $(MAKE) --no-print-directory views || failed="$$failed views"; \
+	    $(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; }; \
+	  wait $$top || failed="$$failed edremit_pb-signoff"; \
+	  tail -n 60 build/signoff/edremit_pb.log; \
 	fi; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL in$$failed"; exit 1; fi
 

@@ -109,6 +109,10 @@ export ENABLE_RESISTANCE_AWARE = 1
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
+# Detailed routing stops after 16 iterations: v14b went from 41,493 violations to 54 in 17, then took about six
+# minutes an iteration for two or three each (ORFS's default end is 64). What is left stands in 5_route_drc.rpt
+# and fails sign-off's drc, which then lists it.
+export DETAILED_ROUTE_END_ITERATION = 16
 
 # Placement
 # Routability-driven inflation diverged twice on the strip (overflow stuck near 0.6, then GPL-0305), so the
