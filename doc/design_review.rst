@@ -171,8 +171,9 @@ reading. Each was first shown on the design as it stood. Rows that did not hold,
        since its data comes from the ingress at the west end, and global routing did not converge. The register
        now stays under ``u_part0``'s pin and the bit runs east as a chain with a repeater under ``u_part1`` and
        ``u_part2`` (``buses.tcl``); global routing takes the critical nets first and by resistance.
-     - runs/top-route-3.rst, runs/top-route-4.rst: v14b routes globally with no overflow; 43 slew pins remain
-       after global routing, on first hops that the router still detours; open
+     - runs/top-route-3.rst, runs/top-route-4.rst, runs/release-1.rst: at sign-off 67 pins over the slew limit
+       (v12: 815), worst 0.492 ns (1.671 ns) on hop 1 into ``u_part1``, which is one stage too long for a BUFx6f;
+       open
    * - C2
      - ``u_part0``'s output buffer and each merge OR2x2 drive a whole 89 um hop of 31 to 37 fF, which the flow
        estimated at about half that, so the chain reaches the return buffer 178 ps late.
@@ -180,13 +181,13 @@ reading. Each was first shown on the design as it stood. Rows that did not hold,
      - ORs beside their pins and a repeater at each of ``u_part0``'s pins (``buses.tcl``), estimates as in C1.
        In v14 the router detoured the hops (455 ps edges); with timing-driven global routing (v14b) the worst
        path after global routing is a merge path at -20.7 ps. No register stage was added.
-     - runs/top-route-4.rst; open until sign-off on a routed top
+     - runs/top-route-4.rst, runs/release-1.rst: setup -65.6 ps at sign-off on this path (v12: -178.0 ps); open
    * - C3
      - The top's tree, estimated at 51 ohm/um, was padded to 653 ps, but sign-off read the top's registers at
        558.6 ps and the partitions' port registers at 607 to 624 ps.
      - moderate
      - Clock wires estimated as M5 (``layer_rc.tcl``). The partition's own insertion (332 ps) was not changed.
-     - runs/top-route-3.rst; the skew at sign-off is not yet measured
+     - runs/top-route-3.rst, runs/release-1.rst: the top's port-register skew passes at sign-off
    * - C4
      - v12 holds 11,098 hold buffers, chains of BUFx2 on the write and descriptor inputs.
      - moderate
@@ -200,18 +201,20 @@ reading. Each was first shown on the design as it stood. Rows that did not hold,
      - serious
      - Both rails' bumps in two strip rows, M8 straps on a 10 um pitch, straps of their own over each register
        file (``pdn.tcl``, ``bump_plan.tcl``).
-     - runs/top-ir-1.rst: 1.46% and 1.91% estimated on v12's placement and power; not yet signed off
+     - runs/top-ir-1.rst, runs/release-1.rst: VDD 1.87% and VSS 2.66% at sign-off, VSS 0.16 points over at
+       the leaf buffer of C14; open
    * - C6
      - Port-register skew: 93.1 ps at the top (``u_read_return.rd_data[246]``), 43.0 ps against 41.65 ps in the
        partition (``u_desc_stage.out_data[56]``).
      - moderate
-     - Not examined yet.
-     - signoff/pending
+     - Not examined at the cause. The top passes at sign-off in release run 1; the partition's 43.0 ps stands.
+     - runs/release-1.rst, signoff/pending
    * - C7
      - Scan-shift hold in the queue manager, -15.4 ps at FF, where a chain link crosses leaves 90 ps apart.
      - minor
-     - Not examined yet beyond the freed HB cells (C4).
-     - signoff/pending
+     - Not examined beyond the freed HB cells (C4). In release run 1 the shift hold misses are gone at FF; one
+       remains at SS (``scan_in[39]``, -3.7 ps), a port with no input buffer.
+     - runs/release-1.rst, signoff/pending
    * - C8
      - Gate-level run from seed 3: the partition's ``rst_n_q`` starts at 0 and the top's ``retime[1]`` at 1, so
        the read-and-write assertion is armed at the second edge while the requests come from top flops that no
@@ -243,8 +246,24 @@ reading. Each was first shown on the design as it stood. Rows that did not hold,
    * - C12
      - The top ran on p4's views, not on the partition of record.
      - minor
-     - v13 to v14b run on p5's views. Flat timing on that pair waits for a routed top.
-     - runs/top-route-3.rst, runs/top-route-4.rst
+     - Release run 1 builds the top on the views of the partition that it signs off (identical to p5), and
+       runs flat timing on that pair.
+     - runs/release-1.rst, runs/flat-excerpt.rst
+   * - C13
+     - The top's detailed route ends with 54 violations, 42 in one 20 um square of the strip (x = 220 to 240 um,
+       y = 40 to 60 um), where the APB register file's counters, its gated clock and ``pclk`` meet broadcast and
+       merge nets. The cells there fill 44% of the area, less than the 52% of a box at x = 140 to 180 um that routes clean.
+     - serious
+     - Not fixed. The detailed route is capped at 16 iterations, since each one after the eleventh took five
+       minutes for one to four violations.
+     - runs/release-1.rst; signoff routing, drc, lvs
+   * - C14
+     - ``clkbuf_leaf_101_clk_regs`` (one BUFx24) clocks four register files and 30 flops, since ``post_cts.tcl``
+       hangs each register file on its nearest register leaf. 107 clock pins are over 60 ps at TT (137.3 ps), and
+       the VSS drop peaks at that buffer.
+     - moderate
+     - Not fixed.
+     - runs/release-1.rst; signoff clocks, ir
 
 The Murphi models are in ``model/murphi`` and run with ``make model`` outside CI, with their last results in
 model/murphi/results.txt. The unit tests run with ``make unit``, which CI runs.

@@ -7,87 +7,80 @@ buffer writes one cell and reads one cell every cycle with two banks failed in e
 the partitions holds write steering, the queue manager with its head, tail and link tables, four free lists, the
 read return and an APB register file.
 
-![Top level routed (run v12, 84df570): four partitions above the 80 um strip, register files along the south edge; ORFS's final routing picture, scaled by scripts/readme_picture.py](doc/images/edremit_pb_routed_small.png)
+![Top level routed (release run 1, c41aa30): four partitions above the 80 um strip, register files along the south edge, the detailed router's 54 violations marked at x = 220 to 240 um; ORFS's final routing picture, scaled by scripts/readme_picture.py](doc/images/edremit_pb_routed_small.png)
 
 The same picture at full size: [doc/images/edremit_pb_routed.png](doc/images/edremit_pb_routed.png).
-
+The partition routed (release run 1): [doc/images/pb_partition_routed.png](doc/images/pb_partition_routed.png).
 The top placed (f90faff, run v8, 70 um strip): [doc/images/edremit_pb_placed.png](doc/images/edremit_pb_placed.png).
-The partition alone, placed (04b25eb): [doc/images/pb_partition_placed.png](doc/images/pb_partition_placed.png).
 
 ## Status
 
-Nothing is signed off. Both levels are taken through the whole flow to GDS. The partition of record is p5
-(07a6d6b, revised budgets), with its timing ECO p5eco2 (runs/part-eco-2.rst). The top's last routed
-runs are v12 (84df570, on p4's views) and v14b (36dafac, on p5's views, runs/top-route-4.rst). v14b carries the
-write broadcast as a west-to-east chain of repeaters (flow/edremit_pb/buses.tcl), the merge chain beside the
-partition pins, scaled wire estimates, the new bump plan and grid, and timing-driven global routing. Figures
-below name their run and commit. The RTL is frozen at 07a6d6b (the one later RTL change, at 1a20d6f, is to
-simulation-only check code). The bench figures come from `signoff run --only lock,design,bench,coverage,mutants`
-and pass on every commit in CI. Release 1.0 (one `make signoff` from a clean checkout) has not been run yet.
+Nothing is signed off. Release run 1 (one `make signoff PART_THREADS=14 TOP_THREADS=12` from a clean clone of
+c41aa30 with build/ empty, runs/release-1.rst) took both levels to GDS, sign-off, the hand-off views and the own
+checks in 3 h 50 min. The signed-off figures below come from that run unless the row names another. Its partition
+is identical to p5 (07a6d6b), and its top to v14b through global routing. `signoff run --release` was not run and
+no release tag was set, because neither level passes. The RTL is frozen at 07a6d6b (the one later RTL change, at
+1a20d6f, is to simulation-only check code). The bench figures come from `signoff run --only
+lock,design,bench,coverage,mutants` and pass on every commit in CI.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Write throughput, two failed banks per partition | 100% | 100% | bench `workload` |
-| Read throughput, two failed banks per partition | 100% | 100% | bench `workload` |
-| Read latency, dequeue accepted to cell out | at most 12 cycles | 11 cycles | bench, every run |
-| Partition cells (estimate) | about 26,000 | 16,619 after synthesis at RECON_LANES 8 (25,577 routed); by unit in doc/plan.rst (Size) | runs/part-route-3.rst (p4, a34a4b4), scripts/size_breakdown.sh (f70db99) |
-| Top's own cells (estimate) | about 16,000 | 50,983 after synthesis (signoff size); the block 117,459 against about 120,000 | signoff logic on v12 (84df570), doc/plan.rst (Size) |
-| Partition utilization at floorplan | 52% | 52.0% (56.4% routed, die 84.078 x 237.6 um) | runs/part-route-3.rst, scripts/figures.sh on base (84df570) |
-| Top outline | - | die 367.902 x 324.270 um (119,299.6 um2), strip 80 um | runs/top-route-2.rst (v12) |
-| Channels between partitions | at most 10 um | 5.058 um (8.208 um to the die edges) | runs/top-route-2.rst (v12) |
-| Top global route after the tree | no overflow | 0 after 8 extra rounds (70 um strip: 46 in v11) | runs/top-route-2.rst (v11, v12) |
-| Top detailed route | no violation | 0 after 68 min at 14 threads; sign-off routing, antenna, placement, grid, macros, DRC and LVS pass | runs/top-route-2.rst (v12) |
-| Partition sign-off, whole run | SIGNOFF PASS | 24 of 28 checks pass (p5); open slack, electrical, clocks, record | signoff, runs/part-route-4.rst (p5, 07a6d6b) |
-| Partition DRC, LVS, gate-level runs, equivalence | clean | pass | signoff, runs/part-route-4.rst (p5) |
-| Partition sign-off timing, SS setup / FF hold | met | -32.0 ps (56 endpoints) / -16.7 ps (50 endpoints), all on `wr_data` (p5); the ECO p5eco2 -20.4 ps (28) / -17.2 ps (62), not kept since hold and skew got worse; p4 -74.3 / -16.4 ps | signoff, runs/part-route-4.rst, runs/part-eco-2.rst (8cd698b) |
-| Partition port-register skew | within 41.65 ps | 43.0 ps, 1 of 1,375 over (p5); p5eco2 44.0 ps; p4 37.7 ps | signoff clocks, runs/part-route-4.rst, runs/part-eco-2.rst |
-| Partition slew at SS | 320 ps | 368 ps on 5 pins (p5); p5eco2 350 ps on 3; p4eco2 passes | signoff electrical, runs/part-route-4.rst, runs/part-eco-2.rst |
-| Partition static IR drop | 0.5% share of 3% | pass (p5); 0.31% (p4) | signoff ir, runs/part-route-4.rst |
-| Top sign-off timing, SS setup / FF hold | met | -178.0 ps (3,682 endpoints, read-return merge chain) / -15.4 ps (21 endpoints, scan shift); after the ECO (v12eco) -230.5 ps (1,950 endpoints) / -32.2 ps | signoff, runs/top-route-2.rst (v12, v12eco) |
-| Top slew at SS | 320 ps | 815 pins over, worst 1.671 ns on the write broadcast into `u_part3` | signoff electrical, runs/top-route-2.rst (v12) |
-| Top port-register skew | within 41.7 ps | 93.1 ps (`u_read_return.rd_data`, 12 of 1,613 over) | signoff clocks, runs/top-route-2.rst (v12) |
-| Top static IR drop | 2.5% | VDD 4.54%, VSS 8.68% (strip south edge, v12); new bump plan and grid estimated at 1.46% and 1.91% on v12's placement and power, not yet signed off | signoff ir, runs/top-route-2.rst (v12), runs/top-ir-1.rst (d9779c9) |
-| Top power | - | 107.4 mW at TT | signoff power, v12 |
-| Top equivalence, RTL match, structure, crossings | pass | pass | signoff logic on v12 (84df570) |
-| Flat timing, func SS setup / FF hold | met | -282.4 ps (into `u_part3`, 3,721 endpoints) / -17.7 ps (into `u_part2`, 86 endpoints); shift SS setup +204.6 ps | scripts/flat_timing.sh, runs/top-route-2.rst (v12 with base) |
-| Top global route with the designed buses | no overflow | 0 after 6 extra rounds with the broadcast as a chain (v14b; its detailed route stopped at 54 violations after 17 iterations); setup -20.7 ps and 43 slew pins in ORFS's report after it (v14: -246.0 ps, 81 pins, before timing-driven routing); v13 to v13c did not converge | runs/top-route-4.rst (36dafac), runs/top-route-3.rst |
-| Hand-off SDC against the flow's SDC | same slack | same worst slack, TNS and count in every group, mode and corner (p5, v12) | runs/handoff-sdc-1.rst (5ae1093) |
-| Mutants, both levels | signoff bars | pass (partition 30 of 30 and 20 of 20 with its own bench in a trial run, 29 of 30 by the top's bench alone; top 27 of 30 and 19 of 20) | signoff mutants at f70db99, CI |
+| Write throughput, two failed banks per partition | 100% | 100% | bench `workload`, release run 1 |
+| Read throughput, two failed banks per partition | 100% | 100% | bench `workload`, release run 1 |
+| Read latency, dequeue accepted to cell out | at most 12 cycles | 11 cycles | bench, release run 1 |
+| Partition cells (estimate) | about 26,000 | 16,619 after synthesis at RECON_LANES 8 (25,577 routed); by unit in doc/plan.rst (Size) | signoff, release run 1; scripts/size_breakdown.sh (f70db99) |
+| Top's own cells (estimate) | about 16,000 | 50,977 after synthesis (signoff size); the block 117,459 against about 120,000 in v12 | signoff, release run 1; doc/plan.rst (Size) |
+| Partition utilization at floorplan | 52% | PART_UTIL (die 84.078 x 237.6 um, 19,976.9 um2 within the 19,977 um2 goal) | scripts/figures.sh and signoff goals, release run 1 |
+| Top outline | within 119,300 um2 | die 367.902 x 324.270 um (119,299.6 um2), strip 80 um | signoff goals, release run 1 |
+| Channels between partitions | at most 10 um | 5.058 um (8.208 um to the die edges) | runs/top-route-2.rst (v12; same floorplan) |
+| Top global route after the tree | no overflow | 0 after 6 extra rounds, broadcast as a west-to-east chain, timing-driven routing | release run 1, runs/top-route-4.rst |
+| Top detailed route | no violation | 54 violations after the 16-iteration cap (1 h 58 min at 12 threads), 42 of them in one 20 um square of the strip; sign-off: 45 routing violations, 8 LVS shorts, 7 deck markers | release run 1, runs/release-1.rst |
+| Partition sign-off, whole run | SIGNOFF PASS | SIGNOFF FAIL: 25 passed; open slack, clocks, electrical; failed record (an obsolete pending row, since removed) | signoff, release run 1 |
+| Partition DRC, LVS, gate-level runs, equivalence | clean | pass | signoff, release run 1 |
+| Partition sign-off timing, SS setup / FF hold | met | -32.0 ps (56 endpoints) / -16.7 ps (50 endpoints), all on `wr_data`; the ECO p5eco2 -20.4 ps (28) / -17.2 ps (62), not kept since hold and skew got worse | signoff, release run 1; runs/part-eco-2.rst (8cd698b) |
+| Partition port-register skew | within 41.65 ps | 43.0 ps, 1 of 1,375 over | signoff clocks, release run 1 |
+| Partition slew at SS | 320 ps | 368 ps on 5 pins | signoff electrical, release run 1 |
+| Partition static IR drop | 0.5% share of 3% | pass | signoff ir, release run 1 |
+| Partition power | - | 45.8 mW | signoff power, release run 1 |
+| Top sign-off, whole run | SIGNOFF PASS | SIGNOFF FAIL: 21 passed; failed routing, drc, lvs, record; open ir, slack, clocks, electrical, levels | signoff, release run 1 |
+| Top sign-off timing, SS setup / FF hold | met | -65.6 ps (1,553 endpoints, read-return merge chain) / -24.9 ps (50 endpoints, link table write mask); v12: -178.0 / -15.4 ps | signoff, release run 1; runs/top-route-2.rst |
+| Top slew at SS | 320 ps | 67 pins over, worst 0.492 ns on broadcast hop 1 into `u_part1` (v12: 815 pins, 1.671 ns) | signoff electrical, release run 1 |
+| Top clock slew at TT | 60 ps | 137.3 ps on 107 pins, worst at a leaf that clocks four register files and 30 flops | signoff clocks, release run 1 |
+| Top port-register skew | within 41.65 ps | pass (v12: 93.1 ps) | signoff clocks, release run 1 |
+| Top static IR drop | 2.5% | VDD 1.87%, VSS 2.66% (v12: 4.54% and 8.68%) | signoff ir, release run 1 |
+| Top power | - | 289.2 mW (v12's run read 107.4 mW at TT; the difference has not been examined) | signoff power, release run 1 |
+| Top equivalence, RTL match, structure, crossings, gate-level runs | pass | pass | signoff, release run 1 |
+| Flat timing, func SS setup / FF hold | met | FLAT_FIGURES | scripts/flat_timing.sh, release run 1 |
+| Hand-off SDC against the flow's SDC | same slack | same worst slack, TNS and count in every group, mode and corner at both levels | make views, release run 1 |
+| Mutants, both levels | signoff bars | pass | signoff mutants, release run 1 |
 | Coverage, both levels | 90% lines and branches | top 100% and 99.5% (the `else` of a simulation-only reset check in the read return is never reached), partition 100% and 100% | signoff coverage, CI |
-| SLVT share per level | at most 35% | 0% (LVT and RVT only) | flow settings, scripts/figures.sh on base (84df570) |
-| Partition gate-level runs, synthesized and final netlists | pass | pass from random and all-ones starts | signoff gatesim (e4302c9 netlist) |
-| Top DRC, LVS | pass | pass (the deck on 245 of 1,221 windows, as sign-off draws them; the partitions traced to their pins) | signoff drc, lvs on v12 (84df570) |
-| Top gate-level runs | pass | all 24 runs from every start on the synthesized and final netlists; the seed-3 failure was the partition assertion's power-up guard, fixed in simulation-only code | signoff gatesim on v12 at 1a20d6f, runs/top-gatesim-1.rst |
+| SLVT share per level | at most 35% | 0% (LVT and RVT only) | flow settings, scripts/figures.sh |
 
 What is closed: the specification (doc/), the reference model and its vectors, the two Murphi models (make model),
 the RTL of both levels, the self-checking bench with its twelve runs and coverage in CI, the partition's own bench
-from its ports (tb/pb_partition_tb.sv, an extra bench in signoff/pb_partition.toml), the partition flow to GDS
-with its hand-off views, the top flow to GDS with an 80 um strip, the top's clock tree in branches balanced to the
-partitions' insertion delay, an ECO stage on a routed database at both levels (make pb_partition-eco,
-make edremit_pb-eco; runs/part-eco-1.rst), the first flat run with extracted parasitics of both levels, the port
-budget revision from it (doc/budget_revision.rst, runs/budget-revision-1.csv), the partition rebuilt with that
-set (p5, runs/part-route-4.rst), RTL freeze at 07a6d6b, the planned sizes by unit (doc/plan.rst, Size), the
-hand-off set with plain SDC by mode and corner (make views, runs/handoff-sdc-1.rst), make flat with its
+from its ports (tb/pb_partition_tb.sv, an extra bench in signoff/pb_partition.toml), both levels' flows to GDS from
+one `make signoff`, the top's clock tree in branches balanced to the partitions' insertion delay, the write
+broadcast and merge chain placed and buffered by script, the bump plan and grid, an ECO stage on a routed database
+at both levels (make pb_partition-eco, make edremit_pb-eco; runs/part-eco-1.rst, runs/part-eco-2.rst), the port
+budget revision (doc/budget_revision.rst, runs/budget-revision-1.csv), RTL freeze at 07a6d6b, the planned sizes by
+unit (doc/plan.rst, Size), the hand-off set with plain SDC by mode and corner (make views), make flat with its
 excerpt (runs/flat-excerpt.rst), and the CI below.
 
 What is open, by class (every open sign-off item is listed in signoff/pending with its figure):
 
-- Timing at the top: v12 missed by 178 ps on the read-return merge chain, with write broadcast edges up to
-  1.67 ns. Both buses are now placed and buffered by script (flow/edremit_pb/buses.tcl), the broadcast as a
-  west-to-east chain beside its ingress feed, and global routing takes the critical nets first and by
-  resistance. v14b reads -20.7 ps and 43 slew pins after global routing, but its detailed route crawled to 54
-  violations after 17 iterations and was stopped, so it has no sign-off yet (runs/top-route-4.rst). Scan-shift
-  hold in the queue manager (-15.4 ps at FF in v12) has not been looked at again.
-- Timing in the partition: `wr_data` into `wr_data_q` (p5: -32.0 ps at SS, -16.7 ps at FF). The setup and hold
-  misses are on different registers, on early and late clock leaves. The ECO p5eco2 repairs setup but cannot
-  fit the late leaves' hold window within its margin (runs/part-eco-2.rst); the clock side is the open fix.
-- Clocks: the top's port-register skew (93 ps at `u_read_return.rd_data`), and the partition's (p5: 43.0 ps at
-  `u_desc_stage.out_data[56]`, against 41.65).
-- Power: the top's static drop at the strip's south edge (v12: VSS 8.7%, VDD 4.5%, against 2.5%); the new grid's
-  estimate passes, but it has not been signed off on a routed top.
-- Integration: a routed top on p5's views, and flat timing on that pair. The partition's timing model reads up to
-  208 ps more slack on `wr_data` than flat timing does (doc/budget_revision.rst).
-- Record: runs/signoff.csv at the first whole passing run.
+- Routing at the top: the detailed router leaves 54 violations in the strip, 42 in one square at x = 220 to
+  240 um, y = 40 to 60 um, where the APB register file's counters and `pclk` meet broadcast and merge nets. They
+  give sign-off's routing, drc and lvs failures.
+- Timing at the top: setup -65.6 ps on the read-return merge chain (-20.7 ps after global routing), hold -24.9 ps
+  at FF on the link table's write mask, and 67 slew pins on broadcast hop 1, whose 89 um is one stage too long for
+  a BUFx6f.
+- Clocks at the top: 107 clock pins over 60 ps at TT. The worst leaf, `clkbuf_leaf_101_clk_regs`, clocks four
+  register files and 30 flops, since the flow hangs each register file on its nearest register leaf after the tree.
+- Power at the top: VSS 2.66% against 2.5%, at that same leaf buffer.
+- Timing in the partition: `wr_data` into `wr_data_q` (-32.0 ps at SS, -16.7 ps at FF). The setup and hold
+  misses are on different registers, on early and late clock leaves (runs/part-eco-2.rst); the clock side is the
+  open fix. Its port-register skew is 43.0 ps against 41.65, and 5 pins are over the slew limit.
+- Release: `signoff run --release` and the v1.0 tag wait for a run in which both levels pass.
 
 Mutant survivors at the top (signoff mutants at f70db99), each with the reason no bench check catches it. The
 ingress start-field enable stuck at 1 makes `ing_start` load `wr_start` in every cycle, but the field is read only
