@@ -4,10 +4,10 @@ Release run 1: make signoff from a clean checkout
 
 The first release run took c41aa30 from a clean clone with build/ empty, on this machine's 15 cores::
 
-    make signoff PART_THREADS=14 TOP_THREADS=12      # started 23:24 UTC, top sign-off ended 03:12
+    make signoff PART_THREADS=14 TOP_THREADS=12      # started 23:24 UTC, ended 03:32
 
 Neither level signs off. Both levels were built, signed off, handed off and put through the own checks in the one
-run, and every figure below comes from it. The partition came out identical to p5 (07a6d6b, built at another
+run (23:24 to 03:32 UTC, 4 h 8 min), and every figure below comes from it. The partition came out identical to p5 (07a6d6b, built at another
 thread count): the same slack, skew and slew at sign-off, and the same ORFS figures. The top came out identical to
 v14b through global routing (setup -20.7 ps, 43 slew pins and 1,764 hold buffers in the tree's step), so v14b is
 this run's top, now routed.
@@ -31,8 +31,8 @@ this run's top, now routed.
      - 1 h 58 min
      - 16 iterations (the cap), 54 violations left
    * - Top sign-off, beside the hand-off views and own checks
-     - 26 min
-     - drc is the longest check
+     - 26 min, and 46 min for the views and own checks
+     - drc is the longest check of sign-off, flat timing of the own checks
 
 Top detailed route, violations at the end of each iteration::
 
@@ -103,5 +103,64 @@ routing. The hold misses at FF moved from the scan shift paths to the write mask
 ``clknet_leaf_101_clk_regs``, whose BUFx24 at (222.0, 18.4 um) clocks two 128x64 and two 64x64 register files
 and 30 flops over a 37 x 22 um box: ``post_cts.tcl`` hangs each register file on its nearest register leaf after
 the tree, and four chose this one. The same buffer is the worst point of the VSS drop. Only this leaf was traced. The own checks' results are in the README.
+
+Flat timing on the pair (``make flat``, runs/flat-excerpt.rst)::
+
+    flat: mode func, corner slow    setup WNS -59.2 ps, TNS -6606.3 ps, 592 endpoints failing
+    flat:   u_part0  setup   inside -23.2   into -9.4   out of -47.8
+    flat:   u_part3  setup   inside -23.1   into  1.7   out of 195.9
+    flat: mode func, corner fast    hold WNS -24.9 ps, TNS -409.1 ps, 73 endpoints failing
+    flat:   u_part0  hold    inside   0.3   into -23.9  out of  60.7
+    flat: mode shift, corner slow   setup WNS 188.0 ps, hold WNS -3.7 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flat figure
+     - v12 with base (84df570)
+     - release run 1
+   * - func setup at SS
+     - -282.4 ps, into ``u_part3`` (write broadcast)
+     - -59.2 ps, the top's merge chain; ``wr_data`` into every partition meets setup (+1.7 ps at ``u_part3``)
+   * - func hold at FF
+     - -17.7 ps, into ``u_part2``
+     - -24.9 ps, ``wr_data`` into ``u_part0`` -23.9 ps
+   * - inside each partition, setup at SS
+     - \-
+     - -23.2 ps (``mask_2`` to ``u_decoder.plan_q``), a path that meets at the partition's own sign-off
+
+Worst flat slack over the four instances by partition port, from the flat log's lists of the eight worst ports
+(setup at SS, hold at FF, func mode), against the first flat run (doc/budget_revision.rst)::
+
+    port                      v12 setup   release setup     v12 hold   release hold
+    rsp_data[*]                  -161.0   -47.8 u_part0         52.7
+    cfg_inject_pattern[*]        -147.0    -9.4 u_part0        -17.7     -3.3 u_part2
+    cfg_inject_bank[*]            -65.1    -3.8 u_part0         -5.4     24.0 u_part2
+    cfg_inject_en                  -0.3     1.7 u_part0          8.0
+    wr_data[*]                   -282.4     1.7 u_part3        -15.5    -23.9 u_part0
+    wr_valid                      143.2    20.7 u_part3         38.9
+    wr_addr[*]                    -70.1    57.7 u_part3         63.6
+    rsp_error                      10.6    98.5 u_part0        133.6
+    desc_in_data[*]               288.9                          4.0     -7.2 u_part0
+    rd_fail_mask[*]               101.0                         -9.6      1.6 u_part2
+    desc_out_data[*]              288.9                         29.0     28.1 u_part3
+
+A blank is a port outside the log's eight worst of that check; the full tables are ports_func_slow.csv and
+ports_func_fast.csv of the run. Ports that keep a negative flat slack, and why: ``rsp_data`` misses setup on the
+top's merge chain after the port. ``cfg_inject_pattern`` and ``cfg_inject_bank`` miss setup into ``u_part0`` from
+``u_apb_regs.cfg_valid``, which the top presents late. ``wr_data`` misses hold into ``u_part0``, which is the
+partition's own miss on late capture leaves (-16.7 ps alone) and, as we read it, made worse at the instance whose
+pins are nearest the broadcast registers, where the data comes earliest. ``desc_in_data`` into ``u_part0`` (-7.2 ps hold) has not been traced. The budgets were
+revised once, after v12, and the revision is not repeated.
+
+The partition's own sign-off reads ``wr_data`` at -32.0 ps setup and -16.7 ps hold against its budgets. Flat, with
+the top's real arrival times, the same port meets setup everywhere and misses hold into ``u_part0`` only, the
+instance nearest the broadcast registers. The inside setup miss of 23 ps, which the partition alone does not show,
+has not been traced.
+
+Own checks: both scan shift runs and the four-state run pass, ``scripts/figures.sh`` passes at both levels (SLVT
+0%, channels 5.058 um, the four partitions' clk pins within 3.0 ps), and the hand-off SDC times the same as the
+flow's SDC in all 72 and 84 group rows. Power at sign-off is 289.2 mW, which counts each partition at the 45.76 mW
+of its own run (v12's 107.4 mW counted the partitions as drawing nothing).
 
 Not done in this run: ``signoff run --release``, since neither level passes.

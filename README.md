@@ -17,7 +17,7 @@ The top placed (f90faff, run v8, 70 um strip): [doc/images/edremit_pb_placed.png
 
 Nothing is signed off. Release run 1 (one `make signoff PART_THREADS=14 TOP_THREADS=12` from a clean clone of
 c41aa30 with build/ empty, runs/release-1.rst) took both levels to GDS, sign-off, the hand-off views and the own
-checks in 3 h 50 min. The signed-off figures below come from that run unless the row names another. Its partition
+checks in 4 h 8 min (23:24 to 03:32 UTC). The signed-off figures below come from that run unless the row names another. Its partition
 is identical to p5 (07a6d6b), and its top to v14b through global routing. `signoff run --release` was not run and
 no release tag was set, because neither level passes. The RTL is frozen at 07a6d6b (the one later RTL change, at
 1a20d6f, is to simulation-only check code). The bench figures come from `signoff run --only
@@ -30,9 +30,9 @@ lock,design,bench,coverage,mutants` and pass on every commit in CI.
 | Read latency, dequeue accepted to cell out | at most 12 cycles | 11 cycles | bench, release run 1 |
 | Partition cells (estimate) | about 26,000 | 16,619 after synthesis at RECON_LANES 8 (25,577 routed); by unit in doc/plan.rst (Size) | signoff, release run 1; scripts/size_breakdown.sh (f70db99) |
 | Top's own cells (estimate) | about 16,000 | 50,977 after synthesis (signoff size); the block 117,459 against about 120,000 in v12 | signoff, release run 1; doc/plan.rst (Size) |
-| Partition utilization at floorplan | 52% | PART_UTIL (die 84.078 x 237.6 um, 19,976.9 um2 within the 19,977 um2 goal) | scripts/figures.sh and signoff goals, release run 1 |
+| Partition utilization at floorplan | 52% | 56.2% routed, macros included (52.0% at floorplan in runs/part-route-3.rst); die 84.078 x 237.6 um, 19,976.9 um2 within the 19,977 um2 goal | scripts/figures.sh and signoff goals, release run 1 |
 | Top outline | within 119,300 um2 | die 367.902 x 324.270 um (119,299.6 um2), strip 80 um | signoff goals, release run 1 |
-| Channels between partitions | at most 10 um | 5.058 um (8.208 um to the die edges) | runs/top-route-2.rst (v12; same floorplan) |
+| Channels between partitions | at most 10 um | 5.058 um (8.208 um to the die edges) | scripts/figures.sh, release run 1 |
 | Top global route after the tree | no overflow | 0 after 6 extra rounds, broadcast as a west-to-east chain, timing-driven routing | release run 1, runs/top-route-4.rst |
 | Top detailed route | no violation | 54 violations after the 16-iteration cap (1 h 58 min at 12 threads), 42 of them in one 20 um square of the strip; sign-off: 45 routing violations, 8 LVS shorts, 7 deck markers | release run 1, runs/release-1.rst |
 | Partition sign-off, whole run | SIGNOFF PASS | SIGNOFF FAIL: 25 passed; open slack, clocks, electrical; failed record (an obsolete pending row, since removed) | signoff, release run 1 |
@@ -48,13 +48,14 @@ lock,design,bench,coverage,mutants` and pass on every commit in CI.
 | Top clock slew at TT | 60 ps | 137.3 ps on 107 pins, worst at a leaf that clocks four register files and 30 flops | signoff clocks, release run 1 |
 | Top port-register skew | within 41.65 ps | pass (v12: 93.1 ps) | signoff clocks, release run 1 |
 | Top static IR drop | 2.5% | VDD 1.87%, VSS 2.66% (v12: 4.54% and 8.68%) | signoff ir, release run 1 |
-| Top power | - | 289.2 mW (v12's run read 107.4 mW at TT; the difference has not been examined) | signoff power, release run 1 |
+| Top power | - | 289.2 mW with the four partitions (4 x 45.76 mW) counted; v12's run read 107.4 mW with the partitions counted as drawing nothing | signoff power, release run 1 |
 | Top equivalence, RTL match, structure, crossings, gate-level runs | pass | pass | signoff, release run 1 |
-| Flat timing, func SS setup / FF hold | met | FLAT_FIGURES | scripts/flat_timing.sh, release run 1 |
+| Flat timing, func SS setup / FF hold | met | -59.2 ps (592 endpoints; out of `u_part0` on the merge chain -47.8, inside each partition -23.2, into `u_part0` -9.4) / -24.9 ps (73 endpoints; into `u_part0` on `wr_data` -23.9); `wr_data` into every partition meets setup (+1.7 ps at `u_part3`); shift setup +188.0 ps, shift hold as func (v12: -282.4 / -17.7 ps) | make flat, release run 1, runs/flat-excerpt.rst |
 | Hand-off SDC against the flow's SDC | same slack | same worst slack, TNS and count in every group, mode and corner at both levels | make views, release run 1 |
 | Mutants, both levels | signoff bars | pass | signoff mutants, release run 1 |
 | Coverage, both levels | 90% lines and branches | top 100% and 99.5% (the `else` of a simulation-only reset check in the read return is never reached), partition 100% and 100% | signoff coverage, CI |
-| SLVT share per level | at most 35% | 0% (LVT and RVT only) | flow settings, scripts/figures.sh |
+| SLVT share per level | at most 35% | 0% (LVT and RVT only) | scripts/figures.sh, release run 1 |
+| Scan shift, four-state run | pass | every chain shifts (partition 6 chains, 540 shifts; top 40 chains, 24,066 flops, 876 shifts); no unknown control output after both resets | tests/scan/run.sh, tests/xprop/run.sh, release run 1 |
 
 What is closed: the specification (doc/), the reference model and its vectors, the two Murphi models (make model),
 the RTL of both levels, the self-checking bench with its twelve runs and coverage in CI, the partition's own bench
@@ -94,20 +95,22 @@ catch it, because the mutant sits in all four copies, whose inversions cancel at
 not reach inside the design. The APB reset synchronizer's second stage in the clk domain stuck at 1 is caught by
 the `both_reset` run, but only at its tightest timing (write, `presetn` and `rst_n` within about 2 ns).
 
-Own checks beside sign-off: `tests/scan/run.sh LEVEL ODB` traces and shifts every scan chain (passes on the
-routed partition, base run: six chains, 540 shifts; passes on the routed top v12 with the base partition: 24,066
-scan flops on 40 chains, the longest 812 flops, 876 shifts, and the top's 16 flops without scan, the ten pb_sync
-stages and the six reset synchronizer stages, are off the chains as the plan states), `tests/xprop/run.sh` runs both synthesized levels from
-unknown state in Icarus (passes on the synthesized netlists of v12 and p5, the frozen RTL: no unknown control
-output in 2,395 clk and 194 pclk cycles after both resets at their five-cycle minimum), `scripts/flat_timing.sh` (run on v12 with the base
-partition, runs/top-route-2.rst) and `scripts/figures.sh` (utilization, SLVT share, channels and clock arrivals,
-runs/top-route-2.rst).
+Own checks beside sign-off, all run by `make own-checks` inside `make signoff` (release run 1):
+`tests/scan/run.sh LEVEL ODB` traces and shifts every scan chain (partition: 6 chains, 540 shifts; top with the
+partitions: 24,066 scan flops on 40 chains, the longest 812 flops, 876 shifts, and the top's 16 flops without scan,
+the ten pb_sync stages and the six reset synchronizer stages, are off the chains as the plan states; both pass).
+`tests/xprop/run.sh` runs both synthesized levels from unknown state in Icarus (pass: no unknown control output in
+2,395 clk and 194 pclk cycles after both resets at their five-cycle minimum). `make flat` times both levels'
+netlists and SPEF flat in func and shift at SS and FF (fails, figures above). `scripts/figures.sh` gives
+utilization, SLVT share, channels and clock arrivals (pass: the partitions' clk pins within 3.0 ps of each other,
+the top's registers at 544.4 ps).
 
 ## Hand-off views
 
 `make views` writes both levels' sets into build/handoff/LEVEL, from the final databases (PART_VARIANT,
-TOP_VARIANT, with the partition views in PART_VIEWS). The set made at 5ae1093 was the p5 partition and the v12
-top, which ran on base's views, so it is a demonstration, not a release.
+TOP_VARIANT, with the partition views in PART_VIEWS). Release run 1 made both sets from its own databases, and
+the hand-off SDC timed the same as the flow's SDC in every group, mode and corner at both levels (72 and 84
+group rows). They are the views of a design that is not signed off.
 
 | View | Target | pb_partition | edremit_pb | Source |
 |---|---|---|---|---|
@@ -156,5 +159,7 @@ flow's 6_final files), `make pb_partition-port-slack`, `make edremit_pb-grt` (gl
 `make edremit_pb-final`, `make edremit_pb-congestion`, `make edremit_pb-bumps`, `make pb_partition-eco` and
 `make edremit_pb-eco` (a timing ECO on a routed variant into a new one: PART_VARIANT or TOP_VARIANT, with
 PART_ECO_SOURCE or TOP_ECO_SOURCE),
-`make own-checks` and `make signoff` (every level from a clean checkout, then sign-off and the own checks).
+`make own-checks` and `make signoff` (every level from a clean checkout, then sign-off, the hand-off views and the
+own checks; `make signoff PART_THREADS=14 TOP_THREADS=12` took 4 h 8 min on this machine's 15 cores, of which the
+top's detailed route took 1 h 58 min). `signoff run --release` is run by hand once both levels pass.
 `build/` holds every result and may be a link.
