@@ -8,10 +8,11 @@ one hardened partition (``pb_partition``) above a strip of top logic and registe
 These notes give what the chip needs to place, connect, time, test and power the block. The behaviour at the
 ports is specified in the Edremit-PB interface specification, and the design in the Edremit-PB design plan.
 
-The block is not signed off (see Open items). The figures below come from the top's routed run v12 (84df570),
-which was built on the partition's base run (p4, rebuilt at 84df570), and from the partition's run p5 (07a6d6b,
-revised budgets). No top has yet been routed on p5's views. Each figure names its run, and the run records are in
-runs/.
+The block is not signed off (see Open items). The figures below come from release run 1 (c41aa30), one ``make
+signoff`` from a clean checkout that built, signed off and handed off both levels, with the top routed on the
+partition's views of the same run (runs/release-1.rst). Its partition is identical at sign-off to run p5
+(07a6d6b), and its top is identical to run v14b through global routing. A figure that release run 1 did not
+measure names its own run, and the run records are in runs/.
 
 Outline
 =======
@@ -20,7 +21,7 @@ The block is placed unrotated, with its west edge toward the ingress pipe, its e
 manager and its south edge toward the APB master, the clock and reset sources and the test controller. The
 outline is fixed at RTL freeze (at most 119,300 um2 in the specification's limits).
 
-.. list-table:: Outline (run v12, 84df570, runs/top-route-2.rst)
+.. list-table:: Outline (release run 1, c41aa30)
    :header-rows: 1
    :widths: 40 60
 
@@ -58,7 +59,7 @@ so the positions follow the outline. The LEF abstract is the authority for each 
      - ``wr_valid``, ``wr_ready``, ``wr_data``, ``wr_queue``, ``wr_start``, ``wr_end``, ``wr_bytes``
      - 529
      - spread over the strip's height in bit order, ``wr_data[255:0]`` below the control pins and
-       ``wr_data[511:256]`` above them (y = 3.216 to 81.096 um in v12)
+       ``wr_data[511:256]`` above them (y = 3.216 to 81.096 um in release run 1)
    * - west
      - M6
      - ``desc_in_valid``, ``desc_in_data``
@@ -86,8 +87,8 @@ so the positions follow the outline. The LEF abstract is the authority for each 
        ``pwrite``, ``pready``, ``pslverr``, ``paddr``, ``pwdata``, ``prdata``, ``scan_in[39]``,
        ``scan_out[39]``
      - 89
-     - one group starting 4 um east of the east end of the register file row (about x = 258 to 294 um in v12,
-       ``clk`` at 259.98 um and ``pclk`` at 260.41 um)
+     - one group starting 4 um east of the east end of the register file row (about x = 258 to 294 um in
+       release run 1, ``clk`` at 259.98 um and ``pclk`` at 260.41 um)
    * - south
      - M5
      - ``scan_in[38:24]``, ``scan_out[38:24]``
@@ -129,8 +130,8 @@ The block's timing models are written with the clock edge at the ``clk`` and ``p
 propagated clocks and no source latency, so their arcs include the block's own insertion delay. The port budgets
 count from the mean clock arrival at the block's registers, not from the pin. The chip's registers on the
 ingress pipe and the traffic manager therefore see their full budget when they are clocked at the block's pin
-arrival plus the mean insertion below. For example, at SS in v12 a chip register clocked 558.6 ps after the edge
-at the block's ``clk`` pin launches against the same reference as the block's own port registers.
+arrival plus the mean insertion below. For example, at SS in release run 1 a chip register clocked 544.4 ps after
+the edge at the block's ``clk`` pin launches against the same reference as the block's own port registers.
 
 .. list-table:: Clock arrival, insertion and skew of ``clk``
    :header-rows: 1
@@ -140,40 +141,49 @@ at the block's ``clk`` pin launches against the same reference as the block's ow
      - Value
      - Run
    * - Mean arrival at the top's registers, SS
-     - 558.6 ps
-     - v12 (84df570), sign-off clocks and scripts/figures.sh, runs/top-route-2.rst
-   * - Arrival at the top's registers, SS, flat
-     - 490.3 to 705.6 ps
-     - v12 with base (84df570), flat timing, runs/top-route-2.rst
-   * - ``clk`` insertion in the top's Liberty model, SS
-     - 464 to 702 ps
-     - v12 on base's views, ``make views`` at 5ae1093, runs/handoff-sdc-1.rst
-   * - Arrival at the partitions' ``clk`` pins, SS
-     - 274.8 ps (``u_part0``) to 292.1 ps (``u_part3``), 17.3 ps apart
-     - v12, scripts/figures.sh, runs/top-route-2.rst
-   * - Mean arrival at the partitions' registers, SS, flat
-     - 590.0 ps (``u_part0``, ``u_part1``), 605.7 ps (``u_part2``), 606.8 ps (``u_part3``)
-     - v12 with base, runs/top-route-2.rst
-   * - Partition's own mean insertion at its port registers
-     - 332.2 ps at SS in base, which v12 read, and 330.9 ps at SS, 265.9 ps at TT and 228.1 ps at FF in p5
-     - p4 (a34a4b4), runs/part-route-3.rst, and p5 (07a6d6b), runs/part-route-4.rst
-   * - Port-register skew at the top, SS (limit 41.65 ps)
-     - 93.1 ps, ``u_read_return.rd_data[246]`` at 651.7 ps against the mean of 558.6 ps, 12 of 1,613 over
-     - v12, sign-off clocks, runs/top-route-2.rst
-   * - Port-register skew after the top's ECO
-     - passes at SS, 42.3 ps at FF (``u_desc_east.out_data[238]``, 7 of 1,613 over)
-     - v12eco (1e35e4c), runs/top-route-2.rst
+     - 544.4 ps
+     - release run 1 (c41aa30), sign-off clocks and scripts/figures.sh
    * - Mean arrival at the top's registers, TT and FF
-     - not recorded after extraction (at FF the port reference read about 421.9 ps in the flow's estimate)
-     - v12 tree step, runs/top-route-2.rst
+     - 418.2 ps at TT, 345.1 ps at FF
+     - release run 1 (c41aa30), sign-off clocks
+   * - Arrival at the top's registers, SS, flat
+     - 488.4 to 609.8 ps, mean 544.5 ps
+     - release run 1 (c41aa30), ``make flat``
+   * - ``clk`` insertion in the top's Liberty model, SS
+     - min_clock_tree_path 463.0 ps rise and 515.6 ps fall, max_clock_tree_path 246.2 ps rise and 676.8 ps
+       fall (see below)
+     - release run 1 (c41aa30), ``make views``
+   * - Arrival at the partitions' ``clk`` pins, SS
+     - 255.8 ps (``u_part3``) to 258.7 ps (``u_part2``), 3.0 ps apart
+     - release run 1 (c41aa30), scripts/figures.sh
+   * - Mean arrival at the partitions' registers, SS, flat
+     - 568.1 ps (``u_part0``), 568.7 ps (``u_part1``), 569.0 ps (``u_part2``), 566.2 ps (``u_part3``)
+     - release run 1 (c41aa30), ``make flat``
+   * - Partition's own mean insertion at its port registers, as the top reads it from the partition's views
+     - 330.9 ps at SS, 265.9 ps at TT and 228.1 ps at FF
+     - release run 1 (c41aa30), the same as p5
+   * - Port-register skew at the top (limit 41.65 ps)
+     - 38.0 ps at SS (``u_ingress.wr_ready`` at 582.5 ps against the mean of 544.4 ps), 27.0 ps at TT and
+       21.3 ps at FF, none of 1,614 over
+     - release run 1 (c41aa30), sign-off clocks
 
-The flow padded every clock branch of v12 to 653 ps in its own wire estimate, but the extraction put the top's
-registers at 558.6 ps and the partitions' port registers at 607 to 624 ps (runs/top-route-3.rst). Paths from a
-partition into the strip lose about 50 ps to that skew. The worst port register over the skew limit is a read
-output register on the east edge.
+The partitions' registers are clocked later than the top's (566.2 to 569.0 ps against 544.5 ps in the flat
+run), so a path from a partition into the strip loses that difference. The port register farthest from the mean
+is the write interface's ready register on the west edge, and it is within the limit at every corner.
 
-The arrival, insertion and skew of ``pclk`` are not yet measured, because no run records them. The ``pclk`` tree
-is small and stays in the APB area near the middle of the south edge.
+Note that the top's Liberty model gives ``clk`` a maximum clock tree path below its minimum for the rising edge
+at SS, and for both edges at TT (max 194.8 and 207.4 ps, min 361.4 and 387.0 ps) and at FF (max 165.4 and
+175.2 ps, min 302.2 and 316.6 ps). The cause has not been traced. The chip should therefore take the arrival of
+``clk`` from the sign-off figures above, not from the model's clock tree paths.
+
+The ``pclk`` tree is small and stays in the APB area near the middle of the south edge. In release run 1 the mean
+arrival at the APB port registers is 202.7 ps at SS, 150.5 ps at TT and 122.2 ps at FF, with 6.2 ps of
+port-register skew at SS (limit 500 ps). The top's Liberty model gives ``pclk`` an insertion of 151.4 to 192.5 ps
+at SS.
+
+Sign-off also finds slow transitions on the top's clock pins at TT. The worst is 137.3 ps against 60 ps, and
+107 of 12,666 clock pins are over (release run 1). The worst of them hang on one leaf buffer in the strip that
+clocks four register files and 30 flops, and only that leaf has been traced (see Open items).
 
 Port budgets
 ============
@@ -251,8 +261,10 @@ All ports but those of APB have a register right at the edge, so no path runs fr
 cycle. The descriptor bus has the fixed latency given in the Edremit-PB interface specification, section Dequeues
 and reads.
 
-Sign-off has not reported slack per interface at the top. The worst setup paths of v12 are inside the block (the
-read-return merge chain), and the measured effect at the ports is the port-register skew above.
+Sign-off does not report slack per interface at the top. In release run 1 the worst setup paths are inside the
+block, on the read-return merge chain (-65.6 ps at SS), and the port-register skew above is within its limit. One
+port path misses. ``scan_in[39]`` reaches a scan flop of the APB register file with no buffer between, and its
+hold misses by 3.7 ps at SS (``u_apb_regs.bundle[139]``) in both modes.
 
 The partition's own constraint set (one set for the four placements, revised once after flat run v12) matters to
 the chip only for a flat timing run. Its budgets before and after the revision, with the worst flat slack of each
@@ -319,18 +331,18 @@ so only the final netlist shifts. Test patterns must come from that netlist.
    * - 0 to 23
      - chain k of ``u_partp`` is chain 6p + k
      - ``clk``
-     - six a partition, about 450 flops each in the plan
+     - six a partition, 475 or 476 flops each in release run 1 (about 450 in the plan)
    * - 24 to 38
      - top
      - ``clk``
-     - each takes the flops of one clock gate at a time
+     - each takes the flops of one clock gate at a time, 811 flops each and 812 on chain 38 in release run 1
    * - 39
      - top
      - ``pclk``
-     - the APB register file
+     - the APB register file, 484 flops in release run 1
 
-On v12 with the base partition, the scan shift run (tests/scan/run.sh) traced 24,066 scan flops on 40 chains, the
-longest 812 flops, and every chain passed in 876 shifts (runs/top-route-2.rst). 16 flops of the top have no scan.
+In release run 1 (c41aa30) the scan shift run (tests/scan/run.sh) traced 24,066 scan flops on 40 chains, the
+longest 812 flops, and every chain passed in 876 shifts. 16 flops of the top have no scan.
 They are the ten stages of the five two-flop synchronizers in the APB register file and the six stages of the
 reset synchronizers that have an asynchronous reset.
 
@@ -387,27 +399,23 @@ outside this budget.
    * - top
      - 2.5%
      - 17.5 mV
-     - signed off VDD 4.54%, VSS 8.68% with the old bumps and grid, worst at the tail table's register file on
-       the strip's south edge
-     - v12 (84df570), runs/top-route-2.rst
-   * - top
-     - 2.5%
-     - 17.5 mV
-     - estimated VDD 1.46%, VSS 1.91% with the present bump plan and grid, also with 45.76 mW in each partition
-     - d9779c9 on v12's placement and power, runs/top-ir-1.rst
+     - VDD 1.87% (13.1 mV) passes, VSS 2.66% (18.6 mV) fails, both worst at ``clkbuf_leaf_101_clk_regs`` in
+       the strip (x = 222.9 um, y = 18.6 um on VDD and 18.4 um on VSS)
+     - release run 1 (c41aa30), sign-off ir
    * - partition
      - 0.5%
      - 3.5 mV
-     - pass in p5, with no figure recorded, and 0.31% in p4
-     - p5 (07a6d6b), runs/part-route-4.rst, and p4 (a34a4b4), runs/part-route-3.rst
+     - VDD 0.29% (2.0 mV), VSS 0.30% (2.13 mV), both pass
+     - release run 1 (c41aa30), sign-off ir
    * - block
      - 3%
      - 21 mV
      - not measured as a whole
      -
 
-The top's estimate is not signed off. It rests on v12's placement and power at TT, and no top has been routed with
-the present grid.
+The top's figures come from sign-off on the routed top with the present bump plan and grid, at its power at TT,
+with each partition drawing the 45.76 mW of its own run through the top grid. VSS misses its share at that leaf
+buffer, which clocks four register files and 30 flops.
 
 Bump plan
 ---------
@@ -415,7 +423,7 @@ Bump plan
 The plan is computed from the floorplan, and the grid and the sign-off feed points are written from the same
 plan (``make edremit_pb-bumps`` writes signoff/edremit_pb.bumps.toml).
 
-.. list-table:: Bump plan (positions on v12's floorplan, runs/top-ir-1.rst)
+.. list-table:: Bump plan (as used at sign-off in release run 1, c41aa30)
    :header-rows: 1
    :widths: 26 37 37
 
@@ -440,22 +448,22 @@ plan (``make edremit_pb-bumps`` writes signoff/edremit_pb.bumps.toml).
 
 In the strip's rows the pads of the two rails are 25 um apart centre to centre, which leaves 9 um between pads.
 Elsewhere the nearest pads of the two rails are 35.4 um apart. The package's bump rule must allow the 25 um
-spacing. v12 itself was signed off with the old plan (42 bumps a rail on a plain 50 um grid), and its hand-off
-abstract carries the old M9 straps.
+spacing. The hand-off abstract of release run 1 carries the M9 straps of this plan.
 
 Note that the grid has two M9 straps of the rail under each pad (x = column - 3.5 and + 3.5 um), not the three
-that pdn.tcl asks for. pdngen drops the middle strap without a message, as the floorplans of v14 and of the
-estimate's rebuild show. The estimate above and the committed feed-point file (588 points, three on each of the
-two straps under each pad) were both written from the grid as built, so they agree with each other. Why the
-middle strap is dropped has not been traced.
+that pdn.tcl asks for. pdngen drops the middle strap without a message, as the floorplans of v14 and the abstract
+of release run 1 show. The committed feed-point file (588 points, three on each of the two straps under each pad)
+was written from the grid as built, and sign-off fed each rail at its 294 points. Why the middle strap is dropped
+has not been traced.
 
 Power figures
 -------------
 
-Sign-off read 107.4 mW at TT for v12, with the partitions drawing nothing in that run, and 45.76 mW for each
-partition in p5. The power of the whole block has not been measured in one run. The SRAM share rests on the kit's
-abstract models and is an estimate (about 194 mW with all macros clocked every cycle), as derived in the
-Edremit-PB design plan, section SRAM power.
+Sign-off of release run 1 read 289.21 mW at TT for the whole block, on the bench's sustained workload. That is
+the top's own share plus four times the 45.76 mW that the partition's sign-off read in the same run (v12's
+107.4 mW counted the partitions as drawing nothing). The SRAM share rests on the kit's abstract models and is an
+estimate (about 194 mW with all macros clocked every cycle), as derived in the Edremit-PB design plan, section
+SRAM power.
 
 Routing layers
 ==============
@@ -476,8 +484,8 @@ Routing layers
      - M2 to M7
      - M4 to M7
      - M1 and M2 rails, M5 and M6 straps over the strip (M6 in line with the partitions' M6 pins), M7 pairs on a
-       10.8 um pitch over the whole block, M8 straps of 2.0 um on a 10 um pitch per rail, and groups of three
-       2.0 um M9 straps under each bump column
+       10.8 um pitch over the whole block, M8 straps of 2.0 um on a 10 um pitch per rail, and pairs of 2.0 um
+       M9 straps under each bump column
    * - chip
      - none over the block
      - none
@@ -488,9 +496,9 @@ global routing keeps 25% of M2 and M3 and 10% of M4 to M7 in reserve. Over the b
 so chip wires must end at the pins on the edges (M4 and M6 on the west and east, M5 on the south).
 
 The abstract is written with ``write_abstract_lef -bloat_occupied_layers``, so every layer from M1 to M9 is
-obstructed over the outline. In v12's abstract (5ae1093 set) the obstruction runs from y = 0 to 322.119 um of the
-324.270 um height, which leaves a 2.15 um band along the north edge open. The chip should keep out of that band as
-well, because it has not been checked.
+obstructed over the outline. In the abstract of release run 1 the obstruction runs from y = 0 to 322.160 um of
+the 324.270 um height, which leaves a narrow band along the north edge open. The chip should keep out of that band
+as well, because it has not been checked.
 
 Hand-off views
 ==============
@@ -536,15 +544,16 @@ chip uses, and the partition's views serve only a flat timing run.
 The partition's files have the same names with ``pb_partition``. Each Liberty file holds one corner, because a
 model written with several corners loaded carried the slow clock to output into the fast view. The SDC is written
 for each corner as well as each mode, because the port budgets count from the register nearest the mean clock
-arrival, and that register differs by corner. On p5 and v12 the hand-off SDC gave the same worst slack, TNS and
-failing endpoints as the flow's SDC in every path group, mode and corner (runs/handoff-sdc-1.rst, 5ae1093).
+arrival, and that register differs by corner. In release run 1 the hand-off SDC gave the same worst slack, TNS
+and failing endpoints as the flow's SDC in every path group, mode and corner, in 72 group rows for the partition
+and 84 for the top.
 
 The hand-off SDC names a register clock pin inside the level as the budgets' reference, so it must be read with
 that level's netlist. It sets its own units and on-chip variation analysis. Recovery and removal checks and clock
 gating checks are timer settings, not SDC, and the chip's timer must turn them on.
 
-The set made at 5ae1093 is the p5 partition with the v12 top, which was built on base's views. It is therefore a
-demonstration of the views, not a release.
+Release run 1 made both sets from its own databases, with the top built on the partition's views of the same
+run. They are the views of a design that is not signed off.
 
 Flat timing
 -----------
@@ -565,22 +574,23 @@ Estimates
      - Why it is an estimate
    * - Timing through a bank or a register file
      - The kit's ``fakeram_256x64``, ``fakeregfile_64x64`` and ``fakeregfile_128x64`` have a typical Liberty view
-       only, so their arcs take a 10% derate at both corners in place of 5%. The flat excerpt marks such paths,
-       and none of the worst paths of v12's flat run passes through one.
+       only, so their arcs take a 10% derate at both corners in place of 5%. The flat excerpt marks such paths.
+       In release run 1 none of the worst paths by instance passes through one, but the top's worst hold path
+       at FF (-24.9 ps at sign-off and flat) ends at the write mask input of a link table register file.
    * - SRAM and register file power, and the IR drop that follows from it
-     - The same typical-only models (about 6.6 mW for each register file in the IR estimate).
-   * - Top IR drop with the present grid
-     - Estimated on v12's placement and power, not on a routed database (runs/top-ir-1.rst).
+     - The same typical-only models (about 6.6 mW for each register file at the top's sign-off). The top's
+       power and IR drop also count each partition at the 45.76 mW of its own run.
    * - The partition's timing model at the top
-     - Against flat timing of v12 with base, the model promises more setup slack on every input bus, by 10 to 93 ps
-       and by 152, 208 and 174 ps on ``wr_data`` into ``u_part1`` to ``u_part3`` (only ``wr_data`` into
-       ``u_part0`` reads 1.5 ps worse). It reads 11 to 39 ps worse on the outputs that the top captures, and hold
-       spreads from -17.6 to +63.8 ps. Its setup and hold constraints are scalar, so it cannot see the slow edges
-       of the write broadcast at the far partitions. That is the likely cause, not yet confirmed on a single path.
-       The top's repair and sign-off run on this model and can understate the ``wr_data`` misses by up to 208 ps
-       (doc/budget_revision.rst, section Timing model against the flat run). Flat timing is the reference.
+     - Against the flat run of release run 1, the model promises more setup slack on every input bus but
+       ``wr_data`` and less on the outputs that the top captures. On ``rsp_data`` out of ``u_part0`` it reads
+       -65.6 ps at SS where the flat run reads -47.8 ps, and on ``wr_data`` into ``u_part3`` 1.6 ps against
+       1.7 ps. For hold at FF it reads -11.4 ps on ``wr_data`` into ``u_part0`` where the flat run reads
+       -23.9 ps, so the top's sign-off understates that miss. The table by bus and instance is in
+       doc/budget_revision.rst, section Timing model against the flat run. Flat timing is the reference.
    * - The top's own Liberty model
-     - Written from v12, which was built on base's partition views. It has not been compared with flat timing.
+     - Written from the top of release run 1, which was built on the partition's views of the same run. It has
+       not been compared with flat timing, and its clock tree paths for ``clk`` are not consistent (see Arrival
+       and insertion).
 
 Open items
 ==========
@@ -595,48 +605,55 @@ states it.
    * - Key
      - State
    * - ``pb_partition:slack``
-     - run p5 (07a6d6b, revised budgets): setup -32.0 ps at SS (wr_data to wr_data_q, 56 endpoints), hold -16.7 ps
-       at FF (wr_data to wr_data_q, 50 endpoints), -1.9 ps at SS and -0.8 ps at TT on 3 and 1; the revision kept the
-       wr_data maximum at 550 ps
+     - release run 1 (c41aa30), the same as p5 (07a6d6b): setup -32.0 ps at SS (wr_data to wr_data_q, 56
+       endpoints), hold -16.7 ps at FF (wr_data to wr_data_q, 50 endpoints), -1.9 ps at SS and -0.8 ps at TT on 3
+       and 1; the setup misses sit on early clock leaves and the hold misses on late ones, so the open fix is on
+       the clock side (runs/part-eco-2.rst)
    * - ``pb_partition:electrical``
-     - run p5 (07a6d6b): slew 0.368 ns against 0.32 ns on 5 pins at SS
+     - release run 1 (c41aa30), as p5: slew 0.368 ns against 0.32 ns on 5 pins at SS
    * - ``pb_partition:clocks``
-     - run p5 (07a6d6b): port-register skew 43.0 ps at SS against 41.65 ps, 1 of 1,375 (u_desc_stage.out_data[56]);
-       p4 passed at 37.7 ps
-   * - ``pb_partition:record``
-     - runs/signoff.csv is written at the first whole run that passes
+     - release run 1 (c41aa30), as p5: port-register skew 43.0 ps at SS against 41.65 ps, 1 of 1,375
+       (u_desc_stage.out_data[56]); p4 passed at 37.7 ps
    * - ``edremit_pb:ir``
-     - v12 (84df570): VDD 4.54%, VSS 8.68% against 2.5%, worst at the tail table register file on the strip south
-       edge (97.3, 16.1 um); the strip standard cells read 40 to 57 mV on VSS
+     - release run 1 (c41aa30): VSS 2.66% against 2.5% at clkbuf_leaf_101_clk_regs (222.9, 18.4 um), the leaf
+       buffer that clocks four register files; VDD 1.87% passes (v12: 4.54% and 8.68%)
    * - ``edremit_pb:slack``
-     - v12 (84df570): setup -178.0 ps at SS (u_part0 rsp_data through the read-return merge chain, 3,682
-       endpoints), hold -15.4 ps at FF (queue manager scan shift, 21 endpoints); the ECO run v12eco (1e35e4c) signed
-       off at -230.5 ps setup (1,950 endpoints) and -32.2 ps hold
+     - release run 1 (c41aa30): setup -65.6 ps at SS (u_part0 rsp_data through the read-return merge chain, 1,553
+       endpoints), hold -24.9 ps at FF (queue manager link table write mask, 50 endpoints) and -3.7 ps at SS
+       (scan_in[39], 1 endpoint)
    * - ``edremit_pb:clocks``
-     - v12 (84df570): port-register skew 93.1 ps at SS against 41.65 ps (u_read_return.rd_data[246], 12 of 1,613
-       over)
+     - release run 1 (c41aa30): clock slew at TT 137.3 ps against 60 ps on 107 pins, worst
+       u_free_list2/write_index[2] on clknet_leaf_101_clk_regs, one BUFx24 that clocks four register files and 30
+       flops (post_cts.tcl hangs each register file on its nearest register leaf). Port-register skew passes
    * - ``edremit_pb:electrical``
-     - v12 (84df570): slew over 0.32 ns on 815 pins at SS, worst 1.671 ns at u_part3/wr_data[469] (write broadcast
-       nets of about 350 um from one buffer), one pin over capacitance (101.7 fF against 92.16 fF); v12eco: 421
-       pins, worst 1.100 ns
+     - release run 1 (c41aa30): slew over 0.32 ns on 67 pins at SS, worst 0.492 ns at u_part1/wr_data[510]
+       (broadcast hop 1, 89 um for one BUFx6f); scan_in[39] reaches logic with no buffer
+   * - ``edremit_pb:routing``
+     - release run 1 (c41aa30): detailed routing stopped at its 16-iteration cap with 54 violations, 42 of them in
+       the strip at x = 220 to 240 um, y = 40 to 60 um (APB register file counters and pclk beside broadcast and
+       merge nets); sign-off reads 45
+   * - ``edremit_pb:drc``
+     - release run 1 (c41aa30): 7 markers (M4.S.1, M4.S.2, V4.S.1-2-3), the same spots as the detailed router's
+       violations
+   * - ``edremit_pb:lvs``
+     - release run 1 (c41aa30): 8 shorts, the same spots as the detailed router's violations
    * - ``edremit_pb:levels``
      - the partition has no passing sign-off run yet
-   * - ``edremit_pb:record``
-     - runs/signoff.csv is written at the first whole run that passes
    * - ``flat``
-     - v12 with the base partition (84df570): func setup -282.4 ps at SS into u_part3 (3,721 endpoints), hold
-       -17.7 ps at FF into u_part2 (86 endpoints); shift setup +204.6 ps at SS
+     - release run 1 (c41aa30, base with base): func setup -59.2 ps at SS (592 endpoints; worst in the top's
+       queue manager, transport_queue[0] to lookup_first[3]; the merge chain out of u_part0 -47.8 ps; inside each
+       partition -23.2 ps on u_decoder.plan_q), hold -24.9 ps at FF (73
+       endpoints; wr_data into u_part0 -23.9 ps); shift setup +188.0 ps at SS, hold -3.7 ps at SS (scan_in[39])
 
-Beyond these rows, no top has been routed on p5's views. The three top runs with the designed write broadcast and
-merge chain (v13, v13b and v13c, 05ade55 and later) stopped in global routing with 3,556, 3,175 and 3,216
-congested edges (runs/top-route-3.rst). Flat timing on the p5 partition and a top built on it has not been run.
+Because neither level passes in release run 1, ``signoff run --release`` was not run on it and no release has
+been tagged.
 
 What the chip provides
 ======================
 
 * ``clk`` at 833 ps and ``pclk`` at 10 ns, both running during resets, and both at 10 ns in shift mode.
-* Its interface registers clocked at the block's mean register arrival (558.6 ps after the ``clk`` pin at SS in
-  v12), or the difference taken from the port budgets.
+* Its interface registers clocked at the block's mean register arrival (544.4 ps after the ``clk`` pin at SS in
+  release run 1), or the difference taken from the port budgets.
 * ``rst_n`` and ``presetn`` from any source, each held low for at least five cycles of its clock with the clocks
   running, and both held high in shift mode.
 * ``scan_en`` and ``test_mode`` at 0 in functional operation, the 40 chains connected to the test controller, and

@@ -1,6 +1,6 @@
-=========================================
+=================================================
 Release run 1: make signoff from a clean checkout
-=========================================
+=================================================
 
 The first release run took c41aa30 from a clean clone with build/ empty, on this machine's 15 cores::
 
@@ -121,7 +121,8 @@ Flat timing on the pair (``make flat``, runs/flat-excerpt.rst)::
      - release run 1
    * - func setup at SS
      - -282.4 ps, into ``u_part3`` (write broadcast)
-     - -59.2 ps, the top's merge chain; ``wr_data`` into every partition meets setup (+1.7 ps at ``u_part3``)
+     - -59.2 ps inside the top's queue manager (``transport_queue[0]`` to ``lookup_first[3]``), the merge chain
+       out of ``u_part0`` -47.8 ps; ``wr_data`` into every partition meets setup (+1.7 ps at ``u_part3``)
    * - func hold at FF
      - -17.7 ps, into ``u_part2``
      - -24.9 ps, ``wr_data`` into ``u_part0`` -23.9 ps
@@ -162,5 +163,9 @@ Own checks: both scan shift runs and the four-state run pass, ``scripts/figures.
 0%, channels 5.058 um, the four partitions' clk pins within 3.0 ps), and the hand-off SDC times the same as the
 flow's SDC in all 72 and 84 group rows. Power at sign-off is 289.2 mW, which counts each partition at the 45.76 mW
 of its own run (v12's 107.4 mW counted the partitions as drawing nothing).
+
+A weakness found in the views: the top's Liberty model gives ``clk`` a max_clock_tree_path below its
+min_clock_tree_path (246.2 against 463.0 ps, rising, at SS, and so at TT and FF), where v12's model read 464 to
+702 ps. It has not been traced.
 
 Not done in this run: ``signoff run --release``, since neither level passes.

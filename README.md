@@ -50,7 +50,7 @@ lock,design,bench,coverage,mutants` and pass on every commit in CI.
 | Top static IR drop | 2.5% | VDD 1.87%, VSS 2.66% (v12: 4.54% and 8.68%) | signoff ir, release run 1 |
 | Top power | - | 289.2 mW with the four partitions (4 x 45.76 mW) counted; v12's run read 107.4 mW with the partitions counted as drawing nothing | signoff power, release run 1 |
 | Top equivalence, RTL match, structure, crossings, gate-level runs | pass | pass | signoff, release run 1 |
-| Flat timing, func SS setup / FF hold | met | -59.2 ps (592 endpoints; out of `u_part0` on the merge chain -47.8, inside each partition -23.2, into `u_part0` -9.4) / -24.9 ps (73 endpoints; into `u_part0` on `wr_data` -23.9); `wr_data` into every partition meets setup (+1.7 ps at `u_part3`); shift setup +188.0 ps, shift hold as func (v12: -282.4 / -17.7 ps) | make flat, release run 1, runs/flat-excerpt.rst |
+| Flat timing, func SS setup / FF hold | met | -59.2 ps (592 endpoints; worst in the top's queue manager, `transport_queue[0]` to `lookup_first[3]`; out of `u_part0` on the merge chain -47.8, inside each partition -23.2, into `u_part0` -9.4) / -24.9 ps (73 endpoints; into `u_part0` on `wr_data` -23.9); `wr_data` into every partition meets setup (+1.7 ps at `u_part3`); shift setup +188.0 ps, shift hold as func (v12: -282.4 / -17.7 ps) | make flat, release run 1, runs/flat-excerpt.rst |
 | Hand-off SDC against the flow's SDC | same slack | same worst slack, TNS and count in every group, mode and corner at both levels | make views, release run 1 |
 | Mutants, both levels | signoff bars | pass | signoff mutants, release run 1 |
 | Coverage, both levels | 90% lines and branches | top 100% and 99.5% (the `else` of a simulation-only reset check in the read return is never reached), partition 100% and 100% | signoff coverage, CI |
@@ -81,6 +81,9 @@ What is open, by class (every open sign-off item is listed in signoff/pending wi
 - Timing in the partition: `wr_data` into `wr_data_q` (-32.0 ps at SS, -16.7 ps at FF). The setup and hold
   misses are on different registers, on early and late clock leaves (runs/part-eco-2.rst); the clock side is the
   open fix. Its port-register skew is 43.0 ps against 41.65, and 5 pins are over the slew limit.
+- Hand-off: the top's Liberty model (edremit_pb_slow.lib of release run 1) gives `clk` a max_clock_tree_path
+  below its min_clock_tree_path (246.2 against 463.0 ps, rising, at SS; also at TT and FF). The cause has not been
+  traced; doc/integration.rst tells the chip team to take the clock arrival from the sign-off figures.
 - Release: `signoff run --release` and the v1.0 tag wait for a run in which both levels pass.
 
 Mutant survivors at the top (signoff mutants at f70db99), each with the reason no bench check catches it. The
