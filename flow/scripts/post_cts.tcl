@@ -55,6 +55,12 @@ if {[info exists ::env(PORT_SKEW_LIMIT)]} {
   port_skew_repair $::env(PORT_SKEW_LIMIT) $::env(PORT_SKEW_DELAY) $::env(PORT_SKEW_ROUNDS)
 }
 
+# Port registers near their mean again, on global routing
+if {[info exists ::env(PORT_SKEW_ROUTED_LIMIT)]} {
+  source [file join [file dirname [info script]] port_skew_routed.tcl]
+  port_skew_routed_repair $::env(PORT_SKEW_ROUTED_LIMIT) $::env(PORT_SKEW_DELAY) $::env(PORT_SKEW_ROUNDS)
+}
+
 # The budgets count from the mean clock arrival at the registers, which is known only now. The flow's
 # SDC_FILE is unset at this stage, so the SDC comes by a variable of its own.
 set ::clock_tree_built 1
