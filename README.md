@@ -79,8 +79,9 @@ What is open, by class (every open sign-off item is listed in signoff/pending wi
   register files and 30 flops, since the flow hangs each register file on its nearest register leaf after the tree.
 - Power at the top: VSS 2.66% against 2.5%, at that same leaf buffer.
 - Timing in the partition: `wr_data` into `wr_data_q` (-32.0 ps at SS, -16.7 ps at FF). The setup and hold
-  misses are on different registers, on early and late clock leaves (runs/part-eco-2.rst); the clock side is the
-  open fix. Its port-register skew is 43.0 ps against 41.65, and 5 pins are over the slew limit.
+  misses are on different registers, on early and late clock leaves. Three attempts missed: the register move
+  (runs/part-route-5.rst), the timing ECO p5eco2 (runs/part-eco-2.rst), and the clock leaves judged again on
+  global routing (p6 and p6b of runs/part-clock-1.rst, both worse than base in every timing class). Its port-register skew is 43.0 ps against 41.65, and 5 pins are over the slew limit.
 - Hand-off: the top's Liberty model (edremit_pb_slow.lib of release run 1) gives `clk` a max_clock_tree_path
   below its min_clock_tree_path (246.2 against 463.0 ps, rising, at SS; also at TT and FF). The cause has not been
   traced; doc/integration.rst tells the chip team to take the clock arrival from the sign-off figures.
