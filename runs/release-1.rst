@@ -168,4 +168,17 @@ A weakness found in the views: the top's Liberty model gives ``clk`` a max_clock
 min_clock_tree_path (246.2 against 463.0 ps, rising, at SS, and so at TT and FF), where v12's model read 464 to
 702 ps. It has not been traced.
 
+A routing repair stage was tried on this run's database after it ended (``make edremit_pb-drc-repair
+TOP_VARIANT=r1drc``, flow/scripts/drc_repair.tcl, 10 threads). It destroyed the wires of the 43 signal nets in
+the 54 violations and of every non-clock signal net with a pin within 3 um of one (3,223 nets), routed them
+globally with ``-start_incremental`` and ``-end_incremental``, and started the detailed router::
+
+    drc_repair: 43 nets in 54 violations, 3223 nets rerouted with a margin of 3 um
+    [INFO DRT-0157] Number of guides:     760033
+        Completing 40% with 8549 violations.
+
+The router took the guides of every net and routed the whole die again (its iteration 0 covered every region),
+so the run was stopped after seven minutes. In this form the stage costs a full detailed route, and the
+violations are still open.
+
 Not done in this run: ``signoff run --release``, since neither level passes.

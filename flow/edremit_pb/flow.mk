@@ -170,3 +170,26 @@ edremit_pb-handoff: edremit_pb-views-handoff edremit_pb-handoff-sdc
 	cp -p $(TOP_RESULTS)/6_final.v $(TOP_HANDOFF)/edremit_pb.v
 	cp -p $(TOP_RESULTS)/6_final.gds $(TOP_HANDOFF)/edremit_pb.gds
 	for corner in slow typ fast; do cp -p $(TOP_RESULTS)/6_final.spef $(TOP_HANDOFF)/edremit_pb_$$corner.spef; done
+
+# Routing repair on a routed variant, into TOP_VARIANT: the nets of the source's remaining routing violations,
+# and the signal nets with a pin within DRC_REPAIR_MARGIN of one, are routed again, then ORFS's final report and
+# GDS. DRC_REPAIR_FROM names the source's results folder.
+# Its one run, on release run 1 (3,223 nets), was stopped in the first iteration: after the incremental global
+# route the detailed router read every net's guides (760,033) and routed the whole die again, which costs as
+# much as the flow's own detailed route (runs/release-1.rst).
+DRC_REPAIR_FROM ?= $(TOP_WORK)/results/asap7/edremit_pb/base
+DRC_REPAIR_MARGIN ?= 3
+DRC_REPAIR_ITERATIONS ?= 20
+
+.PHONY: edremit_pb-drc-repair
+edremit_pb-drc-repair: edremit_pb-views
+	@test "$(abspath $(DRC_REPAIR_FROM))" != "$(abspath $(TOP_RESULTS))" || { echo "edremit_pb-drc-repair: TOP_VARIANT must differ from the source"; exit 1; }
+	mkdir -p $(TOP_RESULTS)
+	cp -p $(DRC_REPAIR_FROM)/1_2_yosys.v $(DRC_REPAIR_FROM)/1_2_yosys.sdc $(TOP_RESULTS)/
+	cp -p $(DRC_REPAIR_FROM)/6_final.sdc $(TOP_RESULTS)/6_1_fill.sdc
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/scripts/drc_repair.tcl RUN_LOG_NAME_STEM=6_0_drc_repair \
+	  DRC_REPAIR_SOURCE=$(abspath $(DRC_REPAIR_FROM)) \
+	  DRC_REPAIR_SOURCE_REPORT=$(abspath $(DRC_REPAIR_FROM))/../../../../reports/asap7/edremit_pb/$(notdir $(DRC_REPAIR_FROM))/5_route_drc.rpt \
+	  DRC_REPAIR_MARGIN=$(DRC_REPAIR_MARGIN) DRC_REPAIR_ITERATIONS=$(DRC_REPAIR_ITERATIONS)
+	$(TOP_ORFS) do-6_report do-gds
+	cp -p $(TOP_RESULTS)/6_1_fill.sdc $(TOP_RESULTS)/6_final.sdc
