@@ -177,8 +177,9 @@ globally with ``-start_incremental`` and ``-end_incremental``, and started the d
     [INFO DRT-0157] Number of guides:     760033
         Completing 40% with 8549 violations.
 
-The router took the guides of every net and routed the whole die again (its iteration 0 covered every region),
-so the run was stopped after seven minutes. In this form the stage costs a full detailed route, and the
+The router read the guides of every net, assigned tracks over the whole die and worked through every region in
+its first iteration, as in a full route, so the run was stopped after seven minutes. Why it did not keep the
+other nets' wires was not traced. In this form the stage costs a full detailed route, and the
 violations are still open.
 
 Not done in this run: ``signoff run --release``, since neither level passes.

@@ -175,8 +175,8 @@ edremit_pb-handoff: edremit_pb-views-handoff edremit_pb-handoff-sdc
 # and the signal nets with a pin within DRC_REPAIR_MARGIN of one, are routed again, then ORFS's final report and
 # GDS. DRC_REPAIR_FROM names the source's results folder.
 # Its one run, on release run 1 (3,223 nets), was stopped in the first iteration: after the incremental global
-# route the detailed router read every net's guides (760,033) and routed the whole die again, which costs as
-# much as the flow's own detailed route (runs/release-1.rst).
+# route the detailed router read every net's guides (760,033) and worked through the whole die as in a full
+# route (runs/release-1.rst).
 DRC_REPAIR_FROM ?= $(TOP_WORK)/results/asap7/edremit_pb/base
 DRC_REPAIR_MARGIN ?= 3
 DRC_REPAIR_ITERATIONS ?= 20
