@@ -236,8 +236,9 @@ reading. Each was first shown on the design as it stood. Rows that did not hold,
      - serious
      - Moving them into the port band (p6) met setup but left -57 ps of hold and vertical congestion in the band.
        The setup and hold misses of p5 are on different registers (early and late leaves). The ECO p5eco2
-       repaired setup to -20.4 ps but not hold (-17.2 ps), and was not kept. Open, on the clock side.
-     - runs/part-route-5.rst, runs/part-eco-2.rst
+       repaired setup to -20.4 ps but not hold (-17.2 ps), and was not kept. Judging the leaves again on global
+       routing (p6, p6b) made setup, hold and skew worse. Three attempts missed; open.
+     - runs/part-route-5.rst, runs/part-eco-2.rst, runs/part-clock-1.rst
    * - C11
      - The planned sizes (26,000 and 16,000 cells) were estimates.
      - minor
@@ -255,7 +256,8 @@ reading. Each was first shown on the design as it stood. Rows that did not hold,
        merge nets. The cells there fill 44% of the area, less than the 52% of a box at x = 140 to 180 um that routes clean.
      - serious
      - Not fixed. The detailed route is capped at 16 iterations, since each one after the eleventh took five
-       minutes for one to four violations.
+       minutes for one to four violations. A repair stage that reroutes the nets around them
+       (``drc_repair.tcl``) went over the whole die and was stopped.
      - runs/release-1.rst; signoff routing, drc, lvs
    * - C14
      - ``clkbuf_leaf_101_clk_regs`` (one BUFx24) clocks four register files and 30 flops, since ``post_cts.tcl``
