@@ -17,8 +17,8 @@ The top placed (f90faff, run v8, 70 um strip): [doc/images/edremit_pb_placed.png
 
 Nothing is signed off. Release run 1 (one `make signoff PART_THREADS=14 TOP_THREADS=12` from a clean clone of
 c41aa30 with build/ empty, runs/release-1.rst) took both levels to GDS, sign-off, the hand-off views and the own
-checks in 4 h 8 min (23:24 to 03:32 UTC). The signed-off figures below come from that run unless the row names another. Its partition
-is identical to p5 (07a6d6b), and its top to v14b through global routing. `signoff run --release` was not run and
+checks in 4 h 8 min (23:24 to 03:32 UTC). The figures below come from that run unless the row names another.
+Its partition is identical to p5 (07a6d6b), and its top to v14b through global routing. `signoff run --release` was not run and
 no release tag was set, because neither level passes. The RTL is frozen at 07a6d6b (the one later RTL change, at
 1a20d6f, is to simulation-only check code). The bench figures come from `signoff run --only
 lock,design,bench,coverage,mutants` and pass on every commit in CI.
@@ -71,7 +71,11 @@ What is open, by class (every open sign-off item is listed in signoff/pending wi
 
 - Routing at the top: the detailed router leaves 54 violations in the strip, 42 in one square at x = 220 to
   240 um, y = 40 to 60 um, where the APB register file's counters and `pclk` meet broadcast and merge nets. They
-  give sign-off's routing, drc and lvs failures.
+  give sign-off's routing, drc and lvs failures. A repair stage that reroutes the nets around them
+  (make edremit_pb-drc-repair) went over the whole die like a full route and was stopped.
+- Flat timing: func setup -59.2 ps (worst in the top's queue manager), hold -24.9 ps at FF (`wr_data` into
+  `u_part0`), and -23.2 ps setup inside each partition (`mask_2` to `u_decoder.plan_q`), which the partition's
+  own sign-off does not show; the last has not been traced.
 - Timing at the top: setup -65.6 ps on the read-return merge chain (-20.7 ps after global routing), hold -24.9 ps
   at FF on the link table's write mask, and 67 slew pins on broadcast hop 1, whose 89 um is one stage too long for
   a BUFx6f.
@@ -81,7 +85,8 @@ What is open, by class (every open sign-off item is listed in signoff/pending wi
 - Timing in the partition: `wr_data` into `wr_data_q` (-32.0 ps at SS, -16.7 ps at FF). The setup and hold
   misses are on different registers, on early and late clock leaves. Three attempts missed: the register move
   (runs/part-route-5.rst), the timing ECO p5eco2 (runs/part-eco-2.rst), and the clock leaves judged again on
-  global routing (p6 and p6b of runs/part-clock-1.rst, both worse than base in every timing class). Its port-register skew is 43.0 ps against 41.65, and 5 pins are over the slew limit.
+  global routing (p6 and p6b of runs/part-clock-1.rst, both worse than base in every timing class). Its
+  port-register skew is 43.0 ps against 41.65, and 5 pins are over the slew limit.
 - Hand-off: the top's Liberty model (edremit_pb_slow.lib of release run 1) gives `clk` a max_clock_tree_path
   below its min_clock_tree_path (246.2 against 463.0 ps, rising, at SS; also at TT and FF). The cause has not been
   traced; doc/integration.rst tells the chip team to take the clock arrival from the sign-off figures.
