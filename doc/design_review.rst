@@ -266,6 +266,14 @@ reading. Each was first shown on the design as it stood. Rows that did not hold,
      - moderate
      - Not fixed.
      - runs/release-1.rst; signoff clocks, ir
+   * - C15
+     - The partition's records from p5 on put all of its 56 setup and 50 hold misses on ``wr_data``, from the
+       worst path. Sign-off's endpoint table gives ``wr_data`` 22 and 21 of them; the decoder's ``plan_q`` and
+       ``syndrome_nonzero`` (15 setup, to -29.7 ps), ``wr_data_q`` into the banks (17 setup, to -19.0 ps) and the
+       injection registers (29 hold at FF, to -11.7 ps) miss as well.
+     - serious
+     - Not fixed. The records, the pending row and the README now give the breakdown.
+     - runs/release-1.rst, signoff/pending
 
 The Murphi models are in ``model/murphi`` and run with ``make model`` outside CI, with their last results in
 model/murphi/results.txt. The unit tests run with ``make unit``, which CI runs.

@@ -605,10 +605,13 @@ states it.
    * - Key
      - State
    * - ``pb_partition:slack``
-     - release run 1 (c41aa30), the same as p5 (07a6d6b): setup -32.0 ps at SS (wr_data to wr_data_q, 56
-       endpoints), hold -16.7 ps at FF (wr_data to wr_data_q, 50 endpoints), -1.9 ps at SS and -0.8 ps at TT on 3
-       and 1; the setup misses sit on early clock leaves and the hold misses on late ones, so the open fix is on
-       the clock side (runs/part-eco-2.rst)
+     - release run 1 (c41aa30), the same as p5 (07a6d6b): setup -32.0 ps at SS on 56 endpoints (wr_data into
+       wr_data_q 22 to -32.0 ps, u_decoder.plan_q 9 to -29.7 ps, syndrome_nonzero 6 to -27.3 ps, wr_data_q into
+       the banks' write data 17 to -19.0 ps, 2 others), hold -16.7 ps at FF on 50 (wr_data_q 21 to -16.7 ps,
+       inject_pattern_q 27 to -11.7 ps, inject_bank_q 2 to -8.5 ps), -1.9 ps at SS and -0.8 ps at TT on 3 and 1
+       wr_data_q; on wr_data the setup and hold misses sit on early and late clock leaves, and three attempts
+       missed: the register move (runs/part-route-5.rst), the timing ECO p5eco2 (runs/part-eco-2.rst) and the
+       leaves judged on global routing (runs/part-clock-1.rst)
    * - ``pb_partition:electrical``
      - release run 1 (c41aa30), as p5: slew 0.368 ns against 0.32 ns on 5 pins at SS
    * - ``pb_partition:clocks``

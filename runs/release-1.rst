@@ -94,6 +94,16 @@ Sign-off of the partition is p5's: setup -32.0 ps at SS (56 endpoints), hold -16
 slew limit (0.368 ns), port-register skew 43.0 ps against 41.65 ps. Both levels also fail ``record``: the
 pending rows for it are obsolete, since ``--record`` writes runs/signoff.csv on every run.
 
+The partition's endpoints by group, from sign-off's endpoint table (timing/func/CORNER/sta.tsv). Earlier records,
+from p5 on, read the worst path and put every miss on ``wr_data``, which was wrong::
+
+    SS setup   22 wr_data_q (from wr_data) to -32.0 ps    9 u_decoder.plan_q to -29.7 ps   6 syndrome_nonzero to -27.3 ps
+               17 g_bank write data (from wr_data_q) to -19.0 ps    1 u_decoder.result_unchecked -10.8 ps   1 rsp_error_q -3.5 ps
+    FF hold    21 wr_data_q to -16.7 ps    27 inject_pattern_q to -11.7 ps    2 inject_bank_q to -8.5 ps
+
+The decoder's misses (``mask_2`` to ``plan_q``) are the same paths that flat timing shows inside each partition at
+-23.2 ps, so they are the partition's own, not the flat run's.
+
 The broadcast and the IR fixes worked. The worst slew fell from 1.67 ns to 0.49 ns, and what is left is on hop 1,
 from ``u_part0``'s register to the repeater under ``u_part1``, whose 89 um is one stage too long for a BUFx6f. The
 bump plan and grid took the drop from 8.68% to 2.66%, still 0.16 points over on VSS at a clock leaf buffer in the
@@ -128,7 +138,7 @@ Flat timing on the pair (``make flat``, runs/flat-excerpt.rst)::
      - -24.9 ps, ``wr_data`` into ``u_part0`` -23.9 ps
    * - inside each partition, setup at SS
      - \-
-     - -23.2 ps (``mask_2`` to ``u_decoder.plan_q``), a path that meets at the partition's own sign-off
+     - -23.2 ps (``mask_2`` to ``u_decoder.plan_q``), -29.7 ps at the partition's own sign-off
 
 Worst flat slack over the four instances by partition port, from the flat log's lists of the eight worst ports
 (setup at SS, hold at FF, func mode), against the first flat run (doc/budget_revision.rst)::
@@ -149,15 +159,15 @@ Worst flat slack over the four instances by partition port, from the flat log's 
 A blank is a port outside the log's eight worst of that check; the full tables are ports_func_slow.csv and
 ports_func_fast.csv of the run. Ports that keep a negative flat slack, and why: ``rsp_data`` misses setup on the
 top's merge chain after the port. ``cfg_inject_pattern`` and ``cfg_inject_bank`` miss setup into ``u_part0`` from
-``u_apb_regs.cfg_valid``, which the top presents late. ``wr_data`` misses hold into ``u_part0``, which is the
+``u_apb_regs.cfg_valid``. ``wr_data`` misses hold into ``u_part0``, which is the
 partition's own miss on late capture leaves (-16.7 ps alone) and, as we read it, made worse at the instance whose
 pins are nearest the broadcast registers, where the data comes earliest. ``desc_in_data`` into ``u_part0`` (-7.2 ps hold) has not been traced. The budgets were
 revised once, after v12, and the revision is not repeated.
 
 The partition's own sign-off reads ``wr_data`` at -32.0 ps setup and -16.7 ps hold against its budgets. Flat, with
 the top's real arrival times, the same port meets setup everywhere and misses hold into ``u_part0`` only, the
-instance nearest the broadcast registers. The inside setup miss of 23 ps, which the partition alone does not show,
-has not been traced.
+instance nearest the broadcast registers. The inside setup miss of 23 ps is the partition's own (-29.7 ps alone, on
+the same decoder path).
 
 Own checks: both scan shift runs and the four-state run pass, ``scripts/figures.sh`` passes at both levels (SLVT
 0%, channels 5.058 um, the four partitions' clk pins within 3.0 ps), and the hand-off SDC times the same as the

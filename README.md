@@ -37,7 +37,7 @@ lock,design,bench,coverage,mutants` and pass on every commit in CI.
 | Top detailed route | no violation | 54 violations after the 16-iteration cap (1 h 58 min at 12 threads), 42 of them in one 20 um square of the strip; sign-off: 45 routing violations, 8 LVS shorts, 7 deck markers | release run 1, runs/release-1.rst |
 | Partition sign-off, whole run | SIGNOFF PASS | SIGNOFF FAIL: 25 passed; open slack, clocks, electrical; failed record (an obsolete pending row, since removed) | signoff, release run 1 |
 | Partition DRC, LVS, gate-level runs, equivalence | clean | pass | signoff, release run 1 |
-| Partition sign-off timing, SS setup / FF hold | met | -32.0 ps (56 endpoints) / -16.7 ps (50 endpoints), all on `wr_data`; the ECO p5eco2 -20.4 ps (28) / -17.2 ps (62), not kept since hold and skew got worse | signoff, release run 1; runs/part-eco-2.rst (8cd698b) |
+| Partition sign-off timing, SS setup / FF hold | met | -32.0 ps on 56 endpoints (`wr_data` into `wr_data_q` 22, the decoder's `plan_q` 9, `syndrome_nonzero` 6, `wr_data_q` into the banks 17, 2 others) / -16.7 ps on 50 (`wr_data_q` 21, `inject_pattern_q` 27, `inject_bank_q` 2); the ECO p5eco2 -20.4 ps (28) / -17.2 ps (62), not kept since hold and skew got worse | signoff, release run 1; runs/part-eco-2.rst (8cd698b) |
 | Partition port-register skew | within 41.65 ps | 43.0 ps, 1 of 1,375 over | signoff clocks, release run 1 |
 | Partition slew at SS | 320 ps | 368 ps on 5 pins | signoff electrical, release run 1 |
 | Partition static IR drop | 0.5% share of 3% | pass | signoff ir, release run 1 |
@@ -74,16 +74,19 @@ What is open, by class (every open sign-off item is listed in signoff/pending wi
   give sign-off's routing, drc and lvs failures. A repair stage that reroutes the nets around them
   (make edremit_pb-drc-repair) went over the whole die like a full route and was stopped.
 - Flat timing: func setup -59.2 ps (worst in the top's queue manager), hold -24.9 ps at FF (`wr_data` into
-  `u_part0`), and -23.2 ps setup inside each partition (`mask_2` to `u_decoder.plan_q`), which the partition's
-  own sign-off does not show; the last has not been traced.
+  `u_part0`), and -23.2 ps setup inside each partition (`mask_2` to `u_decoder.plan_q`, -29.7 ps in the
+  partition's own sign-off).
 - Timing at the top: setup -65.6 ps on the read-return merge chain (-20.7 ps after global routing), hold -24.9 ps
   at FF on the link table's write mask, and 67 slew pins on broadcast hop 1, whose 89 um is one stage too long for
   a BUFx6f.
 - Clocks at the top: 107 clock pins over 60 ps at TT. The worst leaf, `clkbuf_leaf_101_clk_regs`, clocks four
   register files and 30 flops, since the flow hangs each register file on its nearest register leaf after the tree.
 - Power at the top: VSS 2.66% against 2.5%, at that same leaf buffer.
-- Timing in the partition: `wr_data` into `wr_data_q` (-32.0 ps at SS, -16.7 ps at FF). The setup and hold
-  misses are on different registers, on early and late clock leaves. Three attempts missed: the register move
+- Timing in the partition: -32.0 ps at SS on 56 endpoints and -16.7 ps at FF on 50. Earlier records put them all
+  on `wr_data`; release run 1's sign-off lists `wr_data` into `wr_data_q` (22 setup, 21 hold) with the decoder's
+  `plan_q` and `syndrome_nonzero` (15 setup, to -29.7 ps), `wr_data_q` into the banks (17 setup, to -19.0 ps, on
+  the banks' typical-only views) and the injection registers (29 hold at FF, to -11.7 ps). On `wr_data` the setup
+  and hold misses are on different registers, on early and late clock leaves. Three attempts missed: the register move
   (runs/part-route-5.rst), the timing ECO p5eco2 (runs/part-eco-2.rst), and the clock leaves judged again on
   global routing (p6 and p6b of runs/part-clock-1.rst, both worse than base in every timing class). Its
   port-register skew is 43.0 ps against 41.65, and 5 pins are over the slew limit.
