@@ -261,8 +261,8 @@ reading. Each was first shown on the design as it stood. Rows that did not hold,
      - runs/release-1.rst; signoff routing, drc, lvs
    * - C14
      - ``clkbuf_leaf_101_clk_regs`` (one BUFx24) clocks four register files and 30 flops, since ``post_cts.tcl``
-       hangs each register file on its nearest register leaf. 107 clock pins are over 60 ps at TT (137.3 ps), and
-       the VSS drop peaks at that buffer.
+       hangs each register file on its nearest register leaf. 107 clock pins are over 60 ps at TT (137.3 ps),
+       the VSS drop peaks at that buffer, and 20 of the top's 50 hold misses at FF are register file inputs.
      - moderate
      - Not fixed.
      - runs/release-1.rst; signoff clocks, ir

@@ -104,6 +104,16 @@ from p5 on, read the worst path and put every miss on ``wr_data``, which was wro
 The decoder's misses (``mask_2`` to ``plan_q``) are the same paths that flat timing shows inside each partition at
 -23.2 ps, so they are the partition's own, not the flat run's.
 
+The top's failing endpoints by group, from the same endpoint table::
+
+    SS setup   1522 u_read_return.g_entry (merge chain) to -65.6 ps    19 u_queue_mgr.lookup_first to -59.2 ps
+               7 u_queue_mgr.lookup_base to -28.6 ps    5 u_queue_mgr.commit_base to -25.6 ps
+    FF hold    14 u_free_list2 register file wdata_in to -8.0 ps    13 u_part0/wr_data to -11.4 ps
+               11 u_read_return.g_entry to -9.6 ps    6 u_queue_mgr.g_link register file to -24.9 ps    6 others
+
+Twenty of the hold misses at FF are register file inputs, and ``u_free_list2``'s register files hang on the
+overloaded leaf described below, so a late clock at the register files is the likely cause; not yet shown.
+
 The broadcast and the IR fixes worked. The worst slew fell from 1.67 ns to 0.49 ns, and what is left is on hop 1,
 from ``u_part0``'s register to the repeater under ``u_part1``, whose 89 um is one stage too long for a BUFx6f. The
 bump plan and grid took the drop from 8.68% to 2.66%, still 0.16 points over on VSS at a clock leaf buffer in the
