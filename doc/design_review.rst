@@ -260,9 +260,11 @@ reading. Each was first shown on the design as it stood. Rows that did not hold,
        (``drc_repair.tcl``) went over the whole die and was stopped.
      - runs/release-1.rst; signoff routing, drc, lvs
    * - C14
-     - ``clkbuf_leaf_101_clk_regs`` (one BUFx24) clocks four register files and 30 flops, since ``post_cts.tcl``
-       hangs each register file on its nearest register leaf. 107 clock pins are over 60 ps at TT (137.3 ps),
-       the VSS drop peaks at that buffer, and 20 of the top's 50 hold misses at FF are register file inputs.
+     - ``clkbuf_leaf_101_clk_regs`` (one BUFx24) drives the read and write clocks of two register files
+       (``u_free_list2`` and link table 3) and 30 flops, since ``post_cts.tcl`` hangs each register file on its
+       nearest register leaf. 107 clock pins are over 60 ps at TT (137.3 ps), and the VSS drop peaks at that
+       buffer. 21 of the top's 50 hold misses at FF are register file inputs, the worst on link table 0, which
+       hangs on another leaf.
      - moderate
      - Not fixed.
      - runs/release-1.rst; signoff clocks, ir

@@ -183,7 +183,8 @@ at SS.
 
 Sign-off also finds slow transitions on the top's clock pins at TT. The worst is 137.3 ps against 60 ps, and
 107 of 12,666 clock pins are over (release run 1). The worst of them hang on one leaf buffer in the strip that
-clocks four register files and 30 flops, and only that leaf has been traced (see Open items).
+drives the read and write clocks of two register files (u_free_list2 and link table 3) and 30 flops, and only
+that leaf has been traced (see Open items).
 
 Port budgets
 ============
@@ -415,7 +416,8 @@ outside this budget.
 
 The top's figures come from sign-off on the routed top with the present bump plan and grid, at its power at TT,
 with each partition drawing the 45.76 mW of its own run through the top grid. VSS misses its share at that leaf
-buffer, which clocks four register files and 30 flops.
+buffer, which drives the read and write clocks of two register files (u_free_list2 and link table 3) and 30
+flops.
 
 Bump plan
 ---------
@@ -619,22 +621,24 @@ states it.
        (u_desc_stage.out_data[56]); p4 passed at 37.7 ps
    * - ``edremit_pb:ir``
      - release run 1 (c41aa30): VSS 2.66% against 2.5% at clkbuf_leaf_101_clk_regs (222.9, 18.4 um), the leaf
-       buffer that clocks four register files; VDD 1.87% passes (v12: 4.54% and 8.68%)
+       buffer that drives the read and write clocks of two register files; VDD 1.87% passes (v12: 4.54% and
+       8.68%)
    * - ``edremit_pb:slack``
-     - release run 1 (c41aa30): setup -65.6 ps at SS (u_part0 rsp_data through the read-return merge chain, 1,553
-       endpoints), hold -24.9 ps at FF (queue manager link table write mask, 50 endpoints) and -3.7 ps at SS
-       (scan_in[39], 1 endpoint)
+     - release run 1 (c41aa30): setup -65.6 ps at SS (u_part0 rsp_data through the read-return merge chain,
+       1,553 endpoints), hold -24.9 ps at FF (queue manager link table write mask, 50 endpoints) and -3.7 ps at
+       SS (scan_in[39], 1 endpoint)
    * - ``edremit_pb:clocks``
      - release run 1 (c41aa30): clock slew at TT 137.3 ps against 60 ps on 107 pins, worst
-       u_free_list2/write_index[2] on clknet_leaf_101_clk_regs, one BUFx24 that clocks four register files and 30
-       flops (post_cts.tcl hangs each register file on its nearest register leaf). Port-register skew passes
+       u_free_list2/write_index[2] on clknet_leaf_101_clk_regs, one BUFx24 that drives the read and write clocks
+       of two register files (u_free_list2 and link table 3) and 30 flops (post_cts.tcl hangs each register file
+       on its nearest register leaf). Port-register skew passes
    * - ``edremit_pb:electrical``
      - release run 1 (c41aa30): slew over 0.32 ns on 67 pins at SS, worst 0.492 ns at u_part1/wr_data[510]
        (broadcast hop 1, 89 um for one BUFx6f); scan_in[39] reaches logic with no buffer
    * - ``edremit_pb:routing``
-     - release run 1 (c41aa30): detailed routing stopped at its 16-iteration cap with 54 violations, 42 of them in
-       the strip at x = 220 to 240 um, y = 40 to 60 um (APB register file counters and pclk beside broadcast and
-       merge nets); sign-off reads 45
+     - release run 1 (c41aa30): detailed routing stopped at its 16-iteration cap with 54 violations, 42 of them
+       in the strip at x = 220 to 240 um, y = 40 to 60 um (APB register file counters and pclk beside broadcast
+       and merge nets); sign-off reads 45
    * - ``edremit_pb:drc``
      - release run 1 (c41aa30): 7 markers (M4.S.1, M4.S.2, V4.S.1-2-3), the same spots as the detailed router's
        violations
@@ -644,9 +648,9 @@ states it.
      - the partition has no passing sign-off run yet
    * - ``flat``
      - release run 1 (c41aa30, base with base): func setup -59.2 ps at SS (592 endpoints; worst in the top's
-       queue manager, transport_queue[0] to lookup_first[3]; the merge chain out of u_part0 -47.8 ps; inside each
-       partition -23.2 ps on u_decoder.plan_q), hold -24.9 ps at FF (73
-       endpoints; wr_data into u_part0 -23.9 ps); shift setup +188.0 ps at SS, hold -3.7 ps at SS (scan_in[39])
+       queue manager, transport_queue[0] to lookup_first[3]; the merge chain out of u_part0 -47.8 ps; inside
+       each partition -23.2 ps on u_decoder.plan_q), hold -24.9 ps at FF (73 endpoints; wr_data into u_part0
+       -23.9 ps); shift setup +188.0 ps at SS, hold -3.7 ps at SS (scan_in[39])
 
 Because neither level passes in release run 1, ``signoff run --release`` was not run on it and no release has
 been tagged.

@@ -111,8 +111,9 @@ The top's failing endpoints by group, from the same endpoint table::
     FF hold    14 u_free_list2 register file wdata_in to -8.0 ps    13 u_part0/wr_data to -11.4 ps
                11 u_read_return.g_entry to -9.6 ps    6 u_queue_mgr.g_link register file to -24.9 ps    6 others
 
-Twenty of the hold misses at FF are register file inputs, and ``u_free_list2``'s register files hang on the
-overloaded leaf described below, so a late clock at the register files is the likely cause; not yet shown.
+Twenty-one of the hold misses at FF are register file inputs. ``u_free_list2``'s register file hangs on the
+overloaded leaf described below, but the worst one (link table 0, on ``clknet_leaf_8_clk_regs``) does not, so the
+cause is not yet shown.
 
 The broadcast and the IR fixes worked. The worst slew fell from 1.67 ns to 0.49 ns, and what is left is on hop 1,
 from ``u_part0``'s register to the repeater under ``u_part1``, whose 89 um is one stage too long for a BUFx6f. The
@@ -120,9 +121,9 @@ bump plan and grid took the drop from 8.68% to 2.66%, still 0.16 points over on 
 strip. Setup is the merge chain again, as after global routing (-20.7 ps there), 45 ps worse after detailed
 routing. The hold misses at FF moved from the scan shift paths to the write mask input of the link table's register file
 (``wmask_in``). v12's record lists no clock slew miss. Here the worst clock pins hang on
-``clknet_leaf_101_clk_regs``, whose BUFx24 at (222.0, 18.4 um) clocks two 128x64 and two 64x64 register files
-and 30 flops over a 37 x 22 um box: ``post_cts.tcl`` hangs each register file on its nearest register leaf after
-the tree, and four chose this one. The same buffer is the worst point of the VSS drop. Only this leaf was traced. The own checks' results are in the README.
+``clknet_leaf_101_clk_regs``, whose BUFx24 at (222.0, 18.4 um) drives the read and write clocks of two
+register files (``u_free_list2`` and link table 3) and 30 flops over a 37 x 22 um box: ``post_cts.tcl`` hangs each
+register file's clock pins on its nearest register leaf after the tree, and both chose this one. The same buffer is the worst point of the VSS drop. Only this leaf was traced. The own checks' results are in the README.
 
 Flat timing on the pair (``make flat``, runs/flat-excerpt.rst)::
 

@@ -45,7 +45,7 @@ lock,design,bench,coverage,mutants` and pass on every commit in CI.
 | Top sign-off, whole run | SIGNOFF PASS | SIGNOFF FAIL: 21 passed; failed routing, drc, lvs, record; open ir, slack, clocks, electrical, levels | signoff, release run 1 |
 | Top sign-off timing, SS setup / FF hold | met | -65.6 ps (1,553 endpoints, read-return merge chain) / -24.9 ps (50 endpoints, link table write mask); v12: -178.0 / -15.4 ps | signoff, release run 1; runs/top-route-2.rst |
 | Top slew at SS | 320 ps | 67 pins over, worst 0.492 ns on broadcast hop 1 into `u_part1` (v12: 815 pins, 1.671 ns) | signoff electrical, release run 1 |
-| Top clock slew at TT | 60 ps | 137.3 ps on 107 pins, worst at a leaf that clocks four register files and 30 flops | signoff clocks, release run 1 |
+| Top clock slew at TT | 60 ps | 137.3 ps on 107 pins, worst at a leaf that drives the read and write clocks of two register files (u_free_list2 and link table 3) and 30 flops | signoff clocks, release run 1 |
 | Top port-register skew | within 41.65 ps | pass (v12: 93.1 ps) | signoff clocks, release run 1 |
 | Top static IR drop | 2.5% | VDD 1.87%, VSS 2.66% (v12: 4.54% and 8.68%) | signoff ir, release run 1 |
 | Top power | - | 289.2 mW with the four partitions (4 x 45.76 mW) counted; v12's run read 107.4 mW with the partitions counted as drawing nothing | signoff power, release run 1 |
