@@ -29,7 +29,7 @@ lock,design,bench,coverage,mutants` and pass on every commit in CI.
 | Read throughput, two failed banks per partition | 100% | 100% | bench `workload`, release run 1 |
 | Read latency, dequeue accepted to cell out | at most 12 cycles | 11 cycles | bench, release run 1 |
 | Partition cells (estimate) | about 26,000 | 16,619 after synthesis at RECON_LANES 8 (25,330 standard cells routed); by unit in doc/plan.rst (Size) | signoff and scripts/figures.sh, release run 1; scripts/size_breakdown.sh (f70db99) |
-| Top's own cells (estimate) | about 16,000 | 50,977 after synthesis (signoff size), 61,601 standard cells routed; the block 117,459 after synthesis against about 120,000 (doc/plan.rst) | signoff and scripts/figures.sh, release run 1; doc/plan.rst (Size) |
+| Top's own cells (estimate) | about 16,000 | 50,977 after synthesis (signoff size), 61,601 standard cells routed; the block 117,453 after synthesis (4 x 16,619 + 50,977) against about 120,000 | signoff and scripts/figures.sh, release run 1; doc/plan.rst (Size) |
 | Partition utilization at floorplan | 52% | 56.2% routed, macros included (52.0% at floorplan in runs/part-route-3.rst); die 84.078 x 237.6 um, 19,976.9 um2 within the 19,977 um2 goal | scripts/figures.sh and signoff goals, release run 1 |
 | Top outline | within 119,300 um2 | die 367.902 x 324.270 um (119,299.6 um2), strip 80 um | signoff goals, release run 1 |
 | Channels between partitions | at most 10 um | 5.058 um (8.208 um to the die edges) | scripts/figures.sh, release run 1 |
