@@ -147,6 +147,18 @@ for {set bit 0} {$bit < $bits} {incr bit} {
   # routing did not converge. As a chain from west to east every bit crosses each point of the strip once.
   set source [$driver getInst]
   move_inst $source [lindex $xs 0] $y
+
+  # The first hop needs a driver as strong as the repeaters. Release run 1 left 63 bits on the INVx4 and
+  # INVx5 that synthesis gave them, which the estimate passed and sign-off read at up to 0.492 ns at
+  # u_part1 (89 um and four pins).
+  set source_master [[$source getMaster] getName]
+  if {[string match INV* $source_master]} {
+    $source swapMaster [[ord::get_db] findMaster $::env(TOP_BUS_SOURCE_INVERTER)]
+  } elseif {[string match BUF* $source_master]} {
+    $source swapMaster [[ord::get_db] findMaster $repeater_cell]
+  } elseif {![regexp {^(SDF|DFF)} $source_master]} {
+    utl::error FLW 997 "buses: wr_data\[$bit\] is driven by $source_master"
+  }
   if {![regexp {^(SDF|DFF)} [[$source getMaster] getName]]} {
     set input_driver [bus_driver [[$source findITerm A] getNet]]
     if {$input_driver ne "NULL"} {
@@ -168,36 +180,79 @@ for {set bit 0} {$bit < $bits} {incr bit} {
 }
 puts "buses: $bits broadcast registers at u_part0's pins, each with a repeater at u_part1 and u_part2"
 
-# Response merge chain
+# Response merge
+# Each link goes beside the pin of the last partition that feeds it, and a register behind a link or on a
+# partition's own bus goes one row below it. A partition whose bit feeds a link beside another partition
+# gets a repeater at its own pin, since its output buffer would otherwise drive the whole hop. With the
+# merge register stage (RECON_LANES 8) the chain of u_part0 to u_part2 is registered beside u_part2 and
+# u_part3's bus beside u_part3, and the last link is left to the placer. Without it the chain has one link
+# at each of u_part1 to u_part3.
+proc merge_register {net} {
+  set registers {}
+  foreach load [$net getITerms] {
+    set inst [$load getInst]
+    if {[$load isInputSignal] && [string match "u_read_return.g_merge*" [$inst getName]] &&
+        [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+      lappend registers $inst
+    }
+  }
+  return $registers
+}
+
+set links 0
+set merge_registers 0
+set repeaters 0
 for {set bit 0} {$bit < $bits} {incr bit} {
   set row [expr {$bit % $merge_rows}]
   set y [expr {$strip_top - ($row + 1) * $row_height}]
+  set feeds {}
+  set last_part {}
   for {set part 0} {$part < 4} {incr part} {
     set pin [part_pin u_part$part "rsp_data\[$bit\]"]
     set x [lindex [iterm_xy $pin] 0]
-    set net [$pin getNet]
+    set register [merge_register [$pin getNet]]
+    if {[llength $register] == 1} {
+      move_inst $register $x [expr {$y - $row_height}]
+      incr merge_registers
+      continue
+    }
     set gate ""
-    foreach iterm [$net getITerms] {
-      set name [[$iterm getInst] getName]
-      if {[$iterm isInputSignal] && [string match "u_read_return.g_merge*" $name]} {
+    foreach iterm [[$pin getNet] getITerms] {
+      if {[$iterm isInputSignal] && [string match "u_read_return.g_merge*" [[$iterm getInst] getName]]} {
         set gate [$iterm getInst]
         set gate_pin $iterm
       }
     }
     if {$gate eq ""} {
-      utl::error FLW 994 "buses: u_part$part/rsp_data\[$bit\] reaches no merge gate"
+      utl::error FLW 994 "buses: u_part$part/rsp_data\[$bit\] reaches no merge gate or register"
     }
-    if {$part == 0} {
-      insert_buffer -net [get_nets -of_objects [get_pins "u_part0/rsp_data\[$bit\]"]] \
+    dict set feeds $part [list $gate $gate_pin $x]
+    dict set last_part [$gate getName] $part
+  }
+  dict for {part feed} $feeds {
+    lassign $feed gate gate_pin x
+    if {$part != [dict get $last_part [$gate getName]]} {
+      insert_buffer -net [get_nets -of_objects [get_pins "u_part$part/rsp_data\[$bit\]"]] \
         -load_pins [get_pins "[$gate getName]/[[$gate_pin getMTerm] getName]"] \
         -buffer_cell $repeater_cell -location [list $x $y] \
-        -buffer_name merge_repeater_$bit -net_name merge_repeater_$bit
-      inserted_buffer $gate_pin merge_repeater_$bit
-    } else {
-      move_inst $gate $x $y
+        -buffer_name merge_repeater_${part}_$bit -net_name merge_repeater_${part}_$bit
+      inserted_buffer $gate_pin merge_repeater_${part}_$bit
+      incr repeaters
+      continue
+    }
+    move_inst $gate $x $y
+    incr links
+    foreach iterm [$gate getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set register [merge_register [$iterm getNet]]
+      }
+    }
+    if {[llength $register] == 1} {
+      move_inst $register $x [expr {$y - $row_height}]
+      incr merge_registers
     }
   }
 }
-puts "buses: [expr {3 * $bits}] merge gates beside their partitions' pins, $bits repeaters at u_part0"
+puts "buses: $links merge gates beside their partitions' pins, $merge_registers merge registers, $repeaters repeaters"
 
 source [file join [file dirname [info script]] scan_stitch.tcl]

@@ -122,6 +122,7 @@ export GPL_ROUTABILITY_DRIVEN = 0
 # Write broadcast and merge chain placed and buffered by script (buses.tcl), then the scan chains
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/buses.tcl
 export TOP_BUS_REPEATER = BUFx6f_ASAP7_75t_L
+export TOP_BUS_SOURCE_INVERTER = INVx8_ASAP7_75t_L
 # the partitions' placement halo, which the bus rows keep clear of
 export TOP_BUS_CLEARANCE = 2
 export TOP_BUS_MERGE_ROWS = 40
@@ -134,14 +135,15 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/check_place.tcl
 
 # Clock tree
 # The builder would give the register files a macro tree of their own, clocked apart from the flops in
-# the strip around them, so they leave the tree while it is built and join its nearest register leaf
-# nets afterwards. The partitions leave it as well and get their own branch, padded to the top's
+# the strip around them, so they leave the tree while it is built and hang afterwards on a buffer of their
+# own beside the input of the nearest register leaf. The partitions leave it as well and get their own branch, padded to the top's
 # register latency less the partition's own insertion delay (pb_partition_slow.latency in its views),
 # and so do the descriptor columns.
 # The port budgets follow the tree, so the post-tree hook reads the SDC again, ahead of repair. It takes
 # the SDC's path from PART_SDC_FILE, since SDC_FILE is unset at that stage.
 export PRE_CTS_TCL = $(TOP_FLOW)/pre_cts.tcl
 export CTS_DETACHED_MASTERS = fakeregfile_64x64 fakeregfile_128x64
+export CTS_DETACHED_DRIVER = BUFx12f_ASAP7_75t_L
 export CTS_CLUSTER_DIAMETER = 25
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl

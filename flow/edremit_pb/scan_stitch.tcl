@@ -130,13 +130,31 @@ proc top_scan_input_net {block name} {
   if {[llength [$net getITerms]] == 1} {
     set inst [[lindex [$net getITerms] 0] getInst]
     if {[string match BUF* [[$inst getMaster] getName]] && [[$inst findITerm Y] getNet] ne "NULL"} {
-      set net [[$inst findITerm Y] getNet]
+      set output [[$inst findITerm Y] getNet]
+      if {[llength [$output getITerms]] > 1} {
+        utl::error FLW 984 "scan_stitch: $name already drives logic"
+      }
+      return $output
     }
   }
-  if {[llength [$net getITerms]] > 1} {
+  if {[llength [$net getITerms]] > 0} {
     utl::error FLW 984 "scan_stitch: $name already drives logic"
   }
-  return $net
+
+  # An input that read nothing got no port buffer, and release run 1 left scan_in[39] on a flop's SI with no
+  # buffer (3.7 ps short of hold at SS). It gets one here, at the port, legalized with the rest.
+  regexp {\[(\d+)\]} $name -> index
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] scan_in_buffer_$index]
+  set output [odb::dbNet_create $block scan_in_net_$index]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  lassign [$port getFirstPinLocation] found x y
+  set core [$block getCoreArea]
+  $buffer setLocation [expr {min(max($x, [$core xMin]), [$core xMax] - 1000)}] \
+    [expr {min(max($y, [$core yMin]), [$core yMax] - 1000)}]
+  $buffer setPlacementStatus PLACED
+  lappend ::scan_input_buffers $buffer
+  return $output
 }
 
 # A port that a tie drove had no port buffer, so the chain's last flop reaches it through a new one,
@@ -190,6 +208,7 @@ proc top_scan_output_connect {block name net} {
 }
 
 # Stitch
+set ::scan_input_buffers {}
 set index $first_chain
 foreach chain $chains {
   if {[llength $chain] == 0 || [llength $chain] > $chain_limit} {
@@ -212,3 +231,9 @@ foreach chain $chains {
 
 # supply pins of the port buffers
 global_connect
+
+# Timing repair would remove the input buffers as needless, and global_connect skips a cell that it may not
+# touch, so they are held only now.
+foreach buffer $::scan_input_buffers {
+  $buffer setDoNotTouch 1
+}

@@ -43,9 +43,43 @@ foreach pin $::detached_clock_pins {
   if {$best eq ""} {
     error "post_cts: no leaf net of $root_name for [[$iterm getInst] getName]"
   }
-  $iterm connect $best
   set microns [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]
   puts [format "post_cts: %s clocked from %s, %.1f um away" [[$iterm getInst] getName] [$best getName] $microns]
+
+  # A register file's clock pins take 25 fF each. Hung on the leaf itself, two register files and 30 flops
+  # on one BUFx24 gave 137 ps clock edges at TT and the worst VSS drop of the top (release run 1), so each
+  # memory gets a driver of its own beside its clock pins, fed from the leaf buffer's input.
+  if {![info exists ::env(CTS_DETACHED_DRIVER)]} {
+    $iterm connect $best
+    continue
+  }
+  set memory [[$iterm getInst] getName]
+  if {![info exists ::detached_drivers($memory)]} {
+    foreach driver [$best getITerms] {
+      if {[$driver isOutputSignal]} {
+        set leaf_buffer [$driver getInst]
+      }
+    }
+    if {[$leaf_buffer findITerm A] eq "NULL"} {
+      error "post_cts: the leaf $best of $memory is not driven by a buffer"
+    }
+    set leaf_input [[$leaf_buffer findITerm A] getNet]
+    set index [array size ::detached_drivers]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_DETACHED_DRIVER)] \
+      clkbuf_memory_$index]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $leaf_input
+    set net [odb::dbNet_create $block clknet_memory_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    set ::detached_drivers($memory) $net
+    puts "post_cts: $memory clocked by clkbuf_memory_$index from [$leaf_input getName]"
+  }
+  $iterm connect $::detached_drivers($memory)
+}
+if {[array exists ::detached_drivers]} {
+  global_connect
 }
 
 # Port registers near their mean arrival, with the platform's clock wire estimate
