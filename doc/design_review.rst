@@ -180,8 +180,9 @@ reading. Each was first shown on the design as it stood. Rows that did not hold,
      - serious
      - ORs beside their pins and a repeater at each of ``u_part0``'s pins (``buses.tcl``), estimates as in C1.
        In v14 the router detoured the hops (455 ps edges); with timing-driven global routing (v14b) the worst
-       path after global routing is a merge path at -20.7 ps. No register stage was added.
-     - runs/top-route-4.rst, runs/release-1.rst: setup -65.6 ps at sign-off on this path (v12: -178.0 ps); open
+       path after global routing is a merge path at -20.7 ps, and sign-off read -65.6 ps on it in release run 1.
+       The merge then took the read latency's spare cycle as a register stage at eight lanes (rows M1 to M6).
+     - runs/top-route-4.rst, runs/release-1.rst: setup -65.6 ps at sign-off on this path (v12: -178.0 ps)
    * - C3
      - The top's tree, estimated at 51 ohm/um, was padded to 653 ps, but sign-off read the top's registers at
        558.6 ps and the partitions' port registers at 607 to 624 ps.
@@ -276,6 +277,56 @@ reading. Each was first shown on the design as it stood. Rows that did not hold,
      - serious
      - Not fixed. The records, the pending row and the README now give the breakdown.
      - runs/release-1.rst, signoff/pending
+
+The merge register stage changes the architecture, so the changed plan was reviewed again against the statement of
+work by a reviewer who had only the two documents. The rows below are its findings.
+
+.. list-table:: Findings on the merge register stage
+   :header-rows: 1
+   :widths: 5 37 9 27 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - M1
+     - At fewer than eight lanes the merge has no register, so the chain that missed setup by 65.6 ps in release
+       run 1 returns, and the read latency is at its limit of 12 with no cycle left for a stage.
+     - moderate
+     - Not fixed. Only the eight-lane build is taken through the flow, and the plan says that a build below eight
+       lanes needs its own timing run and a different merge.
+     - none (no four-lane layout); the bench at four lanes gives 12 cycles
+   * - M2
+     - With the merge registers' gate enabled by the partitions' ``rsp_valid``, ``u_part0``'s valid reaches the
+       gate beside ``u_part2`` with about 345 ps of the outside budget for two pitches, where the data path took
+       about 410 ps in release run 1, because a gate is clocked about 130 ps early and needs its own setup.
+     - moderate
+     - The enable comes from the top's tag stages, delayed to the answer, which are top registers with a full
+       cycle.
+     - bench (the ``rsp_valid`` check against the tags in every run), ``make unit`` (``read_return``)
+   * - M3
+     - The plan's size figures (117,459 cells, 2% under 120,000) come from before the stage, which adds 1,577 flops
+       and their inverters, about 121,000 in all.
+     - minor
+     - The size is counted again from the next synthesis of the top.
+     - next top run
+   * - M4
+     - The size note counts six flags beside the merge registers, where the text names two a group.
+     - minor
+     - The plan names the third flag (the load of the cycle after).
+     - plan
+   * - M5
+     - "``u_part3``'s own beside it" can be read as ``u_part3``'s register standing at ``u_part2``, which would put
+       two response buses across the channel between them.
+     - minor
+     - The plan says that it stands beside ``u_part3``, and ``buses.tcl`` places it there.
+     - plan, ``buses.tcl`` log of the next top run
+   * - M6
+     - The budget section gives the partition 283 ps inside, where the budget table gives 808 - 550 = 258 ps.
+     - minor
+     - Corrected to 258 ps.
+     - plan
 
 The Murphi models are in ``model/murphi`` and run with ``make model`` outside CI, with their last results in
 model/murphi/results.txt. The unit tests run with ``make unit``, which CI runs.

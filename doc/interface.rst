@@ -242,10 +242,9 @@ edge 12. A dequeue of queue 5 accepted at edge 11 finds the queue as it was befo
 
    * - Path
      - Latency
-   * - dequeue to response, eight lanes
-     - with ``rd_ready`` at 1, a dequeue accepted at edge Td transfers its response at edge Td + 11
-   * - dequeue to response, four to seven lanes
-     - Td + 12
+   * - dequeue to response
+     - with ``rd_ready`` at 1, a dequeue accepted at edge Td transfers its response at edge Td + 12, at every
+       lane count
    * - limit on dequeue to response
      - 12 cycles, with ``rd_ready`` at 1
    * - write to visible
@@ -385,7 +384,7 @@ cells in two partitions.
 Back pressure
 -------------
 
-``rd_ready`` may stay low for any number of cycles. At most 12 dequeues (13 at four to seven lanes) are outstanding,
+``rd_ready`` may stay low for any number of cycles. At most 13 dequeues are outstanding,
 counted from acceptance to the transfer of their response, and ``dq_ready`` is low while that many are. When
 ``rd_ready`` rises, the waiting responses transfer one per cycle in order.
 

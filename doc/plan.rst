@@ -25,8 +25,8 @@ manager then links the new cell behind the tail of its queue.
 A dequeue is accepted at the east edge and travels to the queue manager in the middle of the strip, which finds the
 queue's head cell. The read request goes to the cell's partition together with that partition's failed-bank mask.
 The partition reads its ten banks, computes the syndromes, rebuilds up to two erased banks and returns the cell. The
-four partitions' responses are merged by an OR chain along the strip, and the read return at the east end sends the
-cells out in dequeue order.
+four partitions' responses are merged by ORs along the strip, with one register stage, and the read return at the
+east end sends the cells out in dequeue order.
 
 Reads and writes meet at one access register in the middle of the strip. In each cycle it launches at most one read
 and one write, and never to the same partition, so a single-port bank sees at most one access in a cycle.
@@ -201,14 +201,19 @@ counts edges from the edge at which a transfer is accepted.
      - partition response register
      -
    * - 10
-     - read return register (east)
+     - merge registers, beside ``u_part2`` and ``u_part3``
      -
    * - 11
+     - read return register (east)
+     -
+   * - 12
      - ``rd_`` output register
      -
 
-The read path leaves one cycle of the read latency limit spare, for a long wire or for the second decoder pass at
-fewer than eight lanes.
+The read latency is 12 cycles, which is the limit. The last cycle was spare until release run 1, where the merge
+chain missed setup, so at eight lanes it now holds the merge registers (see Read return). At fewer than eight lanes
+the second decoder pass takes that cycle instead, the partition response register moves to edge 10, and the merge
+has no register.
 
 Queue manager
 -------------
@@ -267,11 +272,43 @@ of 1,500 data flops.
 Read return
 -----------
 
-The four response buses merge in an OR chain along the strip, one gate stage at each partition, and one bus runs to
-the east end. The return buffer has 12 places (13 at fewer than eight lanes), the ``rd_`` output register included,
-which is as many cells as can be in flight between acceptance and output. ``dq_ready`` is high only while an entry
-is free for each accepted dequeue, so back pressure on ``rd_ready`` never drops a cell. A dequeue of an empty queue
-is answered in order with ``rd_empty`` set. Each response with an error sends a pulse to the error counters.
+An idle partition answers zero, so the four response buses merge by OR, with each OR (a ``pb_response_merge``
+link) beside a partition's pins. At eight lanes the merge has one register stage. The responses of ``u_part0`` to
+``u_part2`` are ORed in a chain beside ``u_part1`` and ``u_part2`` and registered beside ``u_part2``, the response
+of ``u_part3`` is registered beside ``u_part3``, and a third link ORs the two registers on the way to the return
+buffer. One response bus still crosses each channel. In the netlist the links are
+``u_read_return.g_merge_stage.g_link[1].u_merge``, ``g_link[2].u_merge`` and ``g_merge_stage.u_merge``, and the
+registers are ``g_group[0].group_q`` and ``g_group[1].group_q``, 512 bits each behind a clock gate of their own. The
+longest path in the merge is then two partition pitches and two ORs from ``u_part0`` to the first register. Before
+the stage the chain went on through an OR at ``u_part3`` to the return buffer, and in release run 1 that path from
+``u_part0`` missed setup by 65.6 ps at sign-off. Registering partitions 0 and 1 beside ``u_part1`` and 2 and 3
+beside ``u_part3`` would shorten that path by one more pitch, but two response buses would then cross the channel
+between ``u_part2`` and ``u_part3`` (about 53% of the strip's tracks there against 36%), where release run 1's
+detailed route already left most of its violations.
+
+A merge register loads in every cycle in which one of its partitions answers and in the cycle after, as the
+partition's own response register does, so it holds zero while its partitions are idle. Its gate's enable comes from
+the top's own tag stages (a read of one of the group's partitions, delayed to the answer), not from the partitions'
+``rsp_valid``, because a gate is clocked about 130 ps ahead of its registers and needs 50 to 75 ps of setup, and
+``u_part0``'s valid would reach the gate beside ``u_part2`` with about 345 ps of the 550 ps outside budget left for
+two pitches. Beside each register stand three flags of its group: the load of the cycle after, and the error and
+unchecked flags. A reset sets the first, so the register loads once more after the reset ends, because the
+partitions leave reset one edge after the top and can still answer in its last cycle. The partitions' error events are taken
+at the response itself, so the counters see them as before. At fewer than eight lanes the merge is the chain
+without a register (``g_merge_chain.g_link[1]`` to ``[3]``), because the second decoder pass takes the cycle. That
+is the chain that missed setup by 65.6 ps in release run 1, with no cycle left to add a stage, so a build below eight
+lanes would need its own timing run and a different merge (for example the merge registers kept and the east return
+register dropped). Only the eight-lane build is taken through the flow.
+
+The return buffer has 13 places at every lane count, the ``rd_`` output register included. With ``rd_ready`` high a
+dequeue accepted at edge Td is handed over at edge Td + 12, so at full rate 12 dequeues are in flight between
+acceptance and the handover. ``dq_ready`` comes from a register and is set as if no handover came at the next edge,
+which costs one place more, so the buffer needs 12 + 1 = 13 places. That is 12 entries of 530 bits (6,360 flops) and
+the ``rd_`` register. Before the merge stage the read latency at eight lanes was 11 cycles and the buffer had 12
+places. The 4-bit pointers and counts cover entries 0 to 11 and up to 13 dequeues outstanding. ``dq_ready`` is high
+only while a place is free for each accepted dequeue, so back pressure on ``rd_ready`` never drops a cell. A dequeue
+of an empty queue is answered in order with ``rd_empty`` set. Each response with an error sends a pulse to the error
+counters.
 
 Ownership and model checking
 ----------------------------
@@ -518,6 +555,11 @@ differs in both directions, and we have not traced it to particular paths. The f
 flops at the top (``bank_failed`` and ``update`` in the APB register file, ``tag_part`` in the queue manager)
 whose outputs are not used at eight lanes, so flat synthesis removes them.
 
+The counts above come from before the merge stage (see Read return). A generic Yosys synthesis of
+``pb_read_return`` alone gives 8,051 flops with it and 6,474 without, as in the table. The 1,577 flops added are the
+two merge registers (1,024), a twelfth return buffer entry (530), one more tag stage (17, since the partition
+field of the last stage is no longer used) and six flags beside the merge registers. The stage also adds two clock gates.
+
 Why the levels differ from the estimates
 ----------------------------------------
 
@@ -529,13 +571,13 @@ grows to 17,043 cells (run lanes4 in runs/part-synth.rst, recorded at edccda5 on
 the two-pass decoder needs a 512-bit hold register and a lane input mux, and degraded reads then fall to one cell
 per two cycles. ``RECON_LANES`` therefore stays at 8.
 
-At the top, three structures in flops make up most of the difference. The statement of work gives the top ten
-register files, none of them for the return buffer, so its 11 places of 530 bits are 5,830 flops, and the read
-return is the largest unit. The queue manager keeps the count and first cell of each of the 64 queues in flops
-(1,984 of its 2,178), because the dequeue decision and the enqueue commit can both read and update them at one edge,
-and their 64-way selects make it the largest unit in logic. The write data crosses the strip in four 512-bit stages
-(2,048 flops). The kit's flop has an inverted output only, so most flops also drive an inverter, which the
-descriptor stage shows plainly with 257 flops and 257 logic cells.
+At the top, three structures in flops make up most of the difference. The statement of work gives the top ten register
+files, none of them for the return buffer, so its 12 entries of 530 bits are 6,360 flops (11 entries and 5,830 flops
+before the merge stage), and the read return is the largest unit. The queue manager keeps the count and first cell of
+each of the 64 queues in flops (1,984 of its 2,178), because the dequeue decision and the enqueue commit can both read
+and update them at one edge, and their 64-way selects make it the largest unit in logic. The write data crosses the
+strip in four 512-bit stages (2,048 flops). The kit's flop has an inverted output only, so most flops also drive an
+inverter, which the descriptor stage shows plainly with 257 flops and 257 logic cells.
 
 Floorplan
 =========
@@ -591,8 +633,11 @@ Top outline and strip
 The top strip is 80 um tall, and its height is set by routing, not by area. Along the strip run the write data to
 the partitions (about 521 wires with the requests) and the merged response (about 514 wires), on the horizontal
 layers M4 and M6. A 70 um strip offers 70 / 0.048 = 1,458 tracks on M4 and 70 / 0.064 = 1,093 on M6, 2,551 in all,
-so the two buses take about 41% before the power straps are counted. The OR chain is what makes this fit, because
-with the select at the east end three responses and the write bus would pass the west edge of ``u_part3``.
+so the two buses take about 41% before the power straps are counted. Merging along the strip is what makes this fit,
+because with the select at the east end three responses and the write bus would pass the west edge of ``u_part3``.
+The merge registers keep that. The register of ``u_part0`` to ``u_part2`` stands beside ``u_part2`` and
+``u_part3``'s register beside ``u_part3``, so only the first register's bus crosses the channel between them, on its
+way east to the last link.
 
 The 70 um of the first estimate placed without overflow, but after the clock tree and hold repair (about 11,000
 buffers, most of them on the input ports at the west end) global routing still overflowed above the link banks,
@@ -710,7 +755,8 @@ registers but not the gate's own tree below it, so the gated groups are padded o
 The ``pclk`` tree is small and stays in the APB area near the middle of the south edge.
 
 The wide registers load through the kit's ICG behind ``pb_clock_gate``, with ``scan_en`` on its test enable. These
-are the top's write data stages, the bank data register, the response register and the return buffer entries.
+are the top's write data stages, the bank data register, the response register, the merge registers and the return
+buffer entries.
 A gate is not used where its enable would come straight from an input port. The tree clocks a gate about 130 ps
 ahead of the registers below it, and the gate needs 50 to 75 ps of setup, so such an enable loses about 200 ps of
 its port budget (the partition's write data and descriptor gates missed by 21 and 28 ps after the tree). The
@@ -729,10 +775,10 @@ synchronizer have an asynchronous reset and stay off the chains. Both flops of e
 first stage and each synchronizer keeps its plain two-flop structure. Those ten flops are not tested by scan.
 
 The partition has six chains, which at about 2,700 flops gives about 450 flops a chain. The top has 16 chains of its
-own, and at about 12,500 flops (return buffer, write stages, first cells, counts and port registers) that is about
-780 a chain. The ``pclk`` domain has about 500 flops and takes one of the 16. On the top's ports, chain 6p+k is chain
-k of ``u_partp`` (chains 0 to 23), and chains 24 to 39 are the top's own. The RTL ties ``scan_out`` to zero at both
-levels, and the flow connects the chains.
+own, and at about 14,200 flops (return buffer, merge registers, write stages, first cells, counts and port registers)
+that is about 890 a chain. The ``pclk`` domain has about 500 flops and takes one of the 16. On the top's ports, chain
+6p+k is chain k of ``u_partp`` (chains 0 to 23), and chains 24 to 39 are the top's own. The RTL ties ``scan_out`` to
+zero at both levels, and the flow connects the chains.
 
 Power
 =====
@@ -835,9 +881,10 @@ the wire to the pin, well inside these figures.
 Partition ports
 ---------------
 
-One constraint set serves all four instances, so it is set by the worst one. The longest wire is the response of
-``u_part0``, which travels through the OR chain to the read return register at the east end, about three partition
-pitches (about 290 um) and three OR stages. The write data and the read and write requests start from the access
+One constraint set serves all four instances, so it is set by the worst one. When the budgets were set, the longest
+wire was the response of ``u_part0``, which travelled through the OR chain to the read return register at the east
+end, about three partition pitches (about 290 um) and three OR stages. Since the merge registers it ends two pitches
+and two ORs away, beside ``u_part2``. The write data and the read and write requests start from the access
 stage in the middle of the strip and reach the end instances over about half the block's width. The nearer
 instances see less wire under the same budget.
 
@@ -884,7 +931,7 @@ and the new minimum the presented minimum less the margin, rounded down and at l
 more than the old maximum (``wr_data``, ``rsp_data``, the inject settings, the addresses, the reset and two
 response flags) the maximum is kept: the routed top has slew misses up to 1.67 ns on the write broadcast and
 setup misses up to -282 ps through the read-return merge chain, which are the top's own repair, and the
-partition cannot give up more than its 283 ps inside. The table, generated with the CSV in
+partition cannot give up more than its 258 ps inside (808 - 550). The table, generated with the CSV in
 runs/budget-revision-1.csv, is in `budget_revision.rst <budget_revision.rst>`_; the budgets table in
 constraints/pb_partition.sdc and the ``[[timing.port]]`` entries of signoff/pb_partition.toml carry the new
 set, which the partition run p5 was built with.
@@ -894,8 +941,8 @@ Reconstruction lanes
 
 The sizing parameter is ``RECON_LANES`` in ``pb_pkg``, planned at 8, with 4 to 8 accepted. One lane rebuilds one
 codeword, so eight lanes decode a whole cell per cycle and the partition latency is four cycles. With fewer lanes a
-cell takes two passes, the partition latency is five cycles, reads fall to one cell per two cycles while any bank is
-marked failed, and the return buffer grows to 13 places. The read latency grows by one cycle and reaches its
-limit. Five to seven lanes still need two passes, so four is the only useful value below eight. At fewer than eight
-lanes a settings update in progress also counts as a failed bank for the dequeue throttle, so the throttle starts
-before a new mask reaches the read requests and ends only after the old mask has left them.
+cell takes two passes, the partition latency is five cycles, and reads fall to one cell per two cycles while any bank
+is marked failed. The extra partition cycle replaces the merge register, so the read latency stays at 12 cycles and
+the return buffer at 13 places. Five to seven lanes still need two passes, so four is the only useful value below
+eight. At fewer than eight lanes a settings update in progress also counts as a failed bank for the dequeue throttle,
+so the throttle starts before a new mask reaches the read requests and ends only after the old mask has left them.

@@ -49,7 +49,7 @@ task automatic run_backpressure();
 
   traffic(1500, 70, 70, 0, 15, 50, 10);
 
-  // The return buffer holds a dozen responses, so a long stall must close dq_ready.
+  // At most 13 dequeues can be outstanding, so a long stall must close dq_ready.
   dq_fell = 1'b0;
   repeat (80) begin
     @(negedge clk);

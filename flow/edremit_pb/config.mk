@@ -158,6 +158,9 @@ export TOP_CLOCK_REGISTER_ROOT = clkbuf_regs_0_clk
 export PART_VIEWS
 export PART_SDC_FILE = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 10
+# Release run 1 read the queue manager's lookup_first at -59.2 ps in sign-off, where the global route's repair
+# had ended at -20.7 ps worst, so the repairs after the tree and after global routing keep 30 ps of setup in hand.
+export SETUP_SLACK_MARGIN = 30
 # Leaves of port registers more than 15 ps from their mean are moved up the tree or delayed (port_skew.tcl).
 # On the e4302c9 placement this took the worst leaf from 57 to 31 ps at the platform's clock wire estimate.
 export PORT_SKEW_LIMIT = 15

@@ -54,9 +54,13 @@ module pb_read_return
   output logic [PARTS-1:0]                    error_event
 );
 
+  // One register stage in the response merge at eight lanes, where the read latency has a spare
+  // cycle. Below eight lanes the partition takes that cycle.
+  localparam int MERGE_STAGES = (PART_LATENCY == 4) ? 1 : 0;
+
   // Dequeues in flight from acceptance to the rd_ handshake at full rate, plus one
-  // for the registered dq_ready: 12 at eight lanes, 13 below.
-  localparam int ENTRIES = PART_LATENCY + 8;
+  // for the registered dq_ready: 13 at any lane count.
+  localparam int ENTRIES = PART_LATENCY + MERGE_STAGES + 8;
 
   // The rd_ output register is the last place, so the array holds one fewer.
   localparam int DEPTH = ENTRIES - 1;
@@ -64,8 +68,11 @@ module pb_read_return
   // pointers and counts, up to 15 places
   localparam int WIDTH = 4;
 
-  // tag stages, from the access register to the partition response register
-  localparam int TAG_STAGES = PART_LATENCY + 1;
+  // tag stages, from the access register to the return buffer write
+  localparam int TAG_STAGES = PART_LATENCY + MERGE_STAGES + 1;
+
+  // stage at which the tagged partition answers
+  localparam int ANSWER_STAGE = PART_LATENCY;
 
   localparam int FIELD_BITS = QUEUE_BITS + BYTES_BITS + 5;
   localparam int ENTRY_BITS = CELL_BITS + FIELD_BITS;
@@ -84,10 +91,14 @@ module pb_read_return
   logic [TAG_STAGES-1:0]       stage_end;
   logic [BYTES_BITS-1:0]       stage_bytes [TAG_STAGES];
 
+  logic                        answer;
+  logic                        answer_empty;
+  logic [PART_BITS-1:0]        answer_part;
   logic                        write;
   logic                        write_empty;
-  logic [PART_BITS-1:0]        write_part;
   logic [CELL_BITS-1:0]        merged_data;
+  logic                        merged_error;
+  logic                        merged_unchecked;
   logic [FIELD_BITS-1:0]       merged_fields;
   logic [PARTS-1:0]            expected_valid;
 
@@ -161,26 +172,108 @@ module pb_read_return
     end
   end
 
+  assign answer = stage_valid[ANSWER_STAGE];
+  assign answer_empty = stage_empty[ANSWER_STAGE];
+  assign answer_part = stage_part[ANSWER_STAGE];
+
   assign write = stage_valid[TAG_STAGES-1];
   assign write_empty = stage_empty[TAG_STAGES-1];
-  assign write_part = stage_part[TAG_STAGES-1];
 
   // response merge
-  // Idle partitions answer zero, so the buses are ORed. The OR runs as a chain from west to east, one
-  // link under each partition, so that only one bus crosses each channel on its way to the return buffer.
-  logic [PARTS-1:0][CELL_BITS-1:0] merge_chain;
+  // Idle partitions answer zero, so the buses are ORed, each link beside a partition's pins.
+  if (MERGE_STAGES == 0) begin : g_merge_chain
+    // one link at each of u_part1 to u_part3, one bus across each channel
+    logic [PARTS-1:0][CELL_BITS-1:0] chain;
 
-  assign merge_chain[0] = rsp_data[0];
+    assign chain[0] = rsp_data[0];
 
-  for (genvar p = 1; p < PARTS; p++) begin : g_merge
+    for (genvar p = 1; p < PARTS; p++) begin : g_link
+      pb_response_merge u_merge (
+        .upstream   (chain[p-1]),
+        .local_data (rsp_data[p]),
+        .merged     (chain[p])
+      );
+    end
+
+    assign merged_data = chain[PARTS-1];
+    assign merged_error = |rsp_error;
+    assign merged_unchecked = |rsp_unchecked;
+  end else begin : g_merge_stage
+    // Partitions 0 to 2 merge as a chain beside u_part1 and u_part2 and are registered beside u_part2, and
+    // u_part3's bus is registered beside its own pins. The two registers are ORed on the way to the return
+    // buffer, so one bus still crosses each channel.
+    logic [PARTS-2:0][CELL_BITS-1:0] chain;
+    logic [1:0][CELL_BITS-1:0]       group_data;
+    logic [1:0]                      group_error;
+    logic [1:0]                      group_unchecked;
+
+    assign chain[0] = rsp_data[0];
+
+    for (genvar p = 1; p < PARTS - 1; p++) begin : g_link
+      pb_response_merge u_merge (
+        .upstream   (chain[p-1]),
+        .local_data (rsp_data[p]),
+        .merged     (chain[p])
+      );
+    end
+
+    for (genvar g = 0; g < 2; g++) begin : g_group
+      localparam int FIRST = (g == 0) ? 0 : PARTS - 1;
+      localparam int COUNT = (g == 0) ? PARTS - 1 : 1;
+      localparam logic [PARTS-1:0] MEMBERS = PARTS'(((1 << COUNT) - 1) << FIRST);
+
+      logic                 group_answer;
+      logic                 group_gclk;
+      logic [CELL_BITS-1:0] group_q;
+      logic                 group_valid_q;
+      logic                 group_error_q;
+      logic                 group_unchecked_q;
+
+      // The register loads in each cycle with a response and in the cycle after, as the partition's
+      // response register does, so it holds zero when idle. The enable comes from the tags, not from the
+      // partitions' rsp_valid: a gate is clocked about 130 ps ahead of its registers and needs its own
+      // setup, which u_part0's valid, two pitches away, would not meet.
+      assign group_answer = answer && !answer_empty && MEMBERS[answer_part];
+
+      pb_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (group_answer | group_valid_q),
+        .test_enable (scan_en),
+        .gclk        (group_gclk)
+      );
+
+      always_ff @(posedge group_gclk) begin
+        group_q <= (g == 0) ? chain[PARTS-2] : rsp_data[PARTS-1];
+      end
+
+      // A reset sets group_valid_q, so that the register loads the partitions' zero after the reset. The
+      // partitions leave reset one edge after the top and may answer in its last cycle.
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          group_valid_q <= 1'b1;
+          group_error_q <= 1'b0;
+          group_unchecked_q <= 1'b0;
+        end else begin
+          group_valid_q <= group_answer;
+          group_error_q <= |rsp_error[FIRST +: COUNT];
+          group_unchecked_q <= |rsp_unchecked[FIRST +: COUNT];
+        end
+      end
+
+      assign group_data[g] = group_q;
+      assign group_error[g] = group_error_q;
+      assign group_unchecked[g] = group_unchecked_q;
+    end
+
     pb_response_merge u_merge (
-      .upstream   (merge_chain[p-1]),
-      .local_data (rsp_data[p]),
-      .merged     (merge_chain[p])
+      .upstream   (group_data[0]),
+      .local_data (group_data[1]),
+      .merged     (merged_data)
     );
-  end
 
-  assign merged_data = merge_chain[PARTS-1];
+    assign merged_error = |group_error;
+    assign merged_unchecked = |group_unchecked;
+  end
 
   // An empty response carries its queue and nothing else.
   assign merged_fields = {
@@ -189,13 +282,13 @@ module pb_read_return
     stage_end[TAG_STAGES-1] & !write_empty,
     stage_bytes[TAG_STAGES-1] & {BYTES_BITS{!write_empty}},
     write_empty,
-    |rsp_error,
-    |rsp_unchecked
+    merged_error,
+    merged_unchecked
   };
 
-  // Exactly the tagged partition answers, in the cycle the tag arrives. A partition
-  // leaves reset one edge after the top, so this holds only outside reset.
-  assign expected_valid = (write & !write_empty) ? (PARTS'(1) << write_part) : '0;
+  // Exactly the tagged partition answers, in the cycle the tag reaches ANSWER_STAGE. A
+  // partition leaves reset one edge after the top, so this holds only outside reset.
+  assign expected_valid = (answer & !answer_empty) ? (PARTS'(1) << answer_part) : '0;
 
 `ifndef SYNTHESIS
   // The checks start at the first reset, not in the power-up state.
@@ -220,7 +313,7 @@ module pb_read_return
     if (!rst_n) begin
       error_event <= '0;
     end else begin
-      error_event <= rsp_error & {PARTS{write}};
+      error_event <= rsp_error & {PARTS{answer}};
     end
   end
 

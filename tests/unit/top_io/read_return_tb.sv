@@ -5,8 +5,8 @@ module read_return_tb;
   import pb_pkg::*;
 
   localparam real CLK_HALF = 416.5;
-  localparam int  ENTRIES = PART_LATENCY + 8;
-  localparam int  LATENCY = PART_LATENCY + 7;
+  localparam int  LATENCY = 12;
+  localparam int  ENTRIES = LATENCY + 1;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;

@@ -19,15 +19,17 @@ Nothing is signed off. Release run 1 (one `make signoff PART_THREADS=14 TOP_THRE
 c41aa30 with build/ empty, runs/release-1.rst) took both levels to GDS, sign-off, the hand-off views and the own
 checks in 4 h 8 min (23:24 to 03:32 UTC). The figures below come from that run unless the row names another.
 Its partition is identical to p5 (07a6d6b), and its top to v14b through global routing. `signoff run --release` was not run and
-no release tag was set, because neither level passes. The RTL is frozen at 07a6d6b (the one later RTL change, at
-1a20d6f, is to simulation-only check code). The bench figures come from `signoff run --only
+no release tag was set, because neither level passes. The partition's RTL is frozen at 07a6d6b (one later change, at
+1a20d6f, is to simulation-only check code). The top's read return has since taken one register stage in its response
+merge, because release run 1 missed setup by 65.6 ps on the merge chain (design review C2 and M1 to M6), so the read
+latency is now 12 cycles and release run 1's top figures are from before that change. The bench figures come from `signoff run --only
 lock,design,bench,coverage,mutants` and pass on every commit in CI.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Write throughput, two failed banks per partition | 100% | 100% | bench `workload`, release run 1 |
 | Read throughput, two failed banks per partition | 100% | 100% | bench `workload`, release run 1 |
-| Read latency, dequeue accepted to cell out | at most 12 cycles | 11 cycles | bench, release run 1 |
+| Read latency, dequeue accepted to cell out | at most 12 cycles | 12 cycles (11 before the merge register stage) | bench, every commit in CI |
 | Partition cells (estimate) | about 26,000 | 16,619 after synthesis at RECON_LANES 8 (25,330 standard cells routed); by unit in doc/plan.rst (Size) | signoff and scripts/figures.sh, release run 1; scripts/size_breakdown.sh (f70db99) |
 | Top's own cells (estimate) | about 16,000 | 50,977 after synthesis (signoff size), 61,601 standard cells routed; the block 117,453 after synthesis (4 x 16,619 + 50,977) against about 120,000 | signoff and scripts/figures.sh, release run 1; doc/plan.rst (Size) |
 | Partition utilization at floorplan | 52% | 56.2% routed, macros included (52.0% at floorplan in runs/part-route-3.rst); die 84.078 x 237.6 um, 19,976.9 um2 within the 19,977 um2 goal | scripts/figures.sh and signoff goals, release run 1 |
