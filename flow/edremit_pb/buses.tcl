@@ -80,17 +80,39 @@ proc inserted_buffer {iterm prefix} {
   return [[$driver getInst] getName]
 }
 
+# The density cap of density.tcl, which the detailed placer would take as a hard blockage
+foreach blockage [$block getBlockages] {
+  if {[$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+
 set bits [expr {[llength [lsearch -all [lmap iterm [[$block findInst u_part0] getITerms] {[$iterm getMTerm] getName}] wr_data*]]}]
 if {$bits != 512} {
   utl::error FLW 991 "buses: u_part0 has $bits wr_data pins, not 512"
 }
 
+# Buffers that placement put after an output pin, walking on through the loads
+proc placement_buffers_after {iterm buffers_var} {
+  upvar $buffers_var buffers
+  foreach load [[$iterm getNet] getITerms] {
+    set inst [$load getInst]
+    if {[$load isInputSignal] && [string match BUF* [[$inst getMaster] getName]] &&
+        [regexp {(^|/)place\d+$} [$inst getName]]} {
+      dict set buffers [$inst getName] 1
+      placement_buffers_after [$inst findITerm Y] buffers
+    }
+  }
+}
+
 # Placement's own buffers off both buses
+# In v15 placement had put a BUFx3 behind u_part0's response inside the first merge link, which then
+# passed for a link of its own and took the place of the repeater.
 set buffers {}
 for {set bit 0} {$bit < $bits} {incr bit} {
   for {set part 0} {$part < 4} {incr part} {
     placement_buffers [part_pin u_part$part "wr_data\[$bit\]"] buffers
-    placement_buffers [part_pin u_part$part "rsp_data\[$bit\]"] buffers
+    placement_buffers_after [part_pin u_part$part "rsp_data\[$bit\]"] buffers
   }
 }
 if {[dict size $buffers]} {
