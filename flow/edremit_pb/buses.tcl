@@ -92,33 +92,20 @@ if {$bits != 512} {
   utl::error FLW 991 "buses: u_part0 has $bits wr_data pins, not 512"
 }
 
-# Buffers that placement put after an output pin, walking on through the loads
-proc placement_buffers_after {iterm buffers_var} {
-  upvar $buffers_var buffers
-  foreach load [[$iterm getNet] getITerms] {
-    set inst [$load getInst]
-    if {[$load isInputSignal] && [string match BUF* [[$inst getMaster] getName]] &&
-        [regexp {(^|/)place\d+$} [$inst getName]]} {
-      dict set buffers [$inst getName] 1
-      placement_buffers_after [$inst findITerm Y] buffers
-    }
-  }
-}
-
 # Placement's own buffers off both buses
-# In v15 placement had put a BUFx3 behind u_part0's response inside the first merge link, which then
-# passed for a link of its own and took the place of the repeater.
+# Note that remove_buffers reported 18,119 buffers removed in release run 1, where 2,035 were named here, so it
+# took out more than these. Repair after placement buffers the design again.
 set buffers {}
 for {set bit 0} {$bit < $bits} {incr bit} {
   for {set part 0} {$part < 4} {incr part} {
     placement_buffers [part_pin u_part$part "wr_data\[$bit\]"] buffers
-    placement_buffers_after [part_pin u_part$part "rsp_data\[$bit\]"] buffers
+    placement_buffers [part_pin u_part$part "rsp_data\[$bit\]"] buffers
   }
 }
 if {[dict size $buffers]} {
   remove_buffers {*}[dict keys $buffers]
 }
-puts "buses: [dict size $buffers] placement buffers removed from the write and response buses"
+puts "buses: [dict size $buffers] placement buffers named on the write and response buses"
 
 # Write broadcast
 # Rows counted down from the strip's north edge: the merge chain takes the first TOP_BUS_MERGE_ROWS, the
@@ -238,27 +225,51 @@ for {set bit 0} {$bit < $bits} {incr bit} {
       incr merge_registers
       continue
     }
+    # In v15 a placement buffer inside the first link's module was still there after remove_buffers and
+    # passed for a link of its own, so the walk goes through buffers to the gate.
+    set net [$pin getNet]
     set gate ""
-    foreach iterm [[$pin getNet] getITerms] {
-      if {[$iterm isInputSignal] && [string match "u_read_return.g_merge*" [[$iterm getInst] getName]]} {
-        set gate [$iterm getInst]
-        set gate_pin $iterm
+    set first_buffer ""
+    while {$gate eq ""} {
+      set next ""
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || ![string match "u_read_return.g_merge*" [$inst getName]]} {
+          continue
+        }
+        if {[string match BUF* [[$inst getMaster] getName]]} {
+          set next [$inst findITerm Y]
+          if {$first_buffer eq ""} {
+            set first_buffer $inst
+          }
+        } else {
+          set gate $inst
+          set gate_pin $iterm
+        }
+      }
+      if {$gate eq "" && $next eq ""} {
+        utl::error FLW 994 "buses: u_part$part/rsp_data\[$bit\] reaches no merge gate or register"
+      }
+      if {$gate eq ""} {
+        set net [$next getNet]
       }
     }
-    if {$gate eq ""} {
-      utl::error FLW 994 "buses: u_part$part/rsp_data\[$bit\] reaches no merge gate or register"
-    }
-    dict set feeds $part [list $gate $gate_pin $x]
+    dict set feeds $part [list $gate $gate_pin $x $first_buffer]
     dict set last_part [$gate getName] $part
   }
   dict for {part feed} $feeds {
-    lassign $feed gate gate_pin x
+    lassign $feed gate gate_pin x first_buffer
     if {$part != [dict get $last_part [$gate getName]]} {
-      insert_buffer -net [get_nets -of_objects [get_pins "u_part$part/rsp_data\[$bit\]"]] \
-        -load_pins [get_pins "[$gate getName]/[[$gate_pin getMTerm] getName]"] \
-        -buffer_cell $repeater_cell -location [list $x $y] \
-        -buffer_name merge_repeater_${part}_$bit -net_name merge_repeater_${part}_$bit
-      inserted_buffer $gate_pin merge_repeater_${part}_$bit
+      if {$first_buffer ne ""} {
+        $first_buffer swapMaster [[ord::get_db] findMaster $repeater_cell]
+        move_inst $first_buffer $x $y
+      } else {
+        insert_buffer -net [get_nets -of_objects [get_pins "u_part$part/rsp_data\[$bit\]"]] \
+          -load_pins [get_pins "[$gate getName]/[[$gate_pin getMTerm] getName]"] \
+          -buffer_cell $repeater_cell -location [list $x $y] \
+          -buffer_name merge_repeater_${part}_$bit -net_name merge_repeater_${part}_$bit
+        inserted_buffer $gate_pin merge_repeater_${part}_$bit
+      }
       incr repeaters
       continue
     }
