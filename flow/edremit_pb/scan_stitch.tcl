@@ -232,8 +232,8 @@ foreach chain $chains {
 # supply pins of the port buffers
 global_connect
 
-# Timing repair would remove the input buffers as needless, and global_connect skips a cell that it may not
-# touch, so they are held only now.
+# Timing repair would remove the input buffers as needless, so the port's net is held. Holding the buffer
+# itself kept global_connect off its supply pins, and hold repair then stopped at the port (RSZ-3009).
 foreach buffer $::scan_input_buffers {
-  $buffer setDoNotTouch 1
+  [[$buffer findITerm A] getNet] setDoNotTouch 1
 }
