@@ -170,10 +170,11 @@ reading. Each was first shown on the design as it stood. Rows that did not hold,
      - The register at the middle of its pins (v13 to v13c) put three wires a bit over the strip's middle column,
        since its data comes from the ingress at the west end, and global routing did not converge. The register
        now stays under ``u_part0``'s pin and the bit runs east as a chain with a repeater under ``u_part1`` and
-       ``u_part2`` (``buses.tcl``); global routing takes the critical nets first and by resistance.
+       ``u_part2`` (``buses.tcl``); global routing takes the critical nets first and by resistance. In release
+       run 1, 63 bits still had the INVx4 or INVx5 of synthesis driving hop 1, and since 69c76a4 that driver is
+       an INVx8.
      - runs/top-route-3.rst, runs/top-route-4.rst, runs/release-1.rst: at sign-off 67 pins over the slew limit
-       (v12: 815), worst 0.492 ns (1.671 ns) on hop 1 into ``u_part1``, which is one stage too long for a BUFx6f;
-       open
+       (v12: 815), worst 0.492 ns (1.671 ns) on hop 1 into ``u_part1``; runs/top-route-5.rst (v15: 1 pin over after global routing, against 43)
    * - C2
      - ``u_part0``'s output buffer and each merge OR2x2 drive a whole 89 um hop of 31 to 37 fF, which the flow
        estimated at about half that, so the chain reaches the return buffer 178 ps late.
@@ -214,8 +215,9 @@ reading. Each was first shown on the design as it stood. Rows that did not hold,
      - Scan-shift hold in the queue manager, -15.4 ps at FF, where a chain link crosses leaves 90 ps apart.
      - minor
      - Not examined beyond the freed HB cells (C4). In release run 1 the shift hold misses are gone at FF; one
-       remains at SS (``scan_in[39]``, -3.7 ps), a port with no input buffer.
-     - runs/release-1.rst, signoff/pending
+       remains at SS (``scan_in[39]``, -3.7 ps), a port with no input buffer. Since 69c76a4 every top scan
+       input that reaches its chain unbuffered gets a buffer at its port, with the port's net held.
+     - runs/release-1.rst, runs/top-route-5.rst (v15)
    * - C8
      - Gate-level run from seed 3: the partition's ``rst_n_q`` starts at 0 and the top's ``retime[1]`` at 1, so
        the read-and-write assertion is armed at the second edge while the requests come from top flops that no
@@ -256,10 +258,11 @@ reading. Each was first shown on the design as it stood. Rows that did not hold,
        y = 40 to 60 um), where the APB register file's counters, its gated clock and ``pclk`` meet broadcast and
        merge nets. The cells there fill 44% of the area, less than the 52% of a box at x = 140 to 180 um that routes clean.
      - serious
-     - Not fixed. The detailed route is capped at 16 iterations, since each one after the eleventh took five
-       minutes for one to four violations. A repair stage that reroutes the nets around them
-       (``drc_repair.tcl``) went over the whole die and was stopped.
-     - runs/release-1.rst; signoff routing, drc, lvs
+     - The detailed route is capped at 16 iterations, since each one after the eleventh took five minutes for
+       one to four violations. A repair stage that reroutes the nets around them (``drc_repair.tcl``) went over
+       the whole die and was stopped. v15 capped the placer's density at 40% over the APB area
+       (``density.tcl``), and the APB cluster moved west instead of spreading.
+     - runs/release-1.rst, runs/top-route-5.rst (v15: the APB cluster moved west, and the detailed route ended with more violations than release run 1); signoff routing, drc, lvs
    * - C14
      - ``clkbuf_leaf_101_clk_regs`` (one BUFx24) drives the read and write clocks of two register files
        (``u_free_list2`` and link table 3) and 30 flops, since ``post_cts.tcl`` hangs each register file on its
@@ -267,8 +270,9 @@ reading. Each was first shown on the design as it stood. Rows that did not hold,
        buffer. 21 of the top's 50 hold misses at FF are register file inputs, the worst on link table 0, which
        hangs on another leaf.
      - moderate
-     - Not fixed.
-     - runs/release-1.rst; signoff clocks, ir
+     - Each register file gets a BUFx12f of its own beside its clock pins, fed from the input of the nearest
+       leaf's buffer (``post_cts.tcl``, ``CTS_DETACHED_DRIVER``).
+     - runs/release-1.rst, runs/top-route-5.rst (v15); signoff clocks, ir
    * - C15
      - The partition's records from p5 on put all of its 56 setup and 50 hold misses on ``wr_data``, from the
        worst path. Sign-off's endpoint table gives ``wr_data`` 22 and 21 of them; the decoder's ``plan_q`` and

@@ -22,7 +22,13 @@ Its partition is identical to p5 (07a6d6b), and its top to v14b through global r
 no release tag was set, because neither level passes. The partition's RTL is frozen at 07a6d6b (one later change, at
 1a20d6f, is to simulation-only check code). The top's read return has since taken one register stage in its response
 merge, because release run 1 missed setup by 65.6 ps on the merge chain (design review C2 and M1 to M6), so the read
-latency is now 12 cycles and release run 1's top figures are from before that change. The bench figures come from `signoff run --only
+latency is now 12 cycles and release run 1's top figures are from before that change.
+
+Run v15 (runs/top-route-5.rst) took the top at 69c76a4 from synthesis through detailed routing on release run 1's
+partition, with the merge register stage, a clock driver of its own for each register file, an INVx8 on broadcast
+hop 1, port buffers on the top's scan inputs and a density cap over the APB area. After global routing it had one
+pin over the slew limit (release run 1: 43) and setup -23.5 ps on the read port's `rd_ready` enable (release run 1:
+-20.7 ps on the merge chain). Its detailed route was at 143 violations after 15 of its 16 iterations (release run 1: 57), and its sign-off figures follow in runs/top-route-5.rst. The bench figures come from `signoff run --only
 lock,design,bench,coverage,mutants` and pass on every commit in CI.
 
 | Target | Specification | Measured | Run |
