@@ -92,4 +92,4 @@ than release run 1 and comes down more slowly (violations at the end of each ite
 
     v15 (cont.): 12: 288   13: 216   14: 143
 
-DRT_END
+The last iteration, the final report, the GDS and sign-off were still running when this section was written.
