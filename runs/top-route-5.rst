@@ -90,6 +90,11 @@ than release run 1 and comes down more slowly (violations at the end of each ite
     release 1:  0: 41493   1: 13542   2: 11573   3: 2392   4: 1288   5: 780    6: 516    7: 374
                 8: 261     9: 218    10: 82     11: 66  ... 15: 54
 
-    v15 (cont.): 12: 288   13: 216   14: 143
+    v15 (cont.): 12: 288   13: 216   14: 143   15: 127, then 121 at 10:13 UTC in the closing pass
 
-The last iteration, the final report, the GDS and sign-off were still running when this section was written.
+The route was stopped in its closing pass with the session, so v15 has no final report, no GDS and no sign-off.
+What it shows: the density cap moved the APB cluster instead of spreading it, and the route converged more slowly
+than release run 1's (127 violations against 57 after sixteen iterations), so the cap is not a fix for C13 and
+should be taken out or redesigned before the next full run. Where the remaining violations lie was not read. The
+merge stage, the register files' clock drivers, the hop-1 driver and the scan input buffers are judged here only at
+global routing; their sign-off figures need the next routed run.

@@ -28,7 +28,7 @@ Run v15 (runs/top-route-5.rst) took the top at 69c76a4 from synthesis through de
 partition, with the merge register stage, a clock driver of its own for each register file, an INVx8 on broadcast
 hop 1, port buffers on the top's scan inputs and a density cap over the APB area. After global routing it had one
 pin over the slew limit (release run 1: 43) and setup -23.5 ps on the read port's `rd_ready` enable (release run 1:
--20.7 ps on the merge chain). Its detailed route was at 143 violations after 15 of its 16 iterations (release run 1: 57), and its sign-off figures follow in runs/top-route-5.rst. The bench figures come from `signoff run --only
+-20.7 ps on the merge chain). Its detailed route stood at 127 violations after its sixteenth iteration (release run 1: 57) and was still in its last pass when the run was stopped, so v15 has no GDS and no sign-off figures. The routing, drc and lvs failures are therefore not answered, and every top figure in the table below is still release run 1's. The bench figures come from `signoff run --only
 lock,design,bench,coverage,mutants` and pass on every commit in CI.
 
 | Target | Specification | Measured | Run |
