@@ -94,7 +94,7 @@ than release run 1 and comes down more slowly (violations at the end of each ite
 
 The route was stopped in its closing pass with the session, so v15 has no final report, no GDS and no sign-off.
 What it shows: the density cap moved the APB cluster instead of spreading it, and the route converged more slowly
-than release run 1's (127 violations against 57 after sixteen iterations), so the cap is not a fix for C13 and
-should be taken out or redesigned before the next full run. Where the remaining violations lie was not read. The
+than release run 1's (127 violations against 57 after sixteen iterations), so the cap is not a fix for C13, and
+the flow no longer uses it (config.mk keeps density.tcl for another region). Where the remaining violations lie was not read. The
 merge stage, the register files' clock drivers, the hop-1 driver and the scan input buffers are judged here only at
 global routing; their sign-off figures need the next routed run.

@@ -119,10 +119,8 @@ export DETAILED_ROUTE_END_ITERATION = 16
 # placer spreads by density alone and global routing judges the congestion.
 export PLACE_DENSITY = 0.55
 export GPL_ROUTABILITY_DRIVEN = 0
-# The APB area placed at no more than 40% (density.tcl), where release run 1's detailed route failed
-export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW)/density.tcl
-export TOP_SPREAD_REGION = 205 35 245 65
-export TOP_SPREAD_DENSITY = 40
+# density.tcl caps the placer's density over a region. Over the APB area (205 35 245 65 at 40%) it moved the
+# cluster west in v15, and that run's detailed route converged more slowly, so it is not used.
 # Write broadcast and merge chain placed and buffered by script (buses.tcl), then the scan chains
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/buses.tcl
 export TOP_BUS_REPEATER = BUFx6f_ASAP7_75t_L
