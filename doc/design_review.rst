@@ -174,7 +174,7 @@ reading. Each was first shown on the design as it stood. Rows that did not hold,
        run 1, 63 bits still had the INVx4 or INVx5 of synthesis driving hop 1, and since 69c76a4 that driver is
        an INVx8.
      - runs/top-route-3.rst, runs/top-route-4.rst, runs/release-1.rst: at sign-off 67 pins over the slew limit
-       (v12: 815), worst 0.492 ns (1.671 ns) on hop 1 into ``u_part1``; runs/top-route-5.rst (v15: 1 pin over after global routing, against 43)
+       (v12: 815), worst 0.492 ns (1.671 ns) on hop 1 into ``u_part1``; runs/top-route-5.rst (v15: 1 pin over after global routing, against 43); runs/top-route-6.rst (v16: none over after global routing)
    * - C2
      - ``u_part0``'s output buffer and each merge OR2x2 drive a whole 89 um hop of 31 to 37 fF, which the flow
        estimated at about half that, so the chain reaches the return buffer 178 ps late.
@@ -183,7 +183,8 @@ reading. Each was first shown on the design as it stood. Rows that did not hold,
        In v14 the router detoured the hops (455 ps edges); with timing-driven global routing (v14b) the worst
        path after global routing is a merge path at -20.7 ps, and sign-off read -65.6 ps on it in release run 1.
        The merge then took the read latency's spare cycle as a register stage at eight lanes (rows M1 to M6).
-     - runs/top-route-4.rst, runs/release-1.rst: setup -65.6 ps at sign-off on this path (v12: -178.0 ps)
+     - runs/top-route-4.rst, runs/release-1.rst: setup -65.6 ps at sign-off on this path (v12: -178.0 ps);
+       runs/top-route-6.rst (v16, with the stage: setup +1.0 ps after global routing, not yet signed off)
    * - C3
      - The top's tree, estimated at 51 ohm/um, was padded to 653 ps, but sign-off read the top's registers at
        558.6 ps and the partitions' port registers at 607 to 624 ps.
@@ -196,7 +197,8 @@ reading. Each was first shown on the design as it stood. Rows that did not hold,
      - HB delay cells freed at the top (the tree's step inserted 2,767 hold buffers in v13 and 1,764 in v14b). In
        the partition the freed cells were also used by synthesis as plain buffers (p6), so the partition frees
        them in its ECO session only. At the top synthesis may still use them as buffers, which is not checked.
-     - runs/top-route-3.rst, runs/top-route-4.rst, runs/part-route-5.rst, runs/part-eco-2.rst
+     - runs/top-route-3.rst, runs/top-route-4.rst, runs/part-route-5.rst, runs/part-eco-2.rst; runs/top-route-6.rst
+       (v16: 1,399 and 197 hold buffers)
    * - C5
      - The strip holds two rows of VDD bumps and one of VSS, and the register files draw 66 of the strip's
        107 mW on one strap pair each, so VSS drops 8.68% against the top's 2.5% share.
@@ -262,7 +264,7 @@ reading. Each was first shown on the design as it stood. Rows that did not hold,
        one to four violations. A repair stage that reroutes the nets around them (``drc_repair.tcl``) went over
        the whole die and was stopped. v15 capped the placer's density at 40% over the APB area
        (``density.tcl``), and the APB cluster moved west instead of spreading.
-     - runs/release-1.rst, runs/top-route-5.rst (v15: the APB cluster moved west, and the detailed route stood at 127 violations after sixteen iterations, against 57; not fixed); signoff routing, drc, lvs
+     - runs/release-1.rst, runs/top-route-5.rst (v15: the APB cluster moved west, and the detailed route ended at 111 violations after sixteen iterations, 99 of them around the moved cluster, against 54; not fixed); runs/top-route-6.rst (v16, without the cap: the cluster back at release run 1's place, detailed route not finished); signoff routing, drc, lvs
    * - C14
      - ``clkbuf_leaf_101_clk_regs`` (one BUFx24) drives the read and write clocks of two register files
        (``u_free_list2`` and link table 3) and 30 flops, since ``post_cts.tcl`` hangs each register file on its
@@ -313,8 +315,9 @@ work by a reviewer who had only the two documents. The rows below are its findin
      - The plan's size figures (117,459 cells, 2% under 120,000) come from before the stage, which adds 1,577 flops
        and their inverters, about 121,000 in all.
      - minor
-     - The size is counted again from the next synthesis of the top.
-     - next top run
+     - Counted again from the top's synthesis in run v16: 55,156 cells, 121,632 in all (1.4% over 120,000), in
+       doc/plan.rst. The size by unit was not made again.
+     - runs/top-route-6.rst (v16, synth_stat.txt)
    * - M4
      - The size note counts six flags beside the merge registers, where the text names two a group.
      - minor

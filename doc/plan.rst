@@ -394,7 +394,7 @@ Size
 ====
 
 The statement of work estimates about 26,000 cells for each partition and 16,000 for the top's own logic, about
-120,000 in all. After synthesis the block needs 117,459 standard cells, 2% under that total, but the levels split
+120,000 in all. After synthesis the block needs 121,632 standard cells, 1.4% over that total, but the levels split
 it differently. A partition is 36% under its estimate, and the top is more than three times over. These are now the
 planned sizes. The design is neither padded nor cut, so each figure is what the function needs.
 
@@ -415,16 +415,18 @@ planned sizes. The design is neither padded nor cut, so each figure is what the 
    * - top's own logic (``edremit_pb``)
      - 1
      - 16,000
-     - 50,983
-     - 50,983
+     - 55,156
+     - 55,156
    * - block
      -
      - 120,000 in all
      -
-     - 117,459
+     - 121,632
 
 The counts are the flow's own, from the synthesized netlists of run p5 (partition, 07a6d6b, ``RECON_LANES`` 8) and
-run v12 (top, 84df570). Placement and repair add buffers at both levels, so the routed counts are higher (25,330
+run v16 (top, a1c841c). Before the read return's merge register stage the top synthesized to 50,983 cells (run v12,
+84df570) and the block to 117,459; the stage's 1,577 flops, their gates and the three kept merge modules make the
+difference. The size by unit below is still v12's. Placement and repair add buffers at both levels, so the routed counts are higher (25,330
 cells in the partition of run p5, 69,111 in the top's own logic of v12).
 
 Size by unit
@@ -647,7 +649,7 @@ netlist routed globally without overflow after 8 of the 30 extra rounds (run v12
 
 The channels between partitions are 5 um, against a limit of 10 um. With partitions about 90 um wide the block is
 about 4 x 90 + 3 x 5 = 375 um wide plus its edge margins, and 80 + 235 = 315 um tall. The strip's macros take 6 x 8.36 x 28.0 + 4 x 8.36 x 33.6 = 1,404 + 1,124 = 2,528 um2. The top's own logic
-synthesizes to 50,983 cells (run v12), more than three times the estimate of 16,000, mainly because the return
+synthesizes to 55,156 cells (run v16; 50,983 in v12 before the merge register stage), more than three times the estimate of 16,000, mainly because the return
 buffer, the per-queue tables and the write data stages are in flops (see Size).
 
 Pins

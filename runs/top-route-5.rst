@@ -90,11 +90,21 @@ than release run 1 and comes down more slowly (violations at the end of each ite
     release 1:  0: 41493   1: 13542   2: 11573   3: 2392   4: 1288   5: 780    6: 516    7: 374
                 8: 261     9: 218    10: 82     11: 66  ... 15: 54
 
-    v15 (cont.): 12: 288   13: 216   14: 143   15: 127, then 121 at 10:13 UTC in the closing pass
+    v15 (cont.): 12: 288   13: 216   14: 143   15: 127   16: 111
 
-The route was stopped in its closing pass with the session, so v15 has no final report, no GDS and no sign-off.
+The route was not stopped with the session as intended: it finished its sixteenth iteration at 111 violations and
+wrote its database at 10:19 UTC, and ORFS's final stage then stopped in its report, so v15 still has no GDS and no
+sign-off. Of the 111 violations (``5_route_drc.rpt`` of v15, counted by 10 um square), 81 lie at x = 200 to 210 um,
+y = 60 to 70 um and 18 just north of it, 8 at x = 190 to 200 um and 3 elsewhere: the place where the cap had moved
+the APB cluster, beside the merge registers under ``u_part2``. 40 of the nets named in them are
+``u_apb_regs.bundle`` bits, 17 merge link nets and 11 broadcast nets.
+
+In a box there (x = 195 to 215 um, y = 60 to 80 um) the cells, fillers left out, cover 54% of the area with 19.4
+pins per um2; in release run 1's hotspot they cover 56% with 17.1 pins per um2, and in a box at x = 140 to 180 um,
+y = 40 to 80 um that routes clean 51% with 21.2 (v15: 50% and 19.6). So neither cell nor pin density alone sets the
+APB area apart; what does was not found.
 What it shows: the density cap moved the APB cluster instead of spreading it, and the route converged more slowly
 than release run 1's (127 violations against 57 after sixteen iterations), so the cap is not a fix for C13, and
-the flow no longer uses it (config.mk keeps density.tcl for another region). Where the remaining violations lie was not read. The
+the flow no longer uses it (config.mk keeps density.tcl for another region). The
 merge stage, the register files' clock drivers, the hop-1 driver and the scan input buffers are judged here only at
 global routing; their sign-off figures need the next routed run.

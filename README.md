@@ -28,7 +28,12 @@ Run v15 (runs/top-route-5.rst) took the top at 69c76a4 from synthesis through de
 partition, with the merge register stage, a clock driver of its own for each register file, an INVx8 on broadcast
 hop 1, port buffers on the top's scan inputs and a density cap over the APB area. After global routing it had one
 pin over the slew limit (release run 1: 43) and setup -23.5 ps on the read port's `rd_ready` enable (release run 1:
--20.7 ps on the merge chain). Its detailed route stood at 127 violations after its sixteenth iteration (release run 1: 57) and was still in its last pass when the run was stopped, so v15 has no GDS and no sign-off figures. The routing, drc and lvs failures are therefore not answered, and every top figure in the table below is still release run 1's. The bench figures come from `signoff run --only
+-20.7 ps on the merge chain). Its detailed route ended its sixteenth iteration at 111 violations (release run 1: 54), 99 of them around the APB
+cluster that the cap had moved beside the merge registers under `u_part2`, and the final stage did not finish, so
+v15 has no GDS and no sign-off figures. Run v16 (runs/top-route-6.rst) is v15's flow without the cap, at a1c841c:
+after global routing it has setup +1.0 ps and hold +5.2 ps in the flow's estimate, no pin over the slew limit, no
+overflow, and 1,399 + 197 hold buffers (release run 1: 1,764 + 1). Its detailed route did not finish within the
+session, so it has no sign-off figures either. The routing, drc and lvs failures are therefore not answered, and every top figure in the table below is still release run 1's. The bench figures come from `signoff run --only
 lock,design,bench,coverage,mutants` and pass on every commit in CI.
 
 | Target | Specification | Measured | Run |
