@@ -67,6 +67,31 @@ and the squares around them at 60% to 80%, one at 94% (x = 255 um, y = 55 um). I
 route left 42 of its 54 violations at x = 220 to 240 um, y = 40 to 60 um. The same outcome is expected here, since
 nothing in v16 changes the APB area.
 
+What sets the APB area apart (C13)
+----------------------------------
+
+These figures come from scratch sessions on the databases of v15, v16 and release run 1; none of them changed the
+flow.
+
+* The cells at the detailed router's markers (an instance whose box meets a marker, fillers and taps left out): in
+  v15, OA211x2 28, AO32x1 26, OR3x1 14, SDFHx1 13 of 111 markers; in release run 1, AND2x2 18, SDFHx1 18, BUFx24 11
+  of 54. No cell type is common to both, and the top holds 4,826 OA211x2 that route clean elsewhere.
+* The nets named in the markers: v15, 40 ``u_apb_regs.bundle`` bits, 17 merge link nets, 11 broadcast nets, 14
+  supply; release run 1, 9 ``u_apb_regs.error_count`` bits, 15 supply, 4 broadcast and the gated ``pclk`` and
+  ``count_gclk`` trees.
+* Cell area added after detailed placement (v16, ``3_5_place_dp.odb`` against ``5_1_grt.odb``, fillers and decaps
+  left out) in 55 x 30 um boxes: the APB box (x = 205 to 260 um, y = 45 to 75 um) goes from 885 to 972 um2, with 89
+  clock buffers (38.9 um2), 50 dummy loads and 180 hold buffers; the box under ``u_part3`` (x = 265 to 320 um) goes
+  from 932 to 1,014 um2 with 84 clock buffers, 58 dummy loads and 152 hold buffers, and routed clean in release
+  run 1. At detailed placement the APB area's 5 um squares are at 53% to 69%; the peaks of 74% to 94% come later,
+  from the tree step and repair.
+* Padding the legaliser around the APB logic (4,320 cells in the input cones of ``u_apb_regs`` cells, 1 or 2 sites
+  on either side, on v16's ``3_4_place_resized.odb``) moved cells by 0.2 um on average and left the 5 um squares
+  within a few points of the unpadded placement, since they had room already. It is not in the flow.
+
+So neither the cell types, nor the density at 20 um or 5 um, nor the clock and hold cells added after placement
+set the APB area apart from areas that route clean. The cause of C13 was not found in this session.
+
 Detailed route
 --------------
 
