@@ -89,8 +89,15 @@ flow.
   on either side, on v16's ``3_4_place_resized.odb``) moved cells by 0.2 um on average and left the 5 um squares
   within a few points of the unpadded placement, since they had room already. It is not in the flow.
 
+* Global routing's demand, as the area of v16's route guides inside each box (um2 of guide over the box's 1,650
+  um2, summed over nets): M2 16,334 / 13,981 / 16,048, M3 13,967 / 15,102 / 12,649, M4 17,591 / 13,997 / 15,791,
+  M5 8,993 / 6,681 / 5,984, M6 11,153 / 9,790 / 10,453, and 79,052 / 69,226 / 69,683 over M1 to M7, for the APB box, the
+  box under ``u_part3`` and the box at x = 140 to 195 um (all y = 45 to 75 um). The APB box asks 13% to 14% more than either, most of it on M4
+  and M5.
+
 So neither the cell types, nor the density at 20 um or 5 um, nor the clock and hold cells added after placement
-set the APB area apart from areas that route clean. The cause of C13 was not found in this session.
+set the APB area apart from areas that route clean; its routing demand is 13% higher, mainly on M4 and M5. The
+cause of C13 was not found in this session, and the demand is the lead that is left.
 
 Detailed route
 --------------
