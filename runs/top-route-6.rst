@@ -95,9 +95,15 @@ flow.
   box under ``u_part3`` and the box at x = 140 to 195 um (all y = 45 to 75 um). The APB box asks 13% to 14% more than either, most of it on M4
   and M5.
 
+* On M4 and M5 alone, split by net: in the APB box 13,626 um2 of guide belong to nets with no name from the RTL
+  (synthesized logic), against 9,458 and 8,699 in the other two boxes; broadcast nets (5,644 / 5,455 / 3,908) and merge
+  nets (4,167 / 3,041 / 6,472) are alike, and nets spanning more than 80 um across or 60 um up take 4,021 um2 in
+  the APB box against 3,506 and 6,124. The extra demand is the APB area's own logic, not traffic through it.
+
 So neither the cell types, nor the density at 20 um or 5 um, nor the clock and hold cells added after placement
-set the APB area apart from areas that route clean; its routing demand is 13% higher, mainly on M4 and M5. The
-cause of C13 was not found in this session, and the demand is the lead that is left.
+set the APB area apart from areas that route clean; its routing demand is 13% higher, mainly on M4 and M5, and
+comes from the APB logic's own nets. Why those nets ask for more wire than other logic of the same density was not
+found in this session; it is the lead that is left for C13.
 
 Detailed route
 --------------
