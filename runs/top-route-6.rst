@@ -103,7 +103,20 @@ flow.
 So neither the cell types, nor the density at 20 um or 5 um, nor the clock and hold cells added after placement
 set the APB area apart from areas that route clean; its routing demand is 13% higher, mainly on M4 and M5, and
 comes from the APB logic's own nets. Why those nets ask for more wire than other logic of the same density was not
-found in this session; it is the lead that is left for C13.
+found in this session.
+
+Where the detailed route's violations gather points further. After five iterations (``5_route_drc.rpt-5.rpt``)
+v16 has 2,048, of which 753 lie at x = 200 to 220 um, y = 60 to 80 um (238 and 236 in the two 5 um squares at
+x = 215 um, y = 65 and 70 um) and 270 at x = 220 to 240 um, y = 60 to 80 um. v15 had 786 of its 1,875 in the same
+20 um square, release run 1 only 133 of 780 there (its worst squares were x = 240 and 220 um at y = 60 and 40 um).
+The nets named there in v16 are the merge stage's (146 link nets, 35 chain nets, 30 final merge nets, 20 group
+registers), 129 ``u_apb_regs.bundle`` bits and 45 broadcast nets. At global route the APB cells named in the RTL
+have their median at x = 220 um, y = 63 um (5% to 95%: x = 189 to 247 um, y = 48 to 72 um), and the merge stage's
+cells under ``u_part2`` occupy y = 69 to 79 um (``g_group[0]`` registers, x = 193 to 265 um) and y = 52 to 79 um
+(``g_link[2]`` gates, x = 113 to 260 um). The APB pins are at the die's south edge at x = 260 to 293 um. So since
+the merge register stage (v15 on), the APB cluster and the densest part of the merge band meet under ``u_part2``,
+and that is where both v15 and v16 fail to converge. Keeping the APB logic out of the merge band (for instance
+a placement region for it south of y = 55 um, nearer its pins) is the fix this points to; it was not tried.
 
 Detailed route
 --------------
