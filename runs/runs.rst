@@ -375,12 +375,22 @@ after synthesis, macros aside. A dash means the run did not reach the stage that
    * - top-route-6 v16
      - a1c841c, on release run 1's partition
      - edremit_pb
-     - global route; detailed route not finished
+     - global route; detailed route stopped after 5 iterations
      - +1.0 (after global route)
      - 0 (after global route)
      - +5.2 (after global route)
      - 0 after 6 extra rounds
-     - see the record
+     - 2,048 after 5 iterations
+     - \-
+   * - top-route-6 v17
+     - trial of apb_region.tcl on v16
+     - edremit_pb
+     - stopped in global placement (FLW-0994 in buses.tcl)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
      - \-
 
 Records of the runs above: `part-synth.rst <part-synth.rst>`_, `part-place-1.rst <part-place-1.rst>`_,

@@ -121,10 +121,28 @@ a placement region for it south of y = 55 um, nearer its pins) is the fix this p
 Detailed route
 --------------
 
-The detailed route runs at 12 threads from 13:59 UTC with the 16-iteration cap. Violations at the end of each
-iteration, as read when this record was written::
+The detailed route ran at 12 threads from 13:59 UTC with the 16-iteration cap. Violations at the end of each
+iteration::
 
-    v16:        0: 46603   1: 16348
+    v16:        0: 46603   1: 16348   2: 16133   3: 4917   4: 3052   5: 2048
+    v15:        0: 45965   1: 15767   2: 14916   3: 4242   4: 2662   5: 1875
+    release 1:  0: 41493   1: 13542   2: 11573   3: 2392   4: 1288   5: 780
 
-It will not finish within this session: sixteen iterations took 3 h 11 min for v15 at 14 threads. v16 therefore has
-no final report, GDS or sign-off, and its changes are judged at global routing only.
+It tracked v15, not release run 1, and could not have finished within the session (sixteen iterations took 3 h
+11 min for v15 at 14 threads), so it was stopped at 15:25 UTC in its sixth iteration to free the cores for the trial
+below. v16 has no final report, GDS or sign-off, and its changes are judged at global routing only. Its
+``5_1_grt.odb`` is the start for a detailed route of the same flow.
+
+Trial v17: a placement region for the APB logic
+-----------------------------------------------
+
+``apb_region.tcl`` (committed, not used by the flow) puts the APB logic in a region of its own at x = 230 to 300
+um, y = 32 to 62 um, south of the merge band and nearer the APB pins: the cells named under ``u_apb_regs`` and the
+unnamed logic and buffers that feed only them, at most eight cells deep (4,403 cells, 669 um2, in 2,100 um2).
+v17 ran from v16's pin placement at 14 threads. Global placement took the group as a region of its own
+(``GPL-0014 Region name: apb_group``), and then ``buses.tcl`` stopped with FLW-0994: a response bit of ``u_part3``
+(``rsp_data[65]`` in the first start, ``rsp_data[88]`` in the second) reached neither a merge gate nor a merge
+register. Before global placement that bit's net has only the merge register and the partition pin on it, so
+something in global placement with a region changes the net; what it is was not traced, since the stage writes no
+database when its hook fails. The first start also took in logic shared with the response bus; the second keeps
+only logic that feeds the APB cells alone and stopped in the same way.

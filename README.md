@@ -32,8 +32,9 @@ pin over the slew limit (release run 1: 43) and setup -23.5 ps on the read port'
 cluster that the cap had moved beside the merge registers under `u_part2`, and the final stage did not finish, so
 v15 has no GDS and no sign-off figures. Run v16 (runs/top-route-6.rst) is v15's flow without the cap, at a1c841c:
 after global routing it has setup +1.0 ps and hold +5.2 ps in the flow's estimate, no pin over the slew limit, no
-overflow, and 1,399 + 197 hold buffers (release run 1: 1,764 + 1). Its detailed route did not finish within the
-session, so it has no sign-off figures either. The routing, drc and lvs failures are therefore not answered, and every top figure in the table below is still release run 1's. The bench figures come from `signoff run --only
+overflow, and 1,399 + 197 hold buffers (release run 1: 1,764 + 1). Its detailed route tracked v15's and was stopped after five
+iterations at 2,048 violations, half of them where the APB cluster meets the merge stage under `u_part2`, so it has
+no sign-off figures either. The routing, drc and lvs failures are therefore not answered, and every top figure in the table below is still release run 1's. The bench figures come from `signoff run --only
 lock,design,bench,coverage,mutants` and pass on every commit in CI.
 
 | Target | Specification | Measured | Run |
