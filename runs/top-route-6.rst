@@ -142,7 +142,17 @@ unnamed logic and buffers that feed only them, at most eight cells deep (4,403 c
 v17 ran from v16's pin placement at 14 threads. Global placement took the group as a region of its own
 (``GPL-0014 Region name: apb_group``), and then ``buses.tcl`` stopped with FLW-0994: a response bit of ``u_part3``
 (``rsp_data[65]`` in the first start, ``rsp_data[88]`` in the second) reached neither a merge gate nor a merge
-register. Before global placement that bit's net has only the merge register and the partition pin on it, so
-something in global placement with a region changes the net; what it is was not traced, since the stage writes no
-database when its hook fails. The first start also took in logic shared with the response bus; the second keeps
-only logic that feeds the APB cells alone and stopped in the same way.
+register. Before global placement that bit's net has only the merge register and the partition pin on it. A third start,
+with a line in ``buses.tcl`` (v17's own copy) that lists the net's pins before the error, showed a placement buffer
+between them: ``place20734`` (BUFx3) drives the bit from ``u_part3/rsp_data[88]``, and it was not among the
+buffers that ``buses.tcl`` names and removes. ``buses.tcl`` looks for ``u_part3``'s merge register on the pin's own
+net only, and its walk passes only buffers named under the merge stage, so the bit ends there. ``buses.tcl`` now passes over
+such a buffer (a single buffer load outside the merge stage) before it looks for the register or walks the chain.
+With that, a fourth start went through ``buses.tcl`` with 1,024 merge gates, 1,024 merge registers and 512
+repeaters; v16 had placed only 1,017 merge registers, so seven bits there had the same leftover buffer and kept
+their register where the placer put it. Why remove_buffers leaves these buffers was not traced. The first start
+also took in logic shared with the response bus; the later ones keep only logic that feeds the APB cells alone.
+
+After global placement of that fourth start the APB cells named in the RTL sit at x = 232 to 274 um, y = 34 to
+61 um (median x = 252 um, y = 47 um), inside their region, and the merge band under ``u_part2`` (``g_group[0]`` at
+y = 69 to 79 um) holds no APB cells; the 5 um squares between x = 210 and 300 um, y = 35 to 70 um are at 33% to 69%.

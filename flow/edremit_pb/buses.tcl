@@ -219,7 +219,27 @@ for {set bit 0} {$bit < $bits} {incr bit} {
   for {set part 0} {$part < 4} {incr part} {
     set pin [part_pin u_part$part "rsp_data\[$bit\]"]
     set x [lindex [iterm_xy $pin] 0]
-    set register [merge_register [$pin getNet]]
+    # A placement buffer outside the merge stage that remove_buffers left on the bit is passed over: in v17
+    # (APB placement region) place20734 stood between u_part3/rsp_data[88] and its merge register.
+    set bit_net [$pin getNet]
+    while {1} {
+      set loads {}
+      foreach iterm [$bit_net getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend loads $iterm
+        }
+      }
+      if {[llength $loads] != 1} {
+        break
+      }
+      set inst [[lindex $loads 0] getInst]
+      if {[string match "u_read_return.g_merge*" [$inst getName]] ||
+          ![string match BUF* [[$inst getMaster] getName]]} {
+        break
+      }
+      set bit_net [[$inst findITerm Y] getNet]
+    }
+    set register [merge_register $bit_net]
     if {[llength $register] == 1} {
       move_inst $register $x [expr {$y - $row_height}]
       incr merge_registers
@@ -227,7 +247,7 @@ for {set bit 0} {$bit < $bits} {incr bit} {
     }
     # In v15 a placement buffer inside the first link's module was still there after remove_buffers and
     # passed for a link of its own, so the walk goes through buffers to the gate.
-    set net [$pin getNet]
+    set net $bit_net
     set gate ""
     set first_buffer ""
     while {$gate eq ""} {
