@@ -264,7 +264,7 @@ reading. Each was first shown on the design as it stood. Rows that did not hold,
        one to four violations. A repair stage that reroutes the nets around them (``drc_repair.tcl``) went over
        the whole die and was stopped. v15 capped the placer's density at 40% over the APB area
        (``density.tcl``), and the APB cluster moved west instead of spreading.
-     - runs/release-1.rst, runs/top-route-5.rst (v15: the APB cluster moved west, and the detailed route ended at 111 violations after sixteen iterations, 99 of them around the moved cluster, against 54; not fixed); runs/top-route-6.rst (v16, without the cap: the cluster back at release run 1's place, detailed route not finished; cell types, density and the cells added after placement measured against clean areas; the violations gather where the APB cluster meets the merge stage's registers and gates under ``u_part2``; a placement region for the APB logic (apb_region.tcl) tried once in v17, which stopped in buses.tcl with FLW-0994, not traced); signoff routing, drc, lvs
+     - runs/release-1.rst, runs/top-route-5.rst (v15: the APB cluster moved west, and the detailed route ended at 111 violations after sixteen iterations, 99 of them around the moved cluster, against 54; not fixed); runs/top-route-6.rst (v16, without the cap: the cluster back at release run 1's place, detailed route not finished; cell types, density and the cells added after placement measured against clean areas; the violations gather where the APB cluster meets the merge stage's registers and gates under ``u_part2``; a placement region for the APB logic (apb_region.tcl) in the flow since v17, judged at detailed placement only); signoff routing, drc, lvs
    * - C14
      - ``clkbuf_leaf_101_clk_regs`` (one BUFx24) drives the read and write clocks of two register files
        (``u_free_list2`` and link table 3) and 30 flops, since ``post_cts.tcl`` hangs each register file on its

@@ -383,10 +383,10 @@ after synthesis, macros aside. A dash means the run did not reach the stage that
      - 2,048 after 5 iterations
      - \-
    * - top-route-6 v17
-     - trial of apb_region.tcl on v16
+     - apb_region.tcl and the buses.tcl fix, from v16's pin placement
      - edremit_pb
-     - stopped in global placement (FLW-0994 in buses.tcl)
-     - \-
+     - detailed placement (three earlier starts stopped in buses.tcl, FLW-0994)
+     - +37.6 (detailed placement)
      - \-
      - \-
      - \-

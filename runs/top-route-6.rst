@@ -136,7 +136,7 @@ below. v16 has no final report, GDS or sign-off, and its changes are judged at g
 Trial v17: a placement region for the APB logic
 -----------------------------------------------
 
-``apb_region.tcl`` (committed, not used by the flow) puts the APB logic in a region of its own at x = 230 to 300
+``apb_region.tcl`` puts the APB logic in a region of its own at x = 230 to 300
 um, y = 32 to 62 um, south of the merge band and nearer the APB pins: the cells named under ``u_apb_regs`` and the
 unnamed logic and buffers that feed only them, at most eight cells deep (4,403 cells, 669 um2, in 2,100 um2).
 v17 ran from v16's pin placement at 14 threads. Global placement took the group as a region of its own
@@ -156,3 +156,7 @@ also took in logic shared with the response bus; the later ones keep only logic 
 After global placement of that fourth start the APB cells named in the RTL sit at x = 232 to 274 um, y = 34 to
 61 um (median x = 252 um, y = 47 um), inside their region, and the merge band under ``u_part2`` (``g_group[0]`` at
 y = 69 to 79 um) holds no APB cells; the 5 um squares between x = 210 and 300 um, y = 35 to 70 um are at 33% to 69%.
+Detailed placement legalised it (average displacement 0.3 um, 20.8 um at most) with setup at +37.6 ps in the
+flow's estimate (v16: +46.8 ps). The flow now uses the region (``config.mk``), judged at placement only; v17 was
+stopped there at the end of the session, so the tree, global routing and the detailed route with the region are
+for the next run.

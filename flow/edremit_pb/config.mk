@@ -119,9 +119,12 @@ export DETAILED_ROUTE_END_ITERATION = 16
 # placer spreads by density alone and global routing judges the congestion.
 export PLACE_DENSITY = 0.55
 export GPL_ROUTABILITY_DRIVEN = 0
-# apb_region.tcl places the APB register file's logic in a region of its own, south of the merge band
-# (TOP_APB_REGION = 230 32 300 62, TOP_APB_DEPTH = 8). In its one trial (v17) global placement took the group as
-# a region of its own, but buses.tcl then stopped with FLW-0994 on a u_part3 response bit, so it is not used yet.
+# The APB register file's logic is placed in a region of its own, south of the merge band under u_part2, where
+# v15's and v16's detailed routes failed to converge (apb_region.tcl, runs/top-route-6.rst). Judged at placement
+# only (v17): the APB cells inside the region, the merge band free of them, setup +37.6 ps at detailed placement.
+export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW)/apb_region.tcl
+export TOP_APB_REGION = 230 32 300 62
+export TOP_APB_DEPTH = 8
 # density.tcl caps the placer's density over a region. Over the APB area (205 35 245 65 at 40%) it moved the
 # cluster west in v15, and that run's detailed route converged more slowly, so it is not used.
 # Write broadcast and merge chain placed and buffered by script (buses.tcl), then the scan chains

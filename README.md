@@ -34,7 +34,8 @@ v15 has no GDS and no sign-off figures. Run v16 (runs/top-route-6.rst) is v15's 
 after global routing it has setup +1.0 ps and hold +5.2 ps in the flow's estimate, no pin over the slew limit, no
 overflow, and 1,399 + 197 hold buffers (release run 1: 1,764 + 1). Its detailed route tracked v15's and was stopped after five
 iterations at 2,048 violations, half of them where the APB cluster meets the merge stage under `u_part2`, so it has
-no sign-off figures either. The routing, drc and lvs failures are therefore not answered, and every top figure in the table below is still release run 1's. The bench figures come from `signoff run --only
+no sign-off figures either. The flow now places the APB logic in a region of its own south of that band
+(`apb_region.tcl`), judged at detailed placement only (v17, same record). The routing, drc and lvs failures are therefore not answered, and every top figure in the table below is still release run 1's. The bench figures come from `signoff run --only
 lock,design,bench,coverage,mutants` and pass on every commit in CI.
 
 | Target | Specification | Measured | Run |
