@@ -263,7 +263,10 @@ reading. Each was first shown on the design as it stood. Rows that did not hold,
      - The detailed route is capped at 16 iterations, since each one after the eleventh took five minutes for
        one to four violations. A repair stage that reroutes the nets around them (``drc_repair.tcl``) went over
        the whole die and was stopped. v15 capped the placer's density at 40% over the APB area
-       (``density.tcl``), and the APB cluster moved west instead of spreading.
+       (``density.tcl``), and the APB cluster moved west instead of spreading. Since v15 the cluster also meets
+       the merge stage's registers under ``u_part2``; the APB logic now has a placement region of its own south of
+       that band (``apb_region.tcl``), and ``buses.tcl`` passes over leftover placement buffers on the response
+       bits.
      - runs/release-1.rst, runs/top-route-5.rst (v15: the APB cluster moved west, and the detailed route ended at 111 violations after sixteen iterations, 99 of them around the moved cluster, against 54; not fixed); runs/top-route-6.rst (v16, without the cap: the cluster back at release run 1's place, detailed route not finished; cell types, density and the cells added after placement measured against clean areas; the violations gather where the APB cluster meets the merge stage's registers and gates under ``u_part2``; a placement region for the APB logic (apb_region.tcl) in the flow since v17, judged at detailed placement only); signoff routing, drc, lvs
    * - C14
      - ``clkbuf_leaf_101_clk_regs`` (one BUFx24) drives the read and write clocks of two register files
