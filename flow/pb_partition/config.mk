@@ -100,6 +100,10 @@ export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
 # Leaves of port registers more than 15 ps from their mean are moved up the tree or delayed (port_skew.tcl).
 # On the e4302c9 placement this took the worst leaf from 57 to 31 ps at the platform's clock wire estimate.
+# leaf_reach.tcl (CTS_LEAF_REACH, in um) would move a flop that lies farther than that from its leaf buffer to
+# the nearest leaf of its tree. In release run 1 one port register 39.5 um from its buffer gave the worst
+# port-register skew (43.0 ps). With it moved alone (p8c, 35 um) the routed tree had 36 port registers over the
+# limit (worst bank_addr_q[0], 45.5 ps), and setup and hold were worse (runs/part-clock-2.rst). It is not set.
 export PORT_SKEW_LIMIT = 15
 export PORT_SKEW_DELAY = BUFx2_ASAP7_75t_L
 export PORT_SKEW_ROUNDS = 60
@@ -108,6 +112,10 @@ export PORT_SKEW_ROUNDS = 60
 # wire: the mask registers' 53-load net passed repair with a 20% margin (p2) and read 363 ps against the
 # kit's 320 ps in sign-off's extraction; with no margin (e4302c9) a 63-load net read 386 ps.
 export SLEW_MARGIN = 40
+
+# Global routing: slew is repaired once more after the timing repair (post_grt.tcl), which in release run 1
+# left one net with 5 pins over the limit
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/post_grt.tcl
 
 # Finishing: the kit's fakeram has no layout
 export GDS_ALLOW_EMPTY = fake.*

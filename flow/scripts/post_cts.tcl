@@ -89,6 +89,14 @@ if {[info exists ::env(PORT_SKEW_LIMIT)]} {
   port_skew_repair $::env(PORT_SKEW_LIMIT) $::env(PORT_SKEW_DELAY) $::env(PORT_SKEW_ROUNDS)
 }
 
+# Registers far from their leaf buffer onto a nearer leaf of the same tree, after port_skew.tcl, which judges
+# whole leaves by their mean. Not set at either level: in p8, p8b and p8c it left timing and skew worse
+# (runs/part-clock-2.rst).
+if {[info exists ::env(CTS_LEAF_REACH)]} {
+  source [file join [file dirname [info script]] leaf_reach.tcl]
+  leaf_reach_repair $::env(CTS_LEAF_REACH)
+}
+
 # Port registers near their mean again, on global routing
 if {[info exists ::env(PORT_SKEW_ROUTED_LIMIT)]} {
   source [file join [file dirname [info script]] port_skew_routed.tcl]
