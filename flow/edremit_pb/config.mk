@@ -119,10 +119,11 @@ export DETAILED_ROUTE_END_ITERATION = 16
 # placer spreads by density alone and global routing judges the congestion.
 export PLACE_DENSITY = 0.55
 export GPL_ROUTABILITY_DRIVEN = 0
-# The APB register file's logic is placed in a region of its own, south of the merge band under u_part2, where
-# v15's and v16's detailed routes failed to converge (apb_region.tcl, runs/top-route-6.rst). Judged at placement
-# only (v17): the APB cells inside the region, the merge band free of them, setup +37.6 ps at detailed placement.
-export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW)/apb_region.tcl
+# apb_region.tcl places the APB register file's logic in a region of its own (TOP_APB_REGION, x0 y0 x1 y1 in
+# um), south of the merge band under u_part2, where v15's and v16's detailed routes failed to converge. In v17
+# (230 32 300 62) the APB logic left the band, but the read return's entries and multiplexer moved up beneath
+# the merge registers, and the detailed route had 6,219 violations after five iterations against v16's 2,048
+# (runs/top-route-7.rst). So the region is not set: PRE_GLOBAL_PLACE_TCL stays unset, as in v16.
 export TOP_APB_REGION = 230 32 300 62
 export TOP_APB_DEPTH = 8
 # density.tcl caps the placer's density over a region. Over the APB area (205 35 245 65 at 40%) it moved the

@@ -1,0 +1,150 @@
+=================================================
+Top route 7: the APB logic in a placement region
+=================================================
+
+Run v17 is the top with ``apb_region.tcl`` (the APB register file's logic in ``TOP_APB_REGION`` = 230 32 300
+62 um, 4,403 cells) and the buses.tcl fix for a leftover placement buffer on a response bit, on release run 1's
+partition views. Its flow files equal 4df1938 but for one comment in config.mk. Synthesis and floorplan are
+v16's (a1c841c, unchanged since), placement was rerun from ``3_2_place_iop.odb`` with 10 threads, the tree and
+global route with 12, the detailed route with 12::
+
+    make -f flow/edremit_pb/flow.mk edremit_pb-grt   TOP_VARIANT=v17 TOP_THREADS=12 PART_VIEWS=...
+    make -f flow/edremit_pb/flow.mk edremit_pb-route TOP_VARIANT=v17 TOP_THREADS=12 PART_VIEWS=...
+
+Tree and global route
+=====================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (flow estimate)
+     - v16 (no region)
+     - v17 (APB region)
+   * - Setup after the tree step's repair
+     - -2.7 ps, 575 endpoints under the 30 ps margin
+     - -14.4 ps, 1,058 under the margin
+   * - Hold buffers, tree step
+     - 1,399 (stopped at -1.2 ps)
+     - 2,883 (met, +3.5 ps)
+   * - Setup WNS / TNS after global route
+     - +1.0 ps / 0
+     - -7.5 ps / -10.5 ps, 5 endpoints (``wr_valid`` to ``u_ingress.ing_bytes[2]``)
+   * - Hold after global route
+     - +5.2 ps
+     - no violation (+4.9 ps at the end of its repair)
+   * - Pins over the 320 ps slew limit
+     - 0
+     - 2 (``u_part3/wr_data[415]`` and ``[422]``, 372 and 368 ps)
+   * - Global route overflow
+     - 0 after 6 extra rounds
+     - 0 after 9 extra rounds (M2 31%, M3 28%, M4 36%, M5 15%, M6 36%, M7 7%)
+   * - Route-guide area at x = 200 to 240, y = 60 to 80 um (v16's hot spot)
+     - 41,801 um2
+     - 34,973 um2
+   * - Route-guide area in the APB region
+     - 76,093 um2
+     - 79,822 um2 (M4 to M7 up, M2 and M3 down)
+
+Timing was close to v16's and the hot spot of v16 had 16% less guide area, so the detailed route was started.
+
+Detailed route
+==============
+
+.. list-table::
+   :header-rows: 1
+
+   * - Violations after iteration
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+   * - Release run 1
+     - 41,493
+     - 13,542
+     - 11,573
+     - 2,392
+     - 1,288
+     - 780
+     - 516
+   * - v16
+     - 46,603
+     - 16,348
+     - 16,133
+     - 4,917
+     - 3,052
+     - 2,048
+     - (stopped)
+   * - v17
+     - 53,797
+     - 21,639
+     - 20,023
+     - 8,698
+     - 6,913
+     - 6,219
+     - 5,746
+
+Each iteration took 15 to 22 minutes at 12 threads (release run 1: 4 to 18). v17 was stopped after its sixth
+iteration, at 19:40 UTC, since at that rate it could not finish, be signed off and land in the session, and its
+threads went to the partition's run p8c (runs/part-clock-2.rst). v17 has no routed database, GDS or sign-off
+figures.
+
+Where the violations are
+------------------------
+
+The drc report after iteration 5 (``5_route_drc.rpt-5.rpt``) puts 5,689 of the 6,219 violations at y = 60 to 80
+um and 5,662 at x = 240 to 280 um, just north of the region's top edge (y = 62 um) under the east half of
+``u_part2`` (v16: 1,669 at y = 60 to 80 um, 1,071 at x = 200 to 240 um). By type: 2,632 end-of-line keep-out,
+1,768 shorts, 595 metal spacing, 559 cut spacing; by layer M4 2,020, M2 1,604, M3 1,187. The nets named most
+often are the read return's: 1,024 markers on ``u_read_return.g_merge_stage.u_merge`` nets, 569 on the merge
+links, 399 on the entries' gated-clock leaves, 221 on ``merged_data``; the nets with most markers are select
+nets of the read return's output multiplexer (OA211, NAND2 and AO21 gates, 20 or more loads each, at x = 240 to
+270, y = 62 to 72 um).
+
+Cell area by kind over x = 186 to 270 um (under ``u_part2``), in 2 um bands, from ``5_1_grt.odb``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band
+     - Release run 1
+     - v16
+     - v17
+   * - y = 72 to 80 um (merge links and registers)
+     - 13 to 54%, no merge register
+     - 28 to 65%, merge registers 19 to 21%
+     - 28 to 50%, merge registers 20 to 23%
+   * - y = 62 to 72 um
+     - 49 to 57%, APB 18 to 22%
+     - 59 to 77%, APB 13 to 24%
+     - 50 to 63%, read return entries and multiplexer 13 to 25%, APB none
+   * - y = 40 to 62 um
+     - 13 to 57%
+     - 21 to 66%
+     - 35 to 47%, APB 11 to 15%
+
+The region did what it was meant to: the APB logic left the merge band. But the read return's entries (12 x 530
+flops) and their output multiplexer, which v16 had spread over y = 40 to 62 um, moved up into the rows just
+below the merge registers, and the detailed route failed there instead, three times worse than v16. In both v16
+and v17 the merge stage's 1,024 registers and 514 links take 28 to 50% of the band right under ``u_part2`` on
+their own, so whatever the placer packs below them (the APB logic in v16, the read return in v17) gives the rows
+of highest pin density in the strip. In release run 1, without the merge registers, the same rows held 13 to 54%.
+
+Conclusion
+==========
+
+The APB region is not kept: it moved the hot spot and made it worse. The top's config.mk no longer sets
+``PRE_GLOBAL_PLACE_TCL``, so the flow places the APB logic as v16 did; ``apb_region.tcl`` stays in the
+repository with this record. The buses.tcl fix stays, since it only passes over a buffer that remove_buffers
+left. The next run of the top should spread the merge stage itself (its registers are placed one row below each
+link inside the same 40 rows, ``TOP_BUS_MERGE_ROWS``) and keep the rows beneath it light, before anything else is
+tried on the routing class. That change was not made or run here, and the flow as it now stands (v16's placement
+with the buses.tcl fix) was not run to a detailed route either.
+
+Not checked
+===========
+
+No GDS, sign-off, flat timing or own checks for v17. The slack after global routing is the flow's estimate. Why
+the tree step inserted twice v16's hold buffers was not traced.
