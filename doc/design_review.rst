@@ -211,8 +211,11 @@ reading. Each was first shown on the design as it stood. Rows that did not hold,
      - Port-register skew: 93.1 ps at the top (``u_read_return.rd_data[246]``), 43.0 ps against 41.65 ps in the
        partition (``u_desc_stage.out_data[56]``).
      - moderate
-     - Not examined at the cause. The top passes at sign-off in release run 1; the partition's 43.0 ps stands.
-     - runs/release-1.rst, signoff/pending
+     - The top passes at sign-off in release run 1. In the partition the register stands 39.5 um from its leaf
+       buffer, 20 um beyond the leaf's other sinks. Moving it to the nearest leaf (``leaf_reach.tcl``, p8c) left
+       the routed south leaves later as a whole, 36 registers over at 45.5 ps, so it is not set; open after
+       three attempts (p6, p6b, p8c).
+     - runs/release-1.rst, runs/part-route-6.rst (p7: 44.0 ps), runs/part-clock-2.rst, signoff/pending
    * - C7
      - Scan-shift hold in the queue manager, -15.4 ps at FF, where a chain link crosses leaves 90 ps apart.
      - minor
@@ -264,10 +267,12 @@ reading. Each was first shown on the design as it stood. Rows that did not hold,
        one to four violations. A repair stage that reroutes the nets around them (``drc_repair.tcl``) went over
        the whole die and was stopped. v15 capped the placer's density at 40% over the APB area
        (``density.tcl``), and the APB cluster moved west instead of spreading. Since v15 the cluster also meets
-       the merge stage's registers under ``u_part2``; the APB logic now has a placement region of its own south of
-       that band (``apb_region.tcl``), and ``buses.tcl`` passes over leftover placement buffers on the response
-       bits.
-     - runs/release-1.rst, runs/top-route-5.rst (v15: the APB cluster moved west, and the detailed route ended at 111 violations after sixteen iterations, 99 of them around the moved cluster, against 54; not fixed); runs/top-route-6.rst (v16, without the cap: the cluster back at release run 1's place, detailed route not finished; cell types, density and the cells added after placement measured against clean areas; the violations gather where the APB cluster meets the merge stage's registers and gates under ``u_part2``; a placement region for the APB logic (apb_region.tcl) in the flow since v17, judged at detailed placement only); signoff routing, drc, lvs
+       the merge stage's registers under ``u_part2``. A placement region for the APB logic south of that band
+       (``apb_region.tcl``, v17) moved the read return's entries and multiplexer up beneath the merge registers
+       instead and was taken out again. ``buses.tcl`` passes over leftover placement buffers on the response
+       bits. Not fixed: the merge stage's own band (28 to 50% of the area under ``u_part2``) is the common
+       factor of v15 to v17, and spreading it is the next step.
+     - runs/release-1.rst, runs/top-route-5.rst (v15: the APB cluster moved west, and the detailed route ended at 111 violations after sixteen iterations, 99 of them around the moved cluster, against 54; not fixed); runs/top-route-6.rst (v16, without the cap: the cluster back at release run 1's place, detailed route not finished; cell types, density and the cells added after placement measured against clean areas; the violations gather where the APB cluster meets the merge stage's registers and gates under ``u_part2``; runs/top-route-7.rst (v17, APB region: 6,219 violations after five iterations against v16's 2,048, 90% of them at x = 240 to 280, y = 60 to 80 um where the read return moved; stopped after six); signoff routing, drc, lvs
    * - C14
      - ``clkbuf_leaf_101_clk_regs`` (one BUFx24) drives the read and write clocks of two register files
        (``u_free_list2`` and link table 3) and 30 flops, since ``post_cts.tcl`` hangs each register file on its
@@ -286,6 +291,14 @@ reading. Each was first shown on the design as it stood. Rows that did not hold,
      - serious
      - Not fixed. The records, the pending row and the README now give the breakdown.
      - runs/release-1.rst, signoff/pending
+   * - C16
+     - The partition has 5 pins over the 320 ps slew limit at SS (368 ps), all on one net: the BUFx2 placement
+       buffer ``place4510`` drives six OR2 gates over about 70 um. The global-route step's timing repair removed
+       129 buffers after its slew repair, and no slew repair runs after it.
+     - moderate
+     - ``post_grt.tcl`` (the partition's ``POST_GLOBAL_ROUTE_TCL``) repairs slew again after the timing repair
+       and routes the changed nets incrementally.
+     - runs/part-route-6.rst (p7: no pin over the limit at sign-off, worst 272 ps); signoff electrical
 
 The merge register stage changes the architecture, so the changed plan was reviewed again against the statement of
 work by a reviewer who had only the two documents. The rows below are its findings.

@@ -382,19 +382,59 @@ after synthesis, macros aside. A dash means the run did not reach the stage that
      - 0 after 6 extra rounds
      - 2,048 after 5 iterations
      - \-
-   * - top-route-6 v17
-     - apb_region.tcl and the buses.tcl fix, from v16's pin placement
+   * - top-route-7 v17
+     - apb_region.tcl and the buses.tcl fix (4df1938 but a comment), from v16's pin placement
      - edremit_pb
-     - detailed placement (three earlier starts stopped in buses.tcl, FLW-0994)
-     - +37.6 (detailed placement)
+     - global route; detailed route stopped after 6 iterations
+     - -7.5 (after global route; +37.6 at detailed placement)
+     - -0.01 (after global route)
+     - +4.9 (after global route)
+     - 0 after 9 extra rounds
+     - 6,219 after 5 iterations, 5,746 after 6
+     - \-
+   * - part-route-6 p7
+     - post_grt.tcl, from release run 1's tree
+     - pb_partition
+     - sign-off, all checks
+     - -36.1 (sign-off)
+     - -0.76 (sign-off)
+     - -17.5 at FF (sign-off)
+     - 0
+     - 0
+     - \-
+   * - part-clock-2 p8
+     - leaf_reach.tcl at 30 um ahead of port_skew.tcl, from release run 1's placement
+     - pb_partition
+     - global route
+     - -62.6 (after global route)
+     - -2.31 (after global route)
+     - -44.2 (after global route)
      - \-
      - \-
      - \-
+   * - part-clock-2 p8b
+     - leaf_reach.tcl at 35 um ahead of port_skew.tcl
+     - pb_partition
+     - global route
+     - -58.8 (after global route)
+     - -1.07 (after global route)
+     - -17.3 (after global route)
      - \-
      - \-
-
+     - \-
+   * - part-clock-2 p8c
+     - leaf_reach.tcl at 35 um after port_skew.tcl
+     - pb_partition
+     - sign-off, all checks
+     - -47.6 (sign-off)
+     - -1.09 (sign-off)
+     - -30.6 at FF (sign-off)
+     - 0
+     - 0
+     - \-
 Records of the runs above: `part-synth.rst <part-synth.rst>`_, `part-place-1.rst <part-place-1.rst>`_,
 `top-place-1.rst <top-place-1.rst>`_, `part-route-1.rst <part-route-1.rst>`_, `part-route-2.rst <part-route-2.rst>`_ and
 `top-place-2.rst <top-place-2.rst>`_ (with run v4), `part-route-3.rst <part-route-3.rst>`_ and
-`top-route-1.rst <top-route-1.rst>`_, `top-route-2.rst <top-route-2.rst>`_, `top-route-3.rst <top-route-3.rst>`_, `part-route-5.rst <part-route-5.rst>`_, `top-ir-1.rst <top-ir-1.rst>`_, `top-gatesim-1.rst <top-gatesim-1.rst>`_, `handoff-sdc-1.rst <handoff-sdc-1.rst>`_, `part-eco-1.rst <part-eco-1.rst>`_, `part-eco-2.rst <part-eco-2.rst>`_, `top-route-4.rst <top-route-4.rst>`_, `part-route-4.rst <part-route-4.rst>`_ `release-1.rst <release-1.rst>`_, `part-clock-1.rst <part-clock-1.rst>`_, `top-route-5.rst <top-route-5.rst>`_ and `top-route-6.rst <top-route-6.rst>`_.
+`top-route-1.rst <top-route-1.rst>`_, `top-route-2.rst <top-route-2.rst>`_, `top-route-3.rst <top-route-3.rst>`_, `part-route-5.rst <part-route-5.rst>`_, `top-ir-1.rst <top-ir-1.rst>`_, `top-gatesim-1.rst <top-gatesim-1.rst>`_, `handoff-sdc-1.rst <handoff-sdc-1.rst>`_, `part-eco-1.rst <part-eco-1.rst>`_, `part-eco-2.rst <part-eco-2.rst>`_, `top-route-4.rst <top-route-4.rst>`_, `part-route-4.rst <part-route-4.rst>`_ `release-1.rst <release-1.rst>`_, `part-clock-1.rst <part-clock-1.rst>`_, `top-route-5.rst <top-route-5.rst>`_, `top-route-6.rst <top-route-6.rst>`_, `top-route-7.rst <top-route-7.rst>`_,
+`part-route-6.rst <part-route-6.rst>`_ and `part-clock-2.rst <part-clock-2.rst>`_.
 The part-route-1 slack is the flow's own after global routing, and its DRC count is the detailed router's markers.

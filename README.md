@@ -26,17 +26,23 @@ latency is now 12 cycles and release run 1's top figures are from before that ch
 
 Run v15 (runs/top-route-5.rst) took the top at 69c76a4 from synthesis through detailed routing on release run 1's
 partition, with the merge register stage, a clock driver of its own for each register file, an INVx8 on broadcast
-hop 1, port buffers on the top's scan inputs and a density cap over the APB area. After global routing it had one
-pin over the slew limit (release run 1: 43) and setup -23.5 ps on the read port's `rd_ready` enable (release run 1:
--20.7 ps on the merge chain). Its detailed route ended its sixteenth iteration at 111 violations (release run 1: 54), 99 of them around the APB
-cluster that the cap had moved beside the merge registers under `u_part2`, and the final stage did not finish, so
-v15 has no GDS and no sign-off figures. Run v16 (runs/top-route-6.rst) is v15's flow without the cap, at a1c841c:
-after global routing it has setup +1.0 ps and hold +5.2 ps in the flow's estimate, no pin over the slew limit, no
-overflow, and 1,399 + 197 hold buffers (release run 1: 1,764 + 1). Its detailed route tracked v15's and was stopped after five
-iterations at 2,048 violations, half of them where the APB cluster meets the merge stage under `u_part2`, so it has
-no sign-off figures either. The flow now places the APB logic in a region of its own south of that band
-(`apb_region.tcl`), judged at detailed placement only (v17, same record). The routing, drc and lvs failures are therefore not answered, and every top figure in the table below is still release run 1's. The bench figures come from `signoff run --only
-lock,design,bench,coverage,mutants` and pass on every commit in CI.
+hop 1, port buffers on the top's scan inputs and a density cap over the APB area; its detailed route ended its
+sixteenth iteration at 111 violations (release run 1: 54), and it has no GDS. Run v16 (runs/top-route-6.rst, v15
+without the cap) had setup +1.0 ps, hold +5.2 ps, no slew pin and no overflow after global routing, but its detailed
+route tracked v15's (2,048 violations after five iterations) and was stopped. Run v17 (runs/top-route-7.rst) put
+the APB logic in a placement region of its own: after global routing -7.5 ps setup in the flow's estimate, 2 slew
+pins, no overflow, but its detailed route had 6,219 violations after five iterations, where the read return's
+entries had moved up beneath the merge registers, and was stopped after six. The region is out of the flow
+again. So the top's routing, drc and lvs failures are not answered, and every top figure in the table below is
+still release run 1's.
+
+In the partition, run p7 (runs/part-route-6.rst, release run 1's tree with the flow's new slew repair after global
+routing, `flow/scripts/post_grt.tcl`) passes electrical at sign-off (no pin over the slew limit, release run 1: 5);
+its setup (-36.1 ps) and hold (-17.5 ps at FF) moved within the run-to-run spread, and its port-register skew is
+44.0 ps on the same register. Moving that register to a nearer clock leaf (p8c, runs/part-clock-2.rst) made every
+timing class worse and is not in the flow. p7 is not the partition of the top's runs: v15 to v17 use release run
+1's views. The bench figures come from `signoff run --only lock,design,bench,coverage,mutants` and pass on every
+commit in CI.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -53,8 +59,8 @@ lock,design,bench,coverage,mutants` and pass on every commit in CI.
 | Partition sign-off, whole run | SIGNOFF PASS | SIGNOFF FAIL: 25 passed; open slack, clocks, electrical; failed record (an obsolete pending row, since removed) | signoff, release run 1 |
 | Partition DRC, LVS, gate-level runs, equivalence | clean | pass | signoff, release run 1 |
 | Partition sign-off timing, SS setup / FF hold | met | -32.0 ps on 56 endpoints (`wr_data` into `wr_data_q` 22, the decoder's `plan_q` 9, `syndrome_nonzero` 6, `wr_data_q` into the banks 17, 2 others) / -16.7 ps on 50 (`wr_data_q` 21, `inject_pattern_q` 27, `inject_bank_q` 2); the ECO p5eco2 -20.4 ps (28) / -17.2 ps (62), not kept since hold and skew got worse | signoff, release run 1; runs/part-eco-2.rst (8cd698b) |
-| Partition port-register skew | within 41.65 ps | 43.0 ps, 1 of 1,375 over | signoff clocks, release run 1 |
-| Partition slew at SS | 320 ps | 368 ps on 5 pins | signoff electrical, release run 1 |
+| Partition port-register skew | within 41.65 ps | 43.0 ps, 1 of 1,375 over (p7: 44.0 ps, same register) | signoff clocks, release run 1; p7 |
+| Partition slew at SS | 320 ps | 368 ps on 5 pins; none over in p7 (worst 272 ps) | signoff electrical, release run 1; p7 (runs/part-route-6.rst) |
 | Partition static IR drop | 0.5% share of 3% | pass | signoff ir, release run 1 |
 | Partition power | - | 45.8 mW | signoff power, release run 1 |
 | Top sign-off, whole run | SIGNOFF PASS | SIGNOFF FAIL: 21 passed; failed routing, drc, lvs, record; open ir, slack, clocks, electrical, levels | signoff, release run 1 |
@@ -87,7 +93,9 @@ What is open, by class (every open sign-off item is listed in signoff/pending wi
 - Routing at the top: the detailed router leaves 54 violations in the strip, 42 in one square at x = 220 to
   240 um, y = 40 to 60 um, where the APB register file's counters and `pclk` meet broadcast and merge nets. They
   give sign-off's routing, drc and lvs failures. A repair stage that reroutes the nets around them
-  (make edremit_pb-drc-repair) went over the whole die like a full route and was stopped.
+  (make edremit_pb-drc-repair) went over the whole die like a full route and was stopped. Since the merge register
+  stage (v15 to v17) the detailed route converges more slowly, with the violations in the rows beneath the merge
+  stage's band under `u_part2` (runs/top-route-7.rst); spreading that band is the next step, not yet run.
 - Flat timing: func setup -59.2 ps (worst in the top's queue manager), hold -24.9 ps at FF (`wr_data` into
   `u_part0`), and -23.2 ps setup inside each partition (`mask_2` to `u_decoder.plan_q`, -29.7 ps in the
   partition's own sign-off).
@@ -104,7 +112,9 @@ What is open, by class (every open sign-off item is listed in signoff/pending wi
   and hold misses are on different registers, on early and late clock leaves. Three attempts missed: the register move
   (runs/part-route-5.rst), the timing ECO p5eco2 (runs/part-eco-2.rst), and the clock leaves judged again on
   global routing (p6 and p6b of runs/part-clock-1.rst, both worse than base in every timing class). Its
-  port-register skew is 43.0 ps against 41.65, and 5 pins are over the slew limit.
+  port-register skew is 43.0 ps against 41.65 (p7: 44.0 ps) on one register 39.5 um from its leaf buffer; three
+  attempts missed (p6, p6b, and p8c of runs/part-clock-2.rst). The 5 slew pins are fixed in the flow (p7,
+  runs/part-route-6.rst) but no full release run has shown it yet.
 - Hand-off: the top's Liberty model (edremit_pb_slow.lib of release run 1) gives `clk` a max_clock_tree_path
   below its min_clock_tree_path (246.2 against 463.0 ps, rising, at SS; also at TT and FF). The cause has not been
   traced; doc/integration.rst tells the chip team to take the clock arrival from the sign-off figures.
