@@ -392,6 +392,16 @@ after synthesis, macros aside. A dash means the run did not reach the stage that
      - 0 after 9 extra rounds
      - 6,219 after 5 iterations, 5,746 after 6
      - \-
+   * - top-route-7 v18
+     - merge registers in 20 rows of their own (scratch change, not committed), from v16's pin placement
+     - edremit_pb
+     - detailed placement (band under u_part2 at 83 to 86%)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
    * - part-route-6 p7
      - post_grt.tcl, from release run 1's tree
      - pb_partition

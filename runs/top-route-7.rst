@@ -143,6 +143,42 @@ link inside the same 40 rows, ``TOP_BUS_MERGE_ROWS``) and keep the rows beneath 
 tried on the routing class. That change was not made or run here, and the flow as it now stands (v16's placement
 with the buses.tcl fix) was not run to a detailed route either.
 
+Run v18: the merge registers in a band of their own
+===================================================
+
+v18 started from v16's pin placement with the flow as it now stands (no APB region) and one change in a scratch
+copy, not committed: buses.tcl put each merge register not one row below its link but in a band of its own,
+row 40 + (bit mod 20) counted down from the strip's north edge, with the broadcast rows moved down behind it
+(``TOP_BUS_MERGE_REGISTER_ROWS`` = 20, ``TOP_BUS_BROADCAST_ROWS`` = 80, so that the lowest bus row stays where it
+was; a first start with 40 register rows and 100 broadcast rows stopped in buses.tcl with FLW-0996, the lowest
+row at 31.6 um against the register files' 35.8 um). After detailed placement, over x = 186 to 270 um:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band
+     - v16
+     - v18
+   * - y = 72 to 80 um
+     - 26 to 63%, merge registers 19 to 21%
+     - 6 to 42%, no merge register
+   * - y = 62 to 70 um
+     - 54 to 72%
+     - 83 to 86%, merge registers 13 to 39%, APB 17 to 23%
+   * - y = 52 to 60 um
+     - 38 to 47%
+     - 40 to 52%
+
+The registers took 20 rows instead of sharing 40 with the links, so their band was twice as dense, and the
+placer left the APB and other logic where it was beneath them: the rows at y = 62 to 70 um came out denser than
+any in v16. v18 was stopped in the tree step, judged at placement, and the change is not in the flow. The
+lesson for the next attempt is that the band under the merge stage has to be kept clear of other logic (a
+blockage or a region for the merge stage), not only the merge stage spread.
+
+In v16's placement buses.tcl still placed only 1,017 of the 1,024 merge registers (v17's placement: all), so
+seven data registers do not follow the pattern that the fix for the leftover buffer covers. Their structure was
+not traced.
+
 Not checked
 ===========
 
