@@ -270,9 +270,10 @@ reading. Each was first shown on the design as it stood. Rows that did not hold,
        the merge stage's registers under ``u_part2``. A placement region for the APB logic south of that band
        (``apb_region.tcl``, v17) moved the read return's entries and multiplexer up beneath the merge registers
        instead and was taken out again. ``buses.tcl`` passes over leftover placement buffers on the response
-       bits. Not fixed: the merge stage's own band (28 to 50% of the area under ``u_part2``) is the common
-       factor of v15 to v17, and spreading it is the next step.
-     - runs/release-1.rst, runs/top-route-5.rst (v15: the APB cluster moved west, and the detailed route ended at 111 violations after sixteen iterations, 99 of them around the moved cluster, against 54; not fixed); runs/top-route-6.rst (v16, without the cap: the cluster back at release run 1's place, detailed route not finished; cell types, density and the cells added after placement measured against clean areas; the violations gather where the APB cluster meets the merge stage's registers and gates under ``u_part2``; runs/top-route-7.rst (v17, APB region: 6,219 violations after five iterations against v16's 2,048, 90% of them at x = 240 to 280, y = 60 to 80 um where the read return moved; stopped after six); signoff routing, drc, lvs
+       bits. The merge stage's band (28 to 50% of the area under ``u_part2`` on its own) is the common factor of
+       v15 to v17; the placer's density is now capped at 10% over it (``density.tcl``, v19), so that other
+       logic stays beneath it. Not fixed until a detailed route shows it.
+     - runs/release-1.rst, runs/top-route-5.rst (v15: the APB cluster moved west, and the detailed route ended at 111 violations after sixteen iterations, 99 of them around the moved cluster, against 54; not fixed); runs/top-route-6.rst (v16, without the cap: the cluster back at release run 1's place, detailed route not finished; cell types, density and the cells added after placement measured against clean areas; the violations gather where the APB cluster meets the merge stage's registers and gates under ``u_part2``; runs/top-route-7.rst (v17, APB region: 6,219 violations after five iterations against v16's 2,048, 90% of them at x = 240 to 280, y = 60 to 80 um where the read return moved; stopped after six; v19, the density cap: no overflow after 4 rounds and 30% less route-guide area in those rows at global route, detailed route not run); signoff routing, drc, lvs
    * - C14
      - ``clkbuf_leaf_101_clk_regs`` (one BUFx24) drives the read and write clocks of two register files
        (``u_free_list2`` and link table 3) and 30 flops, since ``post_cts.tcl`` hangs each register file on its

@@ -402,6 +402,16 @@ after synthesis, macros aside. A dash means the run did not reach the stage that
      - \-
      - \-
      - \-
+   * - top-route-7 v19
+     - density cap of 10% over the merge stage's band, from v16's pin placement
+     - edremit_pb
+     - global route
+     - -7.6 (after global route)
+     - -0.04 (after global route)
+     - -1.7 (after global route)
+     - 0 after 4 extra rounds
+     - \-
+     - \-
    * - part-route-6 p7
      - post_grt.tcl, from release run 1's tree
      - pb_partition

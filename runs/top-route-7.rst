@@ -136,12 +136,11 @@ Conclusion
 ==========
 
 The APB region is not kept: it moved the hot spot and made it worse. The top's config.mk no longer sets
-``PRE_GLOBAL_PLACE_TCL``, so the flow places the APB logic as v16 did; ``apb_region.tcl`` stays in the
+it (v19 below uses ``PRE_GLOBAL_PLACE_TCL`` for a density cap instead), so the APB logic is placed as in v16; ``apb_region.tcl`` stays in the
 repository with this record. The buses.tcl fix stays, since it only passes over a buffer that remove_buffers
 left. The next run of the top should spread the merge stage itself (its registers are placed one row below each
 link inside the same 40 rows, ``TOP_BUS_MERGE_ROWS``) and keep the rows beneath it light, before anything else is
-tried on the routing class. That change was not made or run here, and the flow as it now stands (v16's placement
-with the buses.tcl fix) was not run to a detailed route either.
+tried on the routing class. v18 and v19 below are the two tries of this session.
 
 Run v18: the merge registers in a band of their own
 ===================================================
@@ -178,6 +177,64 @@ blockage or a region for the merge stage), not only the merge stage spread.
 In v16's placement buses.tcl still placed only 1,017 of the 1,024 merge registers (v17's placement: all), so
 seven data registers do not follow the pattern that the fix for the leftover buffer covers. Their structure was
 not traced.
+
+Run v19: other logic kept out of the merge stage's band
+=======================================================
+
+v19 is the flow at 83384a7 with the placer's density capped at 10% over x = 180 to 365, y = 66 to 80 um
+(``density.tcl``, ``TOP_SPREAD_REGION`` and ``TOP_SPREAD_DENSITY``; buses.tcl removes the cap after global
+placement, before it places the merge cells there), from v16's pin placement, 14 threads::
+
+    make -f flow/edremit_pb/flow.mk edremit_pb-grt TOP_VARIANT=v19 TOP_THREADS=14 PART_VIEWS=...
+
+After detailed placement the rows under ``u_part2`` (x = 186 to 270 um) held 24 to 29% at y = 70 to 80 um (merge
+stage only), 7 to 33% at y = 60 to 70 um, and 52 to 63% at y = 48 to 58 um, where the read return and APB logic
+went (v16: 54 to 72% at y = 62 to 72 um). Setup +36.6 ps at detailed placement (v16 +46.8 ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (flow estimate)
+     - v16
+     - v17
+     - v19
+   * - Setup after the tree step's repair
+     - -2.7 ps
+     - -14.4 ps
+     - -47.2 ps (``u_read_return.rd_data[304]``), 952 endpoints under the margin
+   * - Hold buffers, tree step and global route step
+     - 1,399 and 197
+     - 2,883 and none
+     - 657 and 152
+   * - Setup WNS / TNS after global route
+     - +1.0 ps / 0
+     - -7.5 ps / -10.5 ps
+     - -7.6 ps / -36.6 ps, 9 endpoints (``desc_in_data[126]`` to ``u_desc_west.out_data[126]``)
+   * - Hold after global route
+     - +5.2 ps
+     - met
+     - -1.7 ps, 9 endpoints
+   * - Pins over the slew limit
+     - 0
+     - 2
+     - 3 (``prdata[20]``, ``[22]``, ``[24]``, to 371 ps)
+   * - Global route overflow
+     - 0 after 6 extra rounds
+     - 0 after 9
+     - 0 after 4 (total usage 24.7%, M5 11.6%, M7 3.4%)
+   * - Route-guide area, x = 200 to 240, y = 60 to 80 um
+     - 41,801 um2
+     - 34,973 um2
+     - 29,437 um2
+   * - Route-guide area, x = 240 to 280, y = 60 to 80 um
+     - \-
+     - 49,057 um2
+     - 27,812 um2
+
+The cap is in the flow from this commit on: at global route v19 is the least congested of the three, with timing
+about as near as v17's. Its detailed route was not started, because it could not finish, be signed off and land
+in the session; ``5_1_grt.odb`` of v19 is the starting point for the next one. The three prdata slew pins and the
+read return's worse setup after the tree (its logic now stands farther south) are open.
 
 Not checked
 ===========

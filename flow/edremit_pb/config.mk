@@ -123,11 +123,19 @@ export GPL_ROUTABILITY_DRIVEN = 0
 # um), south of the merge band under u_part2, where v15's and v16's detailed routes failed to converge. In v17
 # (230 32 300 62) the APB logic left the band, but the read return's entries and multiplexer moved up beneath
 # the merge registers, and the detailed route had 6,219 violations after five iterations against v16's 2,048
-# (runs/top-route-7.rst). So the region is not set: PRE_GLOBAL_PLACE_TCL stays unset, as in v16.
+# (runs/top-route-7.rst). So the region is not set, and PRE_GLOBAL_PLACE_TCL runs density.tcl instead.
 export TOP_APB_REGION = 230 32 300 62
 export TOP_APB_DEPTH = 8
+# The placer's density is capped at 10% over the merge stage's band under u_part2 and u_part3 (density.tcl,
+# removed again by buses.tcl before the merge cells are placed there), so that other logic stays out of the rows
+# beneath the merge registers, where v16's and v17's detailed routes failed to converge. In v19 the band held 7
+# to 33% after placement (v16: 47 to 72%), and global routing had no overflow after 4 extra rounds and 30% less
+# guide area there (runs/top-route-7.rst); the detailed route with it has not been run.
+export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW)/density.tcl
+export TOP_SPREAD_REGION = 180 66 365 80
+export TOP_SPREAD_DENSITY = 10
 # density.tcl caps the placer's density over a region. Over the APB area (205 35 245 65 at 40%) it moved the
-# cluster west in v15, and that run's detailed route converged more slowly, so it is not used.
+# cluster west in v15, and that run's detailed route converged more slowly, so it is not used there.
 # Write broadcast and merge chain placed and buffered by script (buses.tcl), then the scan chains
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/buses.tcl
 export TOP_BUS_REPEATER = BUFx6f_ASAP7_75t_L

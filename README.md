@@ -33,7 +33,10 @@ route tracked v15's (2,048 violations after five iterations) and was stopped. Ru
 the APB logic in a placement region of its own: after global routing -7.5 ps setup in the flow's estimate, 2 slew
 pins, no overflow, but its detailed route had 6,219 violations after five iterations, where the read return's
 entries had moved up beneath the merge registers, and was stopped after six. The region is out of the flow
-again. So the top's routing, drc and lvs failures are not answered, and every top figure in the table below is
+again. Run v19 (same record) caps the placer's density at 10% over the merge stage's band instead: after global
+routing setup -7.6 ps and hold -1.7 ps in the flow's estimate, 3 slew pins on `prdata`, no overflow after 4
+extra rounds, and 30% less route-guide area in the failing rows than v16. The cap is in the flow; v19's detailed
+route has not been run. So the top's routing, drc and lvs failures are not answered, and every top figure in the table below is
 still release run 1's.
 
 In the partition, run p7 (runs/part-route-6.rst, release run 1's tree with the flow's new slew repair after global
@@ -95,7 +98,8 @@ What is open, by class (every open sign-off item is listed in signoff/pending wi
   give sign-off's routing, drc and lvs failures. A repair stage that reroutes the nets around them
   (make edremit_pb-drc-repair) went over the whole die like a full route and was stopped. Since the merge register
   stage (v15 to v17) the detailed route converges more slowly, with the violations in the rows beneath the merge
-  stage's band under `u_part2` (runs/top-route-7.rst); spreading that band is the next step, not yet run.
+  stage's band under `u_part2` (runs/top-route-7.rst). The flow now keeps other logic out of that band (v19,
+  judged at global routing); its detailed route is the next step.
 - Flat timing: func setup -59.2 ps (worst in the top's queue manager), hold -24.9 ps at FF (`wr_data` into
   `u_part0`), and -23.2 ps setup inside each partition (`mask_2` to `u_decoder.plan_q`, -29.7 ps in the
   partition's own sign-off).
