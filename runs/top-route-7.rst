@@ -232,8 +232,10 @@ went (v16: 54 to 72% at y = 62 to 72 um). Setup +36.6 ps at detailed placement (
      - 27,812 um2
 
 The cap is in the flow from this commit on: at global route v19 is the least congested of the three, with timing
-about as near as v17's. Its detailed route was not started, because it could not finish, be signed off and land
-in the session; ``5_1_grt.odb`` of v19 is the starting point for the next one. The three prdata slew pins and the
+about as near as v17's. Its detailed route could not finish, be signed off and land in the session; it was
+started at 10 threads only to read its first iteration, which left 36,833 violations (release run 1 41,493, v16
+46,603, v17 53,797, each at 12 threads), and it ends with the session. ``5_1_grt.odb`` of v19 is the starting
+point for the next one. The three prdata slew pins and the
 read return's worse setup after the tree (its logic now stands farther south) are open.
 
 Not checked

@@ -36,7 +36,7 @@ entries had moved up beneath the merge registers, and was stopped after six. The
 again. Run v19 (same record) caps the placer's density at 10% over the merge stage's band instead: after global
 routing setup -7.6 ps and hold -1.7 ps in the flow's estimate, 3 slew pins on `prdata`, no overflow after 4
 extra rounds, and 30% less route-guide area in the failing rows than v16. The cap is in the flow; v19's detailed
-route has not been run. So the top's routing, drc and lvs failures are not answered, and every top figure in the table below is
+route was only started (36,833 violations after its first iteration, against 41,493 in release run 1). So the top's routing, drc and lvs failures are not answered, and every top figure in the table below is
 still release run 1's.
 
 In the partition, run p7 (runs/part-route-6.rst, release run 1's tree with the flow's new slew repair after global
