@@ -174,7 +174,7 @@ reading. Each was first shown on the design as it stood. Rows that did not hold,
        run 1, 63 bits still had the INVx4 or INVx5 of synthesis driving hop 1, and since 69c76a4 that driver is
        an INVx8.
      - runs/top-route-3.rst, runs/top-route-4.rst, runs/release-1.rst: at sign-off 67 pins over the slew limit
-       (v12: 815), worst 0.492 ns (1.671 ns) on hop 1 into ``u_part1``; runs/top-route-5.rst (v15: 1 pin over after global routing, against 43); runs/top-route-6.rst (v16: none over after global routing)
+       (v12: 815), worst 0.492 ns (1.671 ns) on hop 1 into ``u_part1``; runs/top-route-5.rst (v15: 1 pin over after global routing, against 43); runs/top-route-6.rst (v16: none over after global routing); runs/top-route-8.rst (v19: no pin over the limit at sign-off, worst 307.4 ps)
    * - C2
      - ``u_part0``'s output buffer and each merge OR2x2 drive a whole 89 um hop of 31 to 37 fF, which the flow
        estimated at about half that, so the chain reaches the return buffer 178 ps late.
@@ -184,7 +184,8 @@ reading. Each was first shown on the design as it stood. Rows that did not hold,
        path after global routing is a merge path at -20.7 ps, and sign-off read -65.6 ps on it in release run 1.
        The merge then took the read latency's spare cycle as a register stage at eight lanes (rows M1 to M6).
      - runs/top-route-4.rst, runs/release-1.rst: setup -65.6 ps at sign-off on this path (v12: -178.0 ps);
-       runs/top-route-6.rst (v16, with the stage: setup +1.0 ps after global routing, not yet signed off)
+       runs/top-route-6.rst (v16, with the stage: setup +1.0 ps after global routing); runs/top-route-8.rst (v19,
+       with the stage: setup +8.9 ps at SS at sign-off, worst on the read port, ``rd_ready`` into ``rd_data``)
    * - C3
      - The top's tree, estimated at 51 ohm/um, was padded to 653 ps, but sign-off read the top's registers at
        558.6 ps and the partitions' port registers at 607 to 624 ps.
@@ -206,7 +207,7 @@ reading. Each was first shown on the design as it stood. Rows that did not hold,
      - Both rails' bumps in two strip rows, M8 straps on a 10 um pitch, straps of their own over each register
        file (``pdn.tcl``, ``bump_plan.tcl``).
      - runs/top-ir-1.rst, runs/release-1.rst: VDD 1.87% and VSS 2.66% at sign-off, VSS 0.16 points over at
-       the leaf buffer of C14; open
+       the leaf buffer of C14; runs/top-route-8.rst (v19, with the fix of C14: VDD 1.65%, VSS 1.51%, both pass)
    * - C6
      - Port-register skew: 93.1 ps at the top (``u_read_return.rd_data[246]``), 43.0 ps against 41.65 ps in the
        partition (``u_desc_stage.out_data[56]``).
@@ -272,8 +273,8 @@ reading. Each was first shown on the design as it stood. Rows that did not hold,
        instead and was taken out again. ``buses.tcl`` passes over leftover placement buffers on the response
        bits. The merge stage's band (28 to 50% of the area under ``u_part2`` on its own) is the common factor of
        v15 to v17; the placer's density is now capped at 10% over it (``density.tcl``, v19), so that other
-       logic stays beneath it. Not fixed until a detailed route shows it.
-     - runs/release-1.rst, runs/top-route-5.rst (v15: the APB cluster moved west, and the detailed route ended at 111 violations after sixteen iterations, 99 of them around the moved cluster, against 54; not fixed); runs/top-route-6.rst (v16, without the cap: the cluster back at release run 1's place, detailed route not finished; cell types, density and the cells added after placement measured against clean areas; the violations gather where the APB cluster meets the merge stage's registers and gates under ``u_part2``; runs/top-route-7.rst (v17, APB region: 6,219 violations after five iterations against v16's 2,048, 90% of them at x = 240 to 280, y = 60 to 80 um where the read return moved; stopped after six; v19, the density cap: no overflow after 4 rounds and 30% less route-guide area in those rows at global route, detailed route not run); signoff routing, drc, lvs
+       logic stays beneath it. v19 routes clean, and sign-off's routing, drc and lvs pass.
+     - runs/release-1.rst, runs/top-route-5.rst (v15: the APB cluster moved west, and the detailed route ended at 111 violations after sixteen iterations, 99 of them around the moved cluster, against 54; not fixed); runs/top-route-6.rst (v16, without the cap: the cluster back at release run 1's place, detailed route not finished; cell types, density and the cells added after placement measured against clean areas; the violations gather where the APB cluster meets the merge stage's registers and gates under ``u_part2``; runs/top-route-7.rst (v17, APB region: 6,219 violations after five iterations against v16's 2,048, 90% of them at x = 240 to 280, y = 60 to 80 um where the read return moved; stopped after six; v19, the density cap: no overflow after 4 rounds and 30% less route-guide area in those rows at global route); runs/top-route-8.rst (v19: the detailed route clean after fourteen iterations, 98 violations after five against release run 1's 780; sign-off routing, drc and lvs pass); signoff routing, drc, lvs
    * - C14
      - ``clkbuf_leaf_101_clk_regs`` (one BUFx24) drives the read and write clocks of two register files
        (``u_free_list2`` and link table 3) and 30 flops, since ``post_cts.tcl`` hangs each register file on its
@@ -283,7 +284,8 @@ reading. Each was first shown on the design as it stood. Rows that did not hold,
      - moderate
      - Each register file gets a BUFx12f of its own beside its clock pins, fed from the input of the nearest
        leaf's buffer (``post_cts.tcl``, ``CTS_DETACHED_DRIVER``).
-     - runs/release-1.rst, runs/top-route-5.rst (v15); signoff clocks, ir
+     - runs/release-1.rst, runs/top-route-5.rst (v15); runs/top-route-8.rst (v19: clock slew 49.8 ps at TT, no
+       pin over; VSS 1.51%); signoff clocks, ir
    * - C15
      - The partition's records from p5 on put all of its 56 setup and 50 hold misses on ``wr_data``, from the
        worst path. Sign-off's endpoint table gives ``wr_data`` 22 and 21 of them; the decoder's ``plan_q`` and
@@ -300,6 +302,26 @@ reading. Each was first shown on the design as it stood. Rows that did not hold,
      - ``post_grt.tcl`` (the partition's ``POST_GLOBAL_ROUTE_TCL``) repairs slew again after the timing repair
        and routes the changed nets incrementally.
      - runs/part-route-6.rst (p7: no pin over the limit at sign-off, worst 272 ps); signoff electrical
+   * - C17
+     - The top's sign-off size check fails since the merge register stage: 51,448 cells after synthesis,
+       buffers and ties aside, against at most 48,000 (1.5 times the 32,000 set for the top). Release run 1 had
+       47,475.
+     - moderate
+     - Not fixed. The read return grew from 6,474 to 8,061 registers (1,024 merge registers, a 13th
+       return-buffer entry and a longer tag pipeline) and the other logic from 38,644 to 41,217 cells. The
+       design is neither padded nor cut to meet the count; the item is listed in signoff/pending.
+     - runs/top-route-8.rst (v19); signoff size
+   * - C18
+     - In the partition (p7), the setup misses into ``syndrome_nonzero`` and ``u_decoder.plan_q`` (19 of 65
+       endpoints, to -36.1 ps) start at ``mask_2``, whose leaves ``clkbuf_leaf_31_clk_regs`` and
+       ``clkbuf_leaf_32_clk_regs`` take 108 to 112 ps from the output of the buffer above them to their own
+       output, wire included, against about 40 ps for the stage above. Both hang on ``clkbuf_2_0__f_clk_regs``, one BUFx24 whose net reaches twelve
+       leaf buffers over 60 x 40 um. The register tree's sinks span 325 to 400 ps at SS; the gated branches
+       are not behind it (their means lie at 325 to 375 ps).
+     - serious
+     - Found by reading p7's sign-off reports after the three attempts of C10 and C6. A balanced second tree
+       level in the partition would address it; no partition run has tried it. Open.
+     - p7 sign-off timing (func, SS), runs/part-route-6.rst
 
 The merge register stage changes the architecture, so the changed plan was reviewed again against the statement of
 work by a reviewer who had only the two documents. The rows below are its findings.

@@ -412,6 +412,36 @@ after synthesis, macros aside. A dash means the run did not reach the stage that
      - 0 after 4 extra rounds
      - \-
      - \-
+   * - top-route-8 v19
+     - v19's global route (above), detailed route and final at 12 threads
+     - edremit_pb
+     - sign-off, all checks
+     - +8.9 (sign-off)
+     - 0 (sign-off)
+     - -16.6 at FF (sign-off, 311 endpoints)
+     - 0 after 4 extra rounds
+     - 0 (router after 14 iterations; sign-off 0)
+     - 10,141 placed and routed (64,974 cells)
+   * - top-route-8 r1eco
+     - ECO stage, changed nets rerouted, hold repair, on release run 1's top (3 threads)
+     - edremit_pb
+     - detailed route stopped in its third round (DRT-1231 twice)
+     - -65.6 (ECO session)
+     - \-
+     - +5.1 at FF (ECO session)
+     - \-
+     - \-
+     - \-
+   * - top-route-8 v19eco
+     - ECO stage on v19, changed nets and their neighbours rerouted
+     - edremit_pb
+     - detailed route stopped in its second round (DRT-1231 twice)
+     - +0.2 (ECO session)
+     - \-
+     - -9.2 at FF (ECO session)
+     - \-
+     - \-
+     - \-
    * - part-route-6 p7
      - post_grt.tcl, from release run 1's tree
      - pb_partition
@@ -456,5 +486,5 @@ Records of the runs above: `part-synth.rst <part-synth.rst>`_, `part-place-1.rst
 `top-place-1.rst <top-place-1.rst>`_, `part-route-1.rst <part-route-1.rst>`_, `part-route-2.rst <part-route-2.rst>`_ and
 `top-place-2.rst <top-place-2.rst>`_ (with run v4), `part-route-3.rst <part-route-3.rst>`_ and
 `top-route-1.rst <top-route-1.rst>`_, `top-route-2.rst <top-route-2.rst>`_, `top-route-3.rst <top-route-3.rst>`_, `part-route-5.rst <part-route-5.rst>`_, `top-ir-1.rst <top-ir-1.rst>`_, `top-gatesim-1.rst <top-gatesim-1.rst>`_, `handoff-sdc-1.rst <handoff-sdc-1.rst>`_, `part-eco-1.rst <part-eco-1.rst>`_, `part-eco-2.rst <part-eco-2.rst>`_, `top-route-4.rst <top-route-4.rst>`_, `part-route-4.rst <part-route-4.rst>`_ `release-1.rst <release-1.rst>`_, `part-clock-1.rst <part-clock-1.rst>`_, `top-route-5.rst <top-route-5.rst>`_, `top-route-6.rst <top-route-6.rst>`_, `top-route-7.rst <top-route-7.rst>`_,
-`part-route-6.rst <part-route-6.rst>`_ and `part-clock-2.rst <part-clock-2.rst>`_.
+`part-route-6.rst <part-route-6.rst>`_, `part-clock-2.rst <part-clock-2.rst>`_ and `top-route-8.rst <top-route-8.rst>`_.
 The part-route-1 slack is the flow's own after global routing, and its DRC count is the detailed router's markers.

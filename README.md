@@ -7,7 +7,7 @@ buffer writes one cell and reads one cell every cycle with two banks failed in e
 the partitions holds write steering, the queue manager with its head, tail and link tables, four free lists, the
 read return and an APB register file.
 
-![Top level routed (release run 1, c41aa30): four partitions above the 80 um strip, register files along the south edge, the detailed router's 54 violations marked at x = 220 to 240 um; ORFS's final routing picture, scaled by scripts/readme_picture.py](doc/images/edremit_pb_routed_small.png)
+![Top level routed (run v19, 8891f29 flow settings): four partitions above the 80 um strip, register files along the south edge; the detailed route is clean; ORFS's final routing picture, scaled by scripts/readme_picture.py](doc/images/edremit_pb_routed_small.png)
 
 The same picture at full size: [doc/images/edremit_pb_routed.png](doc/images/edremit_pb_routed.png).
 The partition routed (release run 1): [doc/images/pb_partition_routed.png](doc/images/pb_partition_routed.png).
@@ -15,35 +15,30 @@ The top placed (f90faff, run v8, 70 um strip): [doc/images/edremit_pb_placed.png
 
 ## Status
 
-Nothing is signed off. Release run 1 (one `make signoff PART_THREADS=14 TOP_THREADS=12` from a clean clone of
-c41aa30 with build/ empty, runs/release-1.rst) took both levels to GDS, sign-off, the hand-off views and the own
-checks in 4 h 8 min (23:24 to 03:32 UTC). The figures below come from that run unless the row names another.
-Its partition is identical to p5 (07a6d6b), and its top to v14b through global routing. `signoff run --release` was not run and
-no release tag was set, because neither level passes. The partition's RTL is frozen at 07a6d6b (one later change, at
-1a20d6f, is to simulation-only check code). The top's read return has since taken one register stage in its response
-merge, because release run 1 missed setup by 65.6 ps on the merge chain (design review C2 and M1 to M6), so the read
-latency is now 12 cycles and release run 1's top figures are from before that change.
+Nothing is signed off. Two sources give the figures below, and each row names its run.
 
-Run v15 (runs/top-route-5.rst) took the top at 69c76a4 from synthesis through detailed routing on release run 1's
-partition, with the merge register stage, a clock driver of its own for each register file, an INVx8 on broadcast
-hop 1, port buffers on the top's scan inputs and a density cap over the APB area; its detailed route ended its
-sixteenth iteration at 111 violations (release run 1: 54), and it has no GDS. Run v16 (runs/top-route-6.rst, v15
-without the cap) had setup +1.0 ps, hold +5.2 ps, no slew pin and no overflow after global routing, but its detailed
-route tracked v15's (2,048 violations after five iterations) and was stopped. Run v17 (runs/top-route-7.rst) put
-the APB logic in a placement region of its own: after global routing -7.5 ps setup in the flow's estimate, 2 slew
-pins, no overflow, but its detailed route had 6,219 violations after five iterations, where the read return's
-entries had moved up beneath the merge registers, and was stopped after six. The region is out of the flow
-again. Run v19 (same record) caps the placer's density at 10% over the merge stage's band instead: after global
-routing setup -7.6 ps and hold -1.7 ps in the flow's estimate, 3 slew pins on `prdata`, no overflow after 4
-extra rounds, and 30% less route-guide area in the failing rows than v16. The cap is in the flow; v19's detailed
-route was only started (36,833 violations after its first iteration, against 41,493 in release run 1). So the top's routing, drc and lvs failures are not answered, and every top figure in the table below is
-still release run 1's.
+- Release run 1 (one `make signoff PART_THREADS=14 TOP_THREADS=12` from a clean clone of c41aa30 with build/
+  empty, runs/release-1.rst) took both levels to GDS, sign-off, the hand-off views and the own checks in 4 h 8 min.
+  Its partition is identical to p5 (07a6d6b) and is still the partition of record; the partition's RTL is frozen at
+  07a6d6b (one later change, at 1a20d6f, is to simulation-only check code).
+- Run v19 (runs/top-route-7.rst to global routing, runs/top-route-8.rst from there) is the top with the response
+  merge register stage (c22f6d4; design review C2, M1 to M6; read latency 12 cycles), a clock driver of its own
+  for each register file, an INVx8 on broadcast hop 1 and the placer's density capped over the merge stage's band,
+  on release run 1's partition views. Its flow settings are those of 8891f29. Its detailed route is
+  clean after fourteen iterations (1 h 32 min at 12 threads), and its sign-off
+  (`signoff run signoff/edremit_pb.toml -D top=... -D part=...`) passes routing, drc, lvs, clocks, electrical, ir,
+  gate-level runs, equivalence and setup at every corner. What fails: hold at FF (-16.6 ps on 311 endpoints)
+  and TT (-1.8 ps on 17), all `desc_in_data` into the west descriptor column; the size check (51,448 cells
+  against at most 48,000, since the merge register stage); levels (no passing partition); and the record
+  (figures the merge stage changed, rewritten by a run with `--record`).
+
+`signoff run --release` was not run and no release tag was set, because neither level passes.
 
 In the partition, run p7 (runs/part-route-6.rst, release run 1's tree with the flow's new slew repair after global
 routing, `flow/scripts/post_grt.tcl`) passes electrical at sign-off (no pin over the slew limit, release run 1: 5);
 its setup (-36.1 ps) and hold (-17.5 ps at FF) moved within the run-to-run spread, and its port-register skew is
 44.0 ps on the same register. Moving that register to a nearer clock leaf (p8c, runs/part-clock-2.rst) made every
-timing class worse and is not in the flow. p7 is not the partition of the top's runs: v15 to v17 use release run
+timing class worse and is not in the flow. p7 is not the partition of the top's runs: v15 to v19 use release run
 1's views. The bench figures come from `signoff run --only lock,design,bench,coverage,mutants` and pass on every
 commit in CI.
 
@@ -53,12 +48,12 @@ commit in CI.
 | Read throughput, two failed banks per partition | 100% | 100% | bench `workload`, release run 1 |
 | Read latency, dequeue accepted to cell out | at most 12 cycles | 12 cycles (11 before the merge register stage) | bench, every commit in CI |
 | Partition cells (estimate) | about 26,000 | 16,619 after synthesis at RECON_LANES 8 (25,330 standard cells routed); by unit in doc/plan.rst (Size) | signoff and scripts/figures.sh, release run 1; scripts/size_breakdown.sh (f70db99) |
-| Top's own cells (estimate) | about 16,000 | 50,977 after synthesis (signoff size), 61,601 standard cells routed; the block 117,453 after synthesis (4 x 16,619 + 50,977) against about 120,000 | signoff and scripts/figures.sh, release run 1; doc/plan.rst (Size) |
+| Top's own cells (estimate) | about 16,000; sign-off size at most 48,000 (1.5 x 32,000) | v19: 55,142 after synthesis, 51,448 without buffers and ties: over the size check's limit since the merge register stage (release run 1: 50,977 and 47,475); 64,974 standard cells placed and routed; the block 121,618 after synthesis (4 x 16,619 + 55,142) against about 120,000 | signoff size, v19; doc/plan.rst (Size) |
 | Partition utilization at floorplan | 52% | 56.2% routed, macros included (52.0% at floorplan in runs/part-route-3.rst); die 84.078 x 237.6 um, 19,976.9 um2 within the 19,977 um2 goal | scripts/figures.sh and signoff goals, release run 1 |
 | Top outline | within 119,300 um2 | die 367.902 x 324.270 um (119,299.6 um2), strip 80 um | signoff goals, release run 1 |
 | Channels between partitions | at most 10 um | 5.058 um (8.208 um to the die edges) | scripts/figures.sh, release run 1 |
 | Top global route after the tree | no overflow | 0 after 6 extra rounds, broadcast as a west-to-east chain, timing-driven routing | release run 1, runs/top-route-4.rst |
-| Top detailed route | no violation | 54 violations after the 16-iteration cap (1 h 58 min at 12 threads), 42 of them in one 20 um square of the strip; sign-off: 45 routing violations, 8 LVS shorts, 7 deck markers | release run 1, runs/release-1.rst |
+| Top detailed route | no violation | v19: 0 after 14 iterations (1 h 32 min at 12 threads); sign-off routing, drc (deck on 245 of 1,221 windows) and lvs clean. Release run 1: 54 after the 16-iteration cap | v19, runs/top-route-8.rst; runs/release-1.rst |
 | Partition sign-off, whole run | SIGNOFF PASS | SIGNOFF FAIL: 25 passed; open slack, clocks, electrical; failed record (an obsolete pending row, since removed) | signoff, release run 1 |
 | Partition DRC, LVS, gate-level runs, equivalence | clean | pass | signoff, release run 1 |
 | Partition sign-off timing, SS setup / FF hold | met | -32.0 ps on 56 endpoints (`wr_data` into `wr_data_q` 22, the decoder's `plan_q` 9, `syndrome_nonzero` 6, `wr_data_q` into the banks 17, 2 others) / -16.7 ps on 50 (`wr_data_q` 21, `inject_pattern_q` 27, `inject_bank_q` 2); the ECO p5eco2 -20.4 ps (28) / -17.2 ps (62), not kept since hold and skew got worse | signoff, release run 1; runs/part-eco-2.rst (8cd698b) |
@@ -66,14 +61,14 @@ commit in CI.
 | Partition slew at SS | 320 ps | 368 ps on 5 pins; none over in p7 (worst 272 ps) | signoff electrical, release run 1; p7 (runs/part-route-6.rst) |
 | Partition static IR drop | 0.5% share of 3% | pass | signoff ir, release run 1 |
 | Partition power | - | 45.8 mW | signoff power, release run 1 |
-| Top sign-off, whole run | SIGNOFF PASS | SIGNOFF FAIL: 21 passed; failed routing, drc, lvs, record; open ir, slack, clocks, electrical, levels | signoff, release run 1 |
-| Top sign-off timing, SS setup / FF hold | met | -65.6 ps (1,553 endpoints, read-return merge chain) / -24.9 ps (50 endpoints, link table write mask); v12: -178.0 / -15.4 ps | signoff, release run 1; runs/top-route-2.rst |
-| Top slew at SS | 320 ps | 67 pins over, worst 0.492 ns on broadcast hop 1 into `u_part1` (v12: 815 pins, 1.671 ns) | signoff electrical, release run 1 |
-| Top clock slew at TT | 60 ps | 137.3 ps on 107 pins, worst at a leaf that drives the read and write clocks of two register files (u_free_list2 and link table 3) and 30 flops | signoff clocks, release run 1 |
-| Top port-register skew | within 41.65 ps | pass (v12: 93.1 ps) | signoff clocks, release run 1 |
-| Top static IR drop | 2.5% | VDD 1.87%, VSS 2.66% (v12: 4.54% and 8.68%) | signoff ir, release run 1 |
-| Top power | - | 289.2 mW with the four partitions (4 x 45.76 mW) counted; v12's run read 107.4 mW with the partitions counted as drawing nothing | signoff power, release run 1 |
-| Top equivalence, RTL match, structure, crossings, gate-level runs | pass | pass | signoff, release run 1 |
+| Top sign-off, whole run | SIGNOFF PASS | v19: SIGNOFF FAIL, 20 passed; failed size, record and six classes that failed only on their then pending rows (routing, ir, drc, lvs, clocks, electrical: every item passed, rows removed); open slack (hold), levels | signoff, v19 |
+| Top sign-off timing, SS setup / FF hold | met | v19: +8.9 ps (`rd_ready` into `rd_data`; TT +111.0, FF +165.2) / -16.6 ps on 311 endpoints (`desc_in_data` into `u_desc_west.out_data`; TT -1.8 ps on 17, SS +11.4). Release run 1: -65.6 / -24.9 ps | signoff slack, v19; release run 1 |
+| Top slew at SS | 320 ps | v19: no pin over, worst 307.4 ps. Release run 1: 67 pins over | signoff electrical, v19 |
+| Top clock slew at TT | 60 ps | v19: 49.8 ps, no pin over (each register file on a clock driver of its own). Release run 1: 137.3 ps on 107 pins | signoff clocks, v19 |
+| Top port-register skew | within 41.65 ps | v19: 27.0 ps, 0 of 1,617 over | signoff clocks, v19 |
+| Top static IR drop | 2.5% | v19: VDD 1.65%, VSS 1.51%. Release run 1: 1.87% and 2.66% | signoff ir, v19 |
+| Top power | - | v19: 107.8 mW at TT without the partitions (no partition sign-off judged that run's partition GDS); release run 1: 289.2 mW with the four partitions (4 x 45.76 mW) counted | signoff power, v19; release run 1 |
+| Top equivalence, RTL match, structure, crossings, gate-level runs | pass | pass | signoff, v19 |
 | Flat timing, func SS setup / FF hold | met | -59.2 ps (592 endpoints; worst in the top's queue manager, `transport_queue[0]` to `lookup_first[3]`; out of `u_part0` on the merge chain -47.8, inside each partition -23.2, into `u_part0` -9.4) / -24.9 ps (73 endpoints; into `u_part0` on `wr_data` -23.9); `wr_data` into every partition meets setup (+1.7 ps at `u_part3`); shift setup +188.0 ps, shift hold as func (v12: -282.4 / -17.7 ps) | make flat, release run 1, runs/flat-excerpt.rst |
 | Hand-off SDC against the flow's SDC | same slack | same worst slack, TNS and count in every group, mode and corner at both levels | make views, release run 1 |
 | Mutants, both levels | signoff bars | pass | signoff mutants, release run 1 |
@@ -93,22 +88,16 @@ excerpt (runs/flat-excerpt.rst), and the CI below.
 
 What is open, by class (every open sign-off item is listed in signoff/pending with its figure):
 
-- Routing at the top: the detailed router leaves 54 violations in the strip, 42 in one square at x = 220 to
-  240 um, y = 40 to 60 um, where the APB register file's counters and `pclk` meet broadcast and merge nets. They
-  give sign-off's routing, drc and lvs failures. A repair stage that reroutes the nets around them
-  (make edremit_pb-drc-repair) went over the whole die like a full route and was stopped. Since the merge register
-  stage (v15 to v17) the detailed route converges more slowly, with the violations in the rows beneath the merge
-  stage's band under `u_part2` (runs/top-route-7.rst). The flow now keeps other logic out of that band (v19,
-  judged at global routing); its detailed route is the next step.
-- Flat timing: func setup -59.2 ps (worst in the top's queue manager), hold -24.9 ps at FF (`wr_data` into
-  `u_part0`), and -23.2 ps setup inside each partition (`mask_2` to `u_decoder.plan_q`, -29.7 ps in the
-  partition's own sign-off).
-- Timing at the top: setup -65.6 ps on the read-return merge chain (-20.7 ps after global routing), hold -24.9 ps
-  at FF on the link table's write mask, and 67 slew pins on broadcast hop 1, whose 89 um is one stage too long for
-  a BUFx6f.
-- Clocks at the top: 107 clock pins over 60 ps at TT. The worst leaf, `clkbuf_leaf_101_clk_regs`, clocks four
-  register files and 30 flops, since the flow hangs each register file on its nearest register leaf after the tree.
-- Power at the top: VSS 2.66% against 2.5%, at that same leaf buffer.
+- Hold at the top (v19): -16.6 ps at FF on 311 endpoints and -1.8 ps at TT on 17, all `desc_in_data` into the
+  west descriptor column. The column's clock comes 19 to 27 ps after the port registers' mean (its branch is
+  padded to the latest branch at SS, and its long wires do not speed up at FF as cells do), so the input paths
+  need more delay at FF; their setup at SS has 116 to 127 ps. The ECO stage repairs them on the routed database
+  (below).
+- Size at the top: 51,448 cells against the size check's 48,000 since the merge register stage (design review
+  C17); listed in signoff/pending.
+- Flat timing (release run 1, not run on v19): func setup -59.2 ps (worst in the top's queue manager), hold
+  -24.9 ps at FF (`wr_data` into `u_part0`), and -23.2 ps setup inside each partition (`mask_2` to
+  `u_decoder.plan_q`, -29.7 ps in the partition's own sign-off).
 - Timing in the partition: -32.0 ps at SS on 56 endpoints and -16.7 ps at FF on 50. Earlier records put them all
   on `wr_data`; release run 1's sign-off lists `wr_data` into `wr_data_q` (22 setup, 21 hold) with the decoder's
   `plan_q` and `syndrome_nonzero` (15 setup, to -29.7 ps), `wr_data_q` into the banks (17 setup, to -19.0 ps, on
