@@ -100,14 +100,19 @@ edremit_pb-clean:
 	       $(TOP_WORK)/objects/asap7/edremit_pb/$(TOP_VARIANT)
 
 # Timing ECO on a routed variant, into TOP_VARIANT, with the partition's script (see flow/pb_partition/flow.mk).
-# The top's setup misses are its own paths, so its repair takes setup as well as hold.
+# Since v19 the top's routed setup is met and its last misses are hold misses, so the repair takes hold alone,
+# keeps 5 ps of setup, and reroutes only the changed nets (a full reroute costs a detailed route of the whole
+# top, about 1.5 hours at 12 threads; runs/top-route-8.rst).
 TOP_ECO_SOURCE ?= base
 TOP_ECO_SIGNOFF ?=
-TOP_ECO_REPAIR ?= -setup -hold
-TOP_ECO_SETUP_MARGIN ?= 0
+TOP_ECO_REPAIR ?= -hold
+TOP_ECO_SETUP_MARGIN ?= 5
 TOP_ECO_HOLD_MARGIN ?= 5
 TOP_ECO_SLEW_MARGIN ?= 5
-TOP_ECO_REROUTE ?= all
+TOP_ECO_REROUTE ?= changed
+TOP_ECO_HOLD_CELL ?= HB2xp67_ASAP7_75t_R
+TOP_ECO_HOLD_ROOM ?= 70
+TOP_ECO_ROUTE_ROUNDS ?= 6
 TOP_ECO_FROM = $(TOP_WORK)/results/asap7/edremit_pb/$(TOP_ECO_SOURCE)
 TOP_ECO_SPEF_SLOW = $(if $(TOP_ECO_SIGNOFF),$(abspath $(TOP_ECO_SIGNOFF))/parasitics/SS.spef,$(TOP_ECO_FROM)/6_final.spef)
 TOP_ECO_SPEF_FAST = $(if $(TOP_ECO_SIGNOFF),$(abspath $(TOP_ECO_SIGNOFF))/parasitics/FF.spef,$(TOP_ECO_FROM)/6_final.spef)
@@ -120,7 +125,8 @@ edremit_pb-eco: edremit_pb-views
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
 	  ECO_SOURCE=$(TOP_ECO_FROM) ECO_SPEF_SLOW=$(TOP_ECO_SPEF_SLOW) ECO_SPEF_FAST=$(TOP_ECO_SPEF_FAST) \
 	  ECO_REPAIR='$(TOP_ECO_REPAIR)' ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
-	  ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(TOP_ECO_SLEW_MARGIN) ECO_REROUTE=$(TOP_ECO_REROUTE)
+	  ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(TOP_ECO_SLEW_MARGIN) ECO_REROUTE=$(TOP_ECO_REROUTE) \
+	  ECO_HOLD_CELL=$(TOP_ECO_HOLD_CELL) ECO_HOLD_ROOM=$(TOP_ECO_HOLD_ROOM) ECO_ROUTE_ROUNDS=$(TOP_ECO_ROUTE_ROUNDS)
 	$(TOP_ORFS) do-6_report do-gds
 	cp -p $(TOP_RESULTS)/6_1_fill.sdc $(TOP_RESULTS)/6_final.sdc
 

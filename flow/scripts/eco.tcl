@@ -87,6 +87,14 @@ repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MA
 repair_timing {*}$::env(ECO_REPAIR) -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) -repair_tns 100 \
   -verbose
 
+# Endpoints that repair_timing left short of hold get a delay cell ahead of their data pin (eco_hold.tcl)
+if {[info exists ::env(ECO_HOLD_CELL)] && $::env(ECO_HOLD_CELL) ne ""} {
+  source [file join [file dirname [info script]] eco_hold.tcl]
+  set hold_cells [eco_hold_finish $::env(ECO_HOLD_CELL) 3 $::env(ECO_HOLD_MARGIN) $::env(ECO_HOLD_ROOM) \
+    eco_hold_$::env(FLOW_VARIANT)]
+  puts "eco: $hold_cells delay cells ahead of hold endpoints"
+}
+
 eco_report repaired
 
 # Legalise only new and resized cells
@@ -152,8 +160,10 @@ if {$reroute_all} {
 }
 
 # Detailed route
-# An ECO route can stop with DRT-1231 (a pin without access point) on a net that was not changed. The
-# wires of each net named are destroyed too and the route runs again.
+# An ECO route can stop with DRT-1231 (a pin without access point) on a net that was not changed, in any
+# iteration. The wires of each net named are destroyed too and the route runs again, up to ECO_ROUTE_ROUNDS
+# times. v19eco and v19eco2 stopped on the same register pins far from any new cell; pin_access run in the
+# session before the route gave every standard-cell pin an access point, so the pins cannot be found ahead.
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
   -output_maze $::env(RESULTS_DIR)/maze.log \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
@@ -166,7 +176,7 @@ while {1} {
     break
   }
   set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log]
-  if {[llength $pins] == 0 || $route_rounds == 3} {
+  if {[llength $pins] == 0 || $route_rounds >= $::env(ECO_ROUTE_ROUNDS)} {
     error $message
   }
   foreach {line pin} $pins {
