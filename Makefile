@@ -48,30 +48,20 @@ mutants:
 # The partition's sign-off runs beside the top's flow, on SIGNOFF_PART_JOBS cores, and the top's sign-off beside
 # the views and the own checks, which read the flow's databases and SPEF, not sign-off's. Every step runs before
 # a failure fails the target, so one run gives every figure. On 15 cores: make signoff PART_THREADS=14 TOP_THREADS=12
-# The top's last hold misses are repaired by the ECO stage (edremit_pb-eco) on the routed base, from sign-off's
-# extraction of it, into the variant eco, which is the top that is signed off, handed off and checked.
 PART_FINAL = build/pb_partition/results/asap7/pb_partition/base
-TOP_BASE = build/edremit_pb/results/asap7/edremit_pb/base
-TOP_FINAL = build/edremit_pb/results/asap7/edremit_pb/eco
+TOP_FINAL = build/edremit_pb/results/asap7/edremit_pb/base
 SIGNOFF_PART_JOBS ?= 3
 signoff: pb_partition-final
 	$(MAKE) --no-print-directory pb_partition-views
 	@mkdir -p build/signoff; failed=; \
 	signoff run signoff/pb_partition.toml -j $(SIGNOFF_PART_JOBS) --record > build/signoff/pb_partition.log 2>&1 & part=$$!; \
 	$(MAKE) --no-print-directory edremit_pb-final || failed="$$failed edremit_pb-final"; \
-	if [ -f $(TOP_BASE)/6_final.odb ]; then \
-	  signoff run signoff/edremit_pb.toml --only parasitics -D top=$(TOP_BASE) \
-	    --out build/signoff/edremit_pb-base-rc > build/signoff/edremit_pb-base-rc.log 2>&1 \
-	    || failed="$$failed edremit_pb-base-rc"; \
-	  $(MAKE) --no-print-directory edremit_pb-eco TOP_VARIANT=eco TOP_ECO_SOURCE=base \
-	    TOP_ECO_SIGNOFF=build/signoff/edremit_pb-base-rc || failed="$$failed edremit_pb-eco"; \
-	fi; \
 	wait $$part || failed="$$failed pb_partition-signoff"; \
 	tail -n 60 build/signoff/pb_partition.log; \
 	if [ -f $(TOP_FINAL)/6_final.odb ]; then \
-	  signoff run signoff/edremit_pb.toml -D top=$(TOP_FINAL) --record > build/signoff/edremit_pb.log 2>&1 & top=$$!; \
-	  { $(MAKE) --no-print-directory views TOP_VARIANT=eco || failed="$$failed views"; \
-	    $(MAKE) --no-print-directory own-checks TOP_VARIANT=eco || failed="$$failed own-checks"; }; \
+	  signoff run signoff/edremit_pb.toml --record > build/signoff/edremit_pb.log 2>&1 & top=$$!; \
+	  { $(MAKE) --no-print-directory views || failed="$$failed views"; \
+	    $(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; }; \
 	  wait $$top || failed="$$failed edremit_pb-signoff"; \
 	  tail -n 60 build/signoff/edremit_pb.log; \
 	fi; \

@@ -236,9 +236,13 @@ reading. Each was first shown on the design as it stood. Rows that did not hold,
        slew limit.
      - moderate
      - The ECO session now sets the level's layer ranges and keeps the wires of unchanged clock nets (p5eco,
-       which rerouted them, lost 56 ps on one leaf stage). GRT-0265, GRT-0703 and p4eco's 308 violations were
-       not examined again.
-     - runs/part-eco-2.rst (p5eco, p5eco2); not yet run at the top
+       which rerouted them, lost 56 ps on one leaf stage). GRT-0265 and GRT-0703 were not examined again. At the
+       top, rerouting only the changed nets stopped twice with DRT-1231 on unchanged register pins far from the
+       edits (the stage now recovers in up to six rounds) and then stayed at 995 violations for thirteen
+       iterations (v19eco2), as p4eco stayed at 308; so both levels reroute every net, which at the top costs a
+       full detailed route. Endpoints that repair_timing leaves get a delay cell where setup allows
+       (``eco_hold.tcl``); v19eco2's session met hold at every corner with setup at +5.1 ps.
+     - runs/part-eco-2.rst (p5eco, p5eco2); runs/top-route-8.rst (r1eco, v19eco, v19eco2)
    * - C10
      - The partition's ``wr_data_q`` registers stand 91 um from their pins, so the input path uses 180 ps of the
        258 ps inside.

@@ -442,6 +442,16 @@ after synthesis, macros aside. A dash means the run did not reach the stage that
      - \-
      - \-
      - \-
+   * - top-route-8 v19eco2
+     - ECO stage on v19 with eco_hold.tcl, changed nets rerouted, 5 ps setup margin
+     - edremit_pb
+     - detailed route, 995 violations after each of iterations 4 to 16; no database
+     - +5.1 (ECO session)
+     - \-
+     - +5.1 at FF (ECO session)
+     - \-
+     - 995
+     - \-
    * - part-route-6 p7
      - post_grt.tcl, from release run 1's tree
      - pb_partition

@@ -105,7 +105,7 @@ The ECO stage at the top
 ========================
 
 The top's ECO stage (``make edremit_pb-eco``, flow/scripts/eco.tcl) had so far rerouted every signal net
-(``TOP_ECO_REROUTE = all``), which costs a full detailed route. Three runs tried it with only the changed nets
+(``TOP_ECO_REROUTE = all``), which costs a full detailed route. Four runs tried it with only the changed nets
 rerouted (``TOP_ECO_REROUTE=changed``), repair of hold alone (``TOP_ECO_REPAIR=-hold``) and sign-off's
 extraction as the session's parasitics (``TOP_ECO_SIGNOFF``).
 
@@ -135,5 +135,38 @@ From these the stage gained:
   (77 ps for the cell at SS), hence the smaller cell and the larger room. insert_buffer crashed without
   ``-buffer_name`` and ``-net_name``, and the path ends of find_timing_paths are freed by the first insertion, so
   they are read in full first.
-- ECO_ROUTE_ROUNDS (6) in place of three rounds of DRT-1231 recovery. A pin_access run in the session before the
+- ECO_ROUTE_ROUNDS (6) in place of three rounds of DRT-1231 recovery; at the top the repair now takes hold
+  alone and keeps 5 ps of setup (``TOP_ECO_REPAIR``, ``TOP_ECO_SETUP_MARGIN``). A pin_access run in the session before the
   route, to find such pins ahead, gave every standard-cell pin an access point and found none; it is not kept.
+
+v19eco2, on v19 with the stage as above (12 threads, ``TOP_ECO_SETUP_MARGIN=5``)::
+
+    make -f flow/edremit_pb/flow.mk edremit_pb-eco TOP_VARIANT=v19eco2 TOP_ECO_SOURCE=v19 TOP_THREADS=12 \
+      TOP_ECO_REROUTE=changed TOP_ECO_REPAIR=-hold TOP_ECO_SETUP_MARGIN=5 TOP_ECO_SIGNOFF=build/signoff/v19 PART_VIEWS=...
+
+::
+
+    eco: before slow setup 8.0 ps, hold 11.4 ps
+    eco: before fast setup 164.5 ps, hold -17.5 ps
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+    eco_hold: round 0, 85 endpoints within 5 ps of hold, 85 delay cells inserted, 0 left
+    eco: repaired slow setup 5.1 ps, hold 23.0 ps
+    eco: repaired fast setup 164.5 ps, hold 5.1 ps
+    eco: 402 cells added, 0 resized, 64974 held in place
+    eco: 1206 nets to reroute
+
+So the session met hold at every corner with 5 ps of setup left. The router stopped once with DRT-1231 on the
+same pin as v19eco's first round (``g_entry[6].entry_q[181]/SE``), and in its second round left 2,460, 1,202,
+1,161 and 1,001 violations after iterations 0 to 3 and 995 after each of iterations 4 to 16: 512 shorts, 259
+end-of-line keep-outs, 140 metal spacing, 38 end-of-line spacing, 30 cut spacing and 16 cut shorts, on M2 to M6,
+63 of them with VDD and 41 with VSS. They gather at x = 240 to 340, y = 20 to 60 um (the read return, where
+repair buffered endpoints within its 5 ps margin) and at x = 0 to 60 um (the west column's inputs). The stage
+then stopped at its check (``eco: 995 routing violations remain``), so v19eco2 has no routed database. This is
+the partition's p4eco (308 violations that 60 more iterations did not move) again. A likely cause, not
+verified: the router does not rip up the wires of nets that were not rerouted, so where a new wire meets one it
+cannot move either. That is why
+the partition reroutes every net; the top now does too (``TOP_ECO_REROUTE = all``, its default again), which
+costs a full detailed route, about 1.5 hours at 12 threads, and was not run.
+
+The hold misses of v19 therefore stay open. The ECO session above shows that the repair meets hold at every
+corner with setup kept at +5 ps; what is missing is a route that takes the changes.

@@ -100,16 +100,18 @@ edremit_pb-clean:
 	       $(TOP_WORK)/objects/asap7/edremit_pb/$(TOP_VARIANT)
 
 # Timing ECO on a routed variant, into TOP_VARIANT, with the partition's script (see flow/pb_partition/flow.mk).
-# Since v19 the top's routed setup is met and its last misses are hold misses, so the repair takes hold alone,
-# keeps 5 ps of setup, and reroutes only the changed nets (a full reroute costs a detailed route of the whole
-# top, about 1.5 hours at 12 threads; runs/top-route-8.rst).
+# Since v19 the top's routed setup is met and its last misses are hold misses, so the repair takes hold alone
+# and keeps 5 ps of setup. Every signal net is rerouted: with only the changed nets rerouted (TOP_ECO_REROUTE =
+# changed), v19eco2's detailed route stopped moving at 995 violations from its fifth iteration on, as the
+# partition's p4eco did at 308 (runs/top-route-8.rst). A full reroute costs a detailed route of the whole top,
+# about 1.5 hours at 12 threads, so make signoff does not run the stage.
 TOP_ECO_SOURCE ?= base
 TOP_ECO_SIGNOFF ?=
 TOP_ECO_REPAIR ?= -hold
 TOP_ECO_SETUP_MARGIN ?= 5
 TOP_ECO_HOLD_MARGIN ?= 5
 TOP_ECO_SLEW_MARGIN ?= 5
-TOP_ECO_REROUTE ?= changed
+TOP_ECO_REROUTE ?= all
 TOP_ECO_HOLD_CELL ?= HB2xp67_ASAP7_75t_R
 TOP_ECO_HOLD_ROOM ?= 70
 TOP_ECO_ROUTE_ROUNDS ?= 6

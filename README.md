@@ -91,8 +91,10 @@ What is open, by class (every open sign-off item is listed in signoff/pending wi
 - Hold at the top (v19): -16.6 ps at FF on 311 endpoints and -1.8 ps at TT on 17, all `desc_in_data` into the
   west descriptor column. The column's clock comes 19 to 27 ps after the port registers' mean (its branch is
   padded to the latest branch at SS, and its long wires do not speed up at FF as cells do), so the input paths
-  need more delay at FF; their setup at SS has 116 to 127 ps. The ECO stage repairs them on the routed database
-  (below).
+  need more delay at FF; their setup at SS has 116 to 127 ps. The ECO stage's session on v19 (v19eco2) met
+  hold at every corner with setup at +5.1 ps, but its route of the changed nets alone stayed at 995 violations,
+  so the stage reroutes every net again, a full detailed route (about 1.5 hours) that has not been run
+  (runs/top-route-8.rst).
 - Size at the top: 51,448 cells against the size check's 48,000 since the merge register stage (design review
   C17); listed in signoff/pending.
 - Flat timing (release run 1, not run on v19): func setup -59.2 ps (worst in the top's queue manager), hold
