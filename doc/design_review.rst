@@ -261,8 +261,9 @@ reading. Each was first shown on the design as it stood. Rows that did not hold,
      - The top ran on p4's views, not on the partition of record.
      - minor
      - Release run 1 builds the top on the views of the partition that it signs off (identical to p5), and
-       runs flat timing on that pair.
-     - runs/release-1.rst, runs/flat-excerpt.rst
+       runs flat timing on that pair. v19, the top's latest routed run, used the same partition views, and
+       flat timing on that pair meets on every path into and out of the partitions.
+     - runs/release-1.rst, runs/flat-excerpt.rst, runs/flat-excerpt-v19.rst
    * - C13
      - The top's detailed route ends with 54 violations, 42 in one 20 um square of the strip (x = 220 to 240 um,
        y = 40 to 60 um), where the APB register file's counters, its gated clock and ``pclk`` meet broadcast and

@@ -170,3 +170,15 @@ costs a full detailed route, about 1.5 hours at 12 threads, and was not run.
 
 The hold misses of v19 therefore stay open. The ECO session above shows that the repair meets hold at every
 corner with setup kept at +5 ps; what is missing is a route that takes the changes.
+
+Flat timing of v19
+==================
+
+``make flat TOP_VARIANT=v19 PART_VIEWS=$REL/pb_partition/results/asap7/pb_partition/base FLAT_THREADS=8``
+timed both netlists and SPEF flat in func and shift at SS and FF (excerpt in runs/flat-excerpt-v19.rst, made by
+scripts/flat_excerpt.py; its header names 8891f29-dirty because the checkout held the ECO stage's edits, which
+make flat does not read). Func at SS: setup -23.2 ps on 88 endpoints, all inside the partitions
+(``mask_2[9]`` to ``u_decoder.plan_q[33]`` in each copy, the partition's own miss); the top's own paths +1.7 ps,
+paths into the partitions at least +30.4 ps and out of them at least +140.1 ps. Func at FF: hold -9.4 ps on 120
+endpoints in the top's own paths (the path was not read), into the partitions at least +0.8 ps. Shift: setup
++188.6 ps, hold as func. Release run 1 had -59.2 ps and -24.9 ps.

@@ -69,7 +69,7 @@ commit in CI.
 | Top static IR drop | 2.5% | v19: VDD 1.65%, VSS 1.51%. Release run 1: 1.87% and 2.66% | signoff ir, v19 |
 | Top power | - | v19: 107.8 mW at TT without the partitions (no partition sign-off judged that run's partition GDS); release run 1: 289.2 mW with the four partitions (4 x 45.76 mW) counted | signoff power, v19; release run 1 |
 | Top equivalence, RTL match, structure, crossings, gate-level runs | pass | pass | signoff, v19 |
-| Flat timing, func SS setup / FF hold | met | -59.2 ps (592 endpoints; worst in the top's queue manager, `transport_queue[0]` to `lookup_first[3]`; out of `u_part0` on the merge chain -47.8, inside each partition -23.2, into `u_part0` -9.4) / -24.9 ps (73 endpoints; into `u_part0` on `wr_data` -23.9); `wr_data` into every partition meets setup (+1.7 ps at `u_part3`); shift setup +188.0 ps, shift hold as func (v12: -282.4 / -17.7 ps) | make flat, release run 1, runs/flat-excerpt.rst |
+| Flat timing, func SS setup / FF hold | met | v19 with release run 1's partition: -23.2 ps (88 endpoints, all inside the partitions, `mask_2` to `u_decoder.plan_q` as in the partition's own sign-off; the top's own paths +1.7, into the partitions at least +30.4, out of them at least +140.1) / -9.4 ps (120 endpoints, in the top's own paths; into the partitions at least +0.8); shift setup +188.6 ps, shift hold as func. Release run 1: -59.2 / -24.9 ps | make flat on v19 (runs/flat-excerpt-v19.rst); release run 1 (runs/flat-excerpt.rst) |
 | Hand-off SDC against the flow's SDC | same slack | same worst slack, TNS and count in every group, mode and corner at both levels | make views, release run 1 |
 | Mutants, both levels | signoff bars | pass | signoff mutants, release run 1 |
 | Coverage, both levels | 90% lines and branches | top 100% and 99.5% (the `else` of a simulation-only reset check in the read return is never reached), partition 100% and 100% | signoff coverage, CI |
@@ -97,9 +97,11 @@ What is open, by class (every open sign-off item is listed in signoff/pending wi
   (runs/top-route-8.rst).
 - Size at the top: 51,448 cells against the size check's 48,000 since the merge register stage (design review
   C17); listed in signoff/pending.
-- Flat timing (release run 1, not run on v19): func setup -59.2 ps (worst in the top's queue manager), hold
-  -24.9 ps at FF (`wr_data` into `u_part0`), and -23.2 ps setup inside each partition (`mask_2` to
-  `u_decoder.plan_q`, -29.7 ps in the partition's own sign-off).
+- Flat timing (v19 with release run 1's partition, runs/flat-excerpt-v19.rst): func setup -23.2 ps at SS, all
+  inside the partitions (`mask_2` to `u_decoder.plan_q`, the partition's own miss), and hold -9.4 ps at FF on 120
+  endpoints in the top's own paths (the worst path was not read; the top's block sign-off puts its hold misses
+  on the west column). Every path into and out of the partitions meets. The excerpt's header names 8891f29-dirty:
+  its flow scripts were 8891f29's with the ECO stage's edits of 47a232f, which the flat run does not use.
 - Timing in the partition: -32.0 ps at SS on 56 endpoints and -16.7 ps at FF on 50. Earlier records put them all
   on `wr_data`; release run 1's sign-off lists `wr_data` into `wr_data_q` (22 setup, 21 hold) with the decoder's
   `plan_q` and `syndrome_nonzero` (15 setup, to -29.7 ps), `wr_data_q` into the banks (17 setup, to -19.0 ps, on
