@@ -50,9 +50,9 @@ commit in CI.
 | Partition cells (estimate) | about 26,000 | 16,619 after synthesis at RECON_LANES 8 (25,330 standard cells routed); by unit in doc/plan.rst (Size) | signoff and scripts/figures.sh, release run 1; scripts/size_breakdown.sh (f70db99) |
 | Top's own cells (estimate) | about 16,000; sign-off size at most 48,000 (1.5 x 32,000) | v19: 55,142 after synthesis, 51,448 without buffers and ties: over the size check's limit since the merge register stage (release run 1: 50,977 and 47,475); 64,974 standard cells placed and routed; the block 121,618 after synthesis (4 x 16,619 + 55,142) against about 120,000 | signoff size, v19; doc/plan.rst (Size) |
 | Partition utilization at floorplan | 52% | 56.2% routed, macros included (52.0% at floorplan in runs/part-route-3.rst); die 84.078 x 237.6 um, 19,976.9 um2 within the 19,977 um2 goal | scripts/figures.sh and signoff goals, release run 1 |
-| Top outline | within 119,300 um2 | die 367.902 x 324.270 um (119,299.6 um2), strip 80 um | signoff goals, release run 1 |
+| Top outline | within 119,300 um2 | die 367.902 x 324.270 um (119,299.6 um2), strip 80 um | signoff goals, release run 1 and v19 |
 | Channels between partitions | at most 10 um | 5.058 um (8.208 um to the die edges) | scripts/figures.sh, release run 1 |
-| Top global route after the tree | no overflow | 0 after 6 extra rounds, broadcast as a west-to-east chain, timing-driven routing | release run 1, runs/top-route-4.rst |
+| Top global route after the tree | no overflow | v19: 0 after 4 extra rounds, with the placer's density capped over the merge stage's band; release run 1: 0 after 6 | v19, runs/top-route-7.rst; release run 1, runs/top-route-4.rst |
 | Top detailed route | no violation | v19: 0 after 14 iterations (1 h 32 min at 12 threads); sign-off routing, drc (deck on 245 of 1,221 windows) and lvs clean. Release run 1: 54 after the 16-iteration cap | v19, runs/top-route-8.rst; runs/release-1.rst |
 | Partition sign-off, whole run | SIGNOFF PASS | SIGNOFF FAIL: 25 passed; open slack, clocks, electrical; failed record (an obsolete pending row, since removed) | signoff, release run 1 |
 | Partition DRC, LVS, gate-level runs, equivalence | clean | pass | signoff, release run 1 |
