@@ -324,9 +324,14 @@ reading. Each was first shown on the design as it stood. Rows that did not hold,
        leaf buffers over 60 x 40 um. The register tree's sinks span 325 to 400 ps at SS; the gated branches
        are not behind it (their means lie at 325 to 375 ps).
      - serious
-     - Found by reading p7's sign-off reports after the three attempts of C10 and C6. A balanced second tree
-       level in the partition would address it; no partition run has tried it. Open.
-     - p7 sign-off timing (func, SS), runs/part-route-6.rst
+     - Found by reading p7's sign-off reports after the three attempts of C10 and C6. The branch buffer stands
+       at the centre of the tree builder's region, 37 um above most of its leaves. Moving each last branch
+       buffer to the median of its leaves (p9d) took the worst port leaf after the tree from 56.1 to 19.7 ps
+       and left no setup miss before repair, but hold at global routing was 12 ps worse than p7's on a leaf
+       that the move left behind; splitting wide branches (p9e) was worse in every figure. Smaller clusters
+       (p9a, p9c) were worse too. Not in the flow. Open.
+     - p7 sign-off timing (func, SS), runs/part-route-6.rst; runs/part-clock-3.rst (p9a to p9e, tree stage
+       and global routing only)
 
 The merge register stage changes the architecture, so the changed plan was reviewed again against the statement of
 work by a reviewer who had only the two documents. The rows below are its findings.

@@ -98,6 +98,11 @@ export CTS_CLUSTER_DIAMETER = 25
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
+# branch_place.tcl (CTS_BRANCH_PLACE, and CTS_BRANCH_SPLIT for a split, in um) would move the tree's last
+# branch buffers to the median of their leaves. Moved alone (p9d), the branch over the south port band took
+# the worst port leaf after port_skew.tcl from 56.1 to 19.7 ps, but hold at global routing read -29.8 ps
+# against p7's -17.9 ps, on wr_data registers of a leaf that it left 60 ps of wire away at FF. Split in two
+# (p9e), it left a port leaf 92.7 ps from the mean (runs/part-clock-3.rst). It is not set.
 # Leaves of port registers more than 15 ps from their mean are moved up the tree or delayed (port_skew.tcl).
 # On the e4302c9 placement this took the worst leaf from 57 to 31 ps at the platform's clock wire estimate.
 # leaf_reach.tcl (CTS_LEAF_REACH, in um) would move a flop that lies farther than that from its leaf buffer to

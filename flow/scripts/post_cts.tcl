@@ -82,6 +82,13 @@ if {[array exists ::detached_drivers]} {
   global_connect
 }
 
+# Last branch buffers beside their leaves
+if {[info exists ::env(CTS_BRANCH_PLACE)]} {
+  source [file join [file dirname [info script]] branch_place.tcl]
+  set split_span [expr {[info exists ::env(CTS_BRANCH_SPLIT)] ? $::env(CTS_BRANCH_SPLIT) : 1e9}]
+  branch_place_repair $::env(CTS_BRANCH_PLACE) $split_span
+}
+
 # Port registers near their mean arrival, with the platform's clock wire estimate
 if {[info exists ::env(PORT_SKEW_LIMIT)]} {
   source [file join [file dirname [info script]] port_skew.tcl]
