@@ -173,8 +173,13 @@ is the write interface's ready register on the west edge, and it is within the l
 
 Note that the top's Liberty model gives ``clk`` a maximum clock tree path below its minimum for the rising edge
 at SS, and for both edges at TT (max 194.8 and 207.4 ps, min 361.4 and 387.0 ps) and at FF (max 165.4 and
-175.2 ps, min 302.2 and 316.6 ps). The cause has not been traced. The chip should therefore take the arrival of
-``clk`` from the sign-off figures above, not from the model's clock tree paths.
+175.2 ps, min 302.2 and 316.6 ps). The maximum is taken at a partition's ``clk`` pin, whose own insertion lies
+inside the partition's model, and the writer keeps only the top's part of it. On v19 at SS,
+``report_clock_latency -include_internal_latency`` (its 6_final database and SPEF, release run 1's partition
+views) gives the latest sink as ``u_part2/clk`` at 271.4 ps in the top plus 359.3 ps inside the partition
+(630.6 ps in all), and the earliest as a merge register at 485.4 ps. The model's maximum is the first of these
+two parts. The chip should therefore take the arrival of ``clk`` from the sign-off figures above, not from the
+model's clock tree paths, or add the partition model's own clock tree path to the maximum.
 
 The ``pclk`` tree is small and stays in the APB area near the middle of the south edge. In release run 1 the mean
 arrival at the APB port registers is 202.7 ps at SS, 150.5 ps at TT and 122.2 ps at FF, with 6.2 ps of

@@ -113,8 +113,10 @@ What is open, by class (every open sign-off item is listed in signoff/pending wi
   attempts missed (p6, p6b, and p8c of runs/part-clock-2.rst). The 5 slew pins are fixed in the flow (p7,
   runs/part-route-6.rst) but no full release run has shown it yet.
 - Hand-off: the top's Liberty model (edremit_pb_slow.lib of release run 1) gives `clk` a max_clock_tree_path
-  below its min_clock_tree_path (246.2 against 463.0 ps, rising, at SS; also at TT and FF). The cause has not been
-  traced; doc/integration.rst tells the chip team to take the clock arrival from the sign-off figures.
+  below its min_clock_tree_path (246.2 against 463.0 ps, rising, at SS; also at TT and FF). The maximum is
+  taken at a partition's `clk` pin and leaves out the insertion inside the partition's model (v19 at SS: 271.4 ps
+  in the top plus 359.3 ps inside, by `report_clock_latency -include_internal_latency`). doc/integration.rst
+  tells the chip team to take the clock arrival from the sign-off figures or add the partition's own part.
 - Release: `signoff run --release` and the v1.0 tag wait for a run in which both levels pass.
 
 Mutant survivors at the top (signoff mutants at f70db99), each with the reason no bench check catches it. The
