@@ -48,20 +48,40 @@ mutants:
 # The partition's sign-off runs beside the top's flow, on SIGNOFF_PART_JOBS cores, and the top's sign-off beside
 # the views and the own checks, which read the flow's databases and SPEF, not sign-off's. Every step runs before
 # a failure fails the target, so one run gives every figure. On 15 cores: make signoff PART_THREADS=14 TOP_THREADS=12
+# The top's last hold misses are repaired on the routed base in two ECO stages, each from sign-off's extraction
+# of the one before: edremit_pb-eco (delay cells, every net rerouted from its global route) into the variant eco,
+# then edremit_pb-eco-vt (slower threshold flavours, no new wiring) into the variant vt, which is the top that
+# is signed off, handed off and checked (runs/top-route-9.rst).
 PART_FINAL = build/pb_partition/results/asap7/pb_partition/base
-TOP_FINAL = build/edremit_pb/results/asap7/edremit_pb/base
+TOP_BASE = build/edremit_pb/results/asap7/edremit_pb/base
+TOP_ECO = build/edremit_pb/results/asap7/edremit_pb/eco
+TOP_FINAL = build/edremit_pb/results/asap7/edremit_pb/vt
 SIGNOFF_PART_JOBS ?= 3
 signoff: pb_partition-final
 	$(MAKE) --no-print-directory pb_partition-views
 	@mkdir -p build/signoff; failed=; \
 	signoff run signoff/pb_partition.toml -j $(SIGNOFF_PART_JOBS) --record > build/signoff/pb_partition.log 2>&1 & part=$$!; \
 	$(MAKE) --no-print-directory edremit_pb-final || failed="$$failed edremit_pb-final"; \
+	if [ -f $(TOP_BASE)/6_final.odb ]; then \
+	  signoff run signoff/edremit_pb.toml --only parasitics -D top=$(TOP_BASE) \
+	    --out build/signoff/edremit_pb-base-rc > build/signoff/edremit_pb-base-rc.log 2>&1 \
+	    || failed="$$failed edremit_pb-base-rc"; \
+	  $(MAKE) --no-print-directory edremit_pb-eco TOP_VARIANT=eco TOP_ECO_SOURCE=base \
+	    TOP_ECO_SIGNOFF=build/signoff/edremit_pb-base-rc || failed="$$failed edremit_pb-eco"; \
+	fi; \
+	if [ -f $(TOP_ECO)/6_final.odb ]; then \
+	  signoff run signoff/edremit_pb.toml --only parasitics -D top=$(TOP_ECO) \
+	    --out build/signoff/edremit_pb-eco-rc > build/signoff/edremit_pb-eco-rc.log 2>&1 \
+	    || failed="$$failed edremit_pb-eco-rc"; \
+	  $(MAKE) --no-print-directory edremit_pb-eco-vt TOP_VARIANT=vt TOP_VT_SOURCE=eco \
+	    TOP_VT_SIGNOFF=build/signoff/edremit_pb-eco-rc || failed="$$failed edremit_pb-eco-vt"; \
+	fi; \
 	wait $$part || failed="$$failed pb_partition-signoff"; \
 	tail -n 60 build/signoff/pb_partition.log; \
 	if [ -f $(TOP_FINAL)/6_final.odb ]; then \
-	  signoff run signoff/edremit_pb.toml --record > build/signoff/edremit_pb.log 2>&1 & top=$$!; \
-	  { $(MAKE) --no-print-directory views || failed="$$failed views"; \
-	    $(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; }; \
+	  signoff run signoff/edremit_pb.toml -D top=$(TOP_FINAL) --record > build/signoff/edremit_pb.log 2>&1 & top=$$!; \
+	  { $(MAKE) --no-print-directory views TOP_VARIANT=vt || failed="$$failed views"; \
+	    $(MAKE) --no-print-directory own-checks TOP_VARIANT=vt || failed="$$failed own-checks"; }; \
 	  wait $$top || failed="$$failed edremit_pb-signoff"; \
 	  tail -n 60 build/signoff/edremit_pb.log; \
 	fi; \

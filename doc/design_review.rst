@@ -241,8 +241,14 @@ reading. Each was first shown on the design as it stood. Rows that did not hold,
        edits (the stage now recovers in up to six rounds) and then stayed at 995 violations for thirteen
        iterations (v19eco2), as p4eco stayed at 308; so both levels reroute every net, which at the top costs a
        full detailed route. Endpoints that repair_timing leaves get a delay cell where setup allows
-       (``eco_hold.tcl``); v19eco2's session met hold at every corner with setup at +5.1 ps.
-     - runs/part-eco-2.rst (p5eco, p5eco2); runs/top-route-8.rst (r1eco, v19eco, v19eco2)
+       (``eco_hold.tcl``); v19eco2's session met hold at every corner with setup at +5.1 ps. v19eco2's track
+       assignment took every net's guide while the old wires stayed, so the top's ECO now keeps the global
+       routes and destroys every wire (``ECO_REROUTE = guides``): v19eco3 routed clean in fifteen iterations
+       (1 h 05 min) and took sign-off's hold at FF from -16.6 ps (311 endpoints) to -0.03 ps (1). The last
+       misses, and flat hold into the partitions, are mended by threshold swaps that keep the wiring
+       (``eco_vt.tcl``, v19eco5): the top's sign-off then passes slack at every corner.
+     - runs/part-eco-2.rst (p5eco, p5eco2); runs/top-route-8.rst (r1eco, v19eco, v19eco2); runs/top-route-9.rst
+       (v19eco3 to v19eco5); signoff slack
    * - C10
      - The partition's ``wr_data_q`` registers stand 91 um from their pins, so the input path uses 180 ps of the
        258 ps inside.

@@ -492,9 +492,81 @@ after synthesis, macros aside. A dash means the run did not reach the stage that
      - 0
      - 0
      - \-
+   * - top-route-9 v19eco3
+     - ECO stage on v19, guides kept and every wire rerouted (ECO_REROUTE = guides), 12 threads
+     - edremit_pb
+     - sign-off, all checks
+     - +6.1 (sign-off)
+     - 0 (sign-off)
+     - -0.03 at FF (sign-off, 1 endpoint)
+     - \-
+     - 0 (router after 15 iterations; sign-off 0)
+     - 10,179 placed and routed (65,376 cells)
+   * - top-route-9 v19eco4
+     - threshold ECO on v19eco3 (eco_vt.tcl), 1 gate swapped
+     - edremit_pb
+     - sign-off, all checks
+     - +6.1 (sign-off)
+     - 0 (sign-off)
+     - +1.4 at FF (sign-off)
+     - \-
+     - 0 (sign-off)
+     - 10,179
+   * - top-route-9 v19eco5
+     - threshold ECO on v19eco3 with 20 ps of hold at the partitions' pins, 28 cells swapped
+     - edremit_pb
+     - sign-off, all checks; flat
+     - +6.1 (sign-off); -23.2 flat, inside the partitions
+     - 0 (sign-off)
+     - +3.2 at FF (sign-off); +0.3 flat
+     - \-
+     - 0 (sign-off)
+     - 10,179
+   * - part-clock-3 p9a
+     - clusters of 10 within 15 um, from release run 1's placement
+     - pb_partition
+     - clock tree
+     - 21 endpoints before repair
+     - \-
+     - -58.0 (repair stopped)
+     - \-
+     - \-
+     - \-
+   * - part-clock-3 p9c
+     - clusters of 15 within 20 um
+     - pb_partition
+     - clock tree
+     - 14 endpoints before repair
+     - \-
+     - -70.4 (repair stopped)
+     - \-
+     - \-
+     - \-
+   * - part-clock-3 p9d
+     - last branch buffers at the median of their leaves (branch_place.tcl)
+     - pb_partition
+     - global route (detailed route stopped)
+     - -41.1 (after global route)
+     - \-
+     - -29.8 (after global route)
+     - 0
+     - \-
+     - \-
+   * - part-clock-3 p9e
+     - as p9d, wide branches split in two
+     - pb_partition
+     - clock tree
+     - 126 endpoints before repair
+     - \-
+     - -113.6 (after repair)
+     - \-
+     - \-
+     - \-
+
 Records of the runs above: `part-synth.rst <part-synth.rst>`_, `part-place-1.rst <part-place-1.rst>`_,
 `top-place-1.rst <top-place-1.rst>`_, `part-route-1.rst <part-route-1.rst>`_, `part-route-2.rst <part-route-2.rst>`_ and
 `top-place-2.rst <top-place-2.rst>`_ (with run v4), `part-route-3.rst <part-route-3.rst>`_ and
 `top-route-1.rst <top-route-1.rst>`_, `top-route-2.rst <top-route-2.rst>`_, `top-route-3.rst <top-route-3.rst>`_, `part-route-5.rst <part-route-5.rst>`_, `top-ir-1.rst <top-ir-1.rst>`_, `top-gatesim-1.rst <top-gatesim-1.rst>`_, `handoff-sdc-1.rst <handoff-sdc-1.rst>`_, `part-eco-1.rst <part-eco-1.rst>`_, `part-eco-2.rst <part-eco-2.rst>`_, `top-route-4.rst <top-route-4.rst>`_, `part-route-4.rst <part-route-4.rst>`_ `release-1.rst <release-1.rst>`_, `part-clock-1.rst <part-clock-1.rst>`_, `top-route-5.rst <top-route-5.rst>`_, `top-route-6.rst <top-route-6.rst>`_, `top-route-7.rst <top-route-7.rst>`_,
-`part-route-6.rst <part-route-6.rst>`_, `part-clock-2.rst <part-clock-2.rst>`_ and `top-route-8.rst <top-route-8.rst>`_.
+`part-route-6.rst <part-route-6.rst>`_, `part-clock-2.rst <part-clock-2.rst>`_, `top-route-8.rst <top-route-8.rst>`_,
+`part-clock-3.rst <part-clock-3.rst>`_ and `top-route-9.rst <top-route-9.rst>`_.
 The part-route-1 slack is the flow's own after global routing, and its DRC count is the detailed router's markers.

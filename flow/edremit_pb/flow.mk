@@ -103,15 +103,18 @@ edremit_pb-clean:
 # Since v19 the top's routed setup is met and its last misses are hold misses, so the repair takes hold alone
 # and keeps 5 ps of setup. Every signal net is rerouted: with only the changed nets rerouted (TOP_ECO_REROUTE =
 # changed), v19eco2's detailed route stopped moving at 995 violations from its fifth iteration on, as the
-# partition's p4eco did at 308 (runs/top-route-8.rst). A full reroute costs a detailed route of the whole top,
-# about 1.5 hours at 12 threads, so make signoff does not run the stage.
+# partition's p4eco did at 308 (runs/top-route-8.rst). With TOP_ECO_REROUTE = guides the global routes of
+# the unchanged nets stay, and the detailed route starts from them as the flow's did (v19: clean after 14
+# iterations, so the ECO's route may take up to 24). That costs a detailed route of the whole top (v19eco3: 1 h 05
+# min at 12 threads, clean after fifteen iterations, runs/top-route-9.rst).
 TOP_ECO_SOURCE ?= base
 TOP_ECO_SIGNOFF ?=
 TOP_ECO_REPAIR ?= -hold
 TOP_ECO_SETUP_MARGIN ?= 5
 TOP_ECO_HOLD_MARGIN ?= 5
 TOP_ECO_SLEW_MARGIN ?= 5
-TOP_ECO_REROUTE ?= all
+TOP_ECO_REROUTE ?= guides
+TOP_ECO_ROUTE_END_ITERATION ?= 24
 TOP_ECO_HOLD_CELL ?= HB2xp67_ASAP7_75t_R
 TOP_ECO_HOLD_ROOM ?= 70
 TOP_ECO_ROUTE_ROUNDS ?= 6
@@ -128,7 +131,33 @@ edremit_pb-eco: edremit_pb-views
 	  ECO_SOURCE=$(TOP_ECO_FROM) ECO_SPEF_SLOW=$(TOP_ECO_SPEF_SLOW) ECO_SPEF_FAST=$(TOP_ECO_SPEF_FAST) \
 	  ECO_REPAIR='$(TOP_ECO_REPAIR)' ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
 	  ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(TOP_ECO_SLEW_MARGIN) ECO_REROUTE=$(TOP_ECO_REROUTE) \
-	  ECO_HOLD_CELL=$(TOP_ECO_HOLD_CELL) ECO_HOLD_ROOM=$(TOP_ECO_HOLD_ROOM) ECO_ROUTE_ROUNDS=$(TOP_ECO_ROUTE_ROUNDS)
+	  ECO_HOLD_CELL=$(TOP_ECO_HOLD_CELL) ECO_HOLD_ROOM=$(TOP_ECO_HOLD_ROOM) ECO_ROUTE_ROUNDS=$(TOP_ECO_ROUTE_ROUNDS) \
+	  ECO_ROUTE_END_ITERATION=$(TOP_ECO_ROUTE_END_ITERATION)
+	$(TOP_ORFS) do-6_report do-gds
+	cp -p $(TOP_RESULTS)/6_1_fill.sdc $(TOP_RESULTS)/6_final.sdc
+
+# Hold misses left after the ECO, from sign-off's extraction of TOP_VT_SOURCE: gates on the path take their
+# slower threshold flavour, which keeps the wiring (eco_vt.tcl). v19eco3 missed hold at FF by 0.03 ps on one
+# path after its reroute.
+TOP_VT_SOURCE ?= eco
+TOP_VT_SIGNOFF ?=
+TOP_VT_HOLD_MARGIN ?= 2
+TOP_VT_BLOCK_MARGIN ?= 5
+TOP_VT_SETUP_ROOM ?= 20
+TOP_VT_ROUNDS ?= 5
+TOP_VT_FROM = $(TOP_WORK)/results/asap7/edremit_pb/$(TOP_VT_SOURCE)
+
+.PHONY: edremit_pb-eco-vt
+edremit_pb-eco-vt: edremit_pb-views
+	@test "$(TOP_VARIANT)" != "$(TOP_VT_SOURCE)" || { echo "edremit_pb-eco-vt: TOP_VARIANT must differ from $(TOP_VT_SOURCE)"; exit 1; }
+	@test -n "$(TOP_VT_SIGNOFF)" || { echo "edremit_pb-eco-vt: TOP_VT_SIGNOFF names no sign-off extraction"; exit 1; }
+	mkdir -p $(TOP_RESULTS)
+	cp -p $(TOP_VT_FROM)/1_2_yosys.v $(TOP_VT_FROM)/1_2_yosys.sdc $(TOP_RESULTS)/
+	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/scripts/eco_vt.tcl RUN_LOG_NAME_STEM=6_0_eco_vt \
+	  ECO_SOURCE=$(TOP_VT_FROM) ECO_SPEF_SLOW=$(abspath $(TOP_VT_SIGNOFF))/parasitics/SS.spef \
+	  ECO_SPEF_FAST=$(abspath $(TOP_VT_SIGNOFF))/parasitics/FF.spef ECO_VT_HOLD_MARGIN=$(TOP_VT_HOLD_MARGIN) \
+	  ECO_VT_BLOCK_MARGIN=$(TOP_VT_BLOCK_MARGIN) \
+	  ECO_VT_SETUP_ROOM=$(TOP_VT_SETUP_ROOM) ECO_VT_ROUNDS=$(TOP_VT_ROUNDS)
 	$(TOP_ORFS) do-6_report do-gds
 	cp -p $(TOP_RESULTS)/6_1_fill.sdc $(TOP_RESULTS)/6_final.sdc
 

@@ -77,7 +77,17 @@ set pins_before [net_pins $block]
 # route starts here and takes the changed nets at its end. The source's route.guide cannot seed it: after
 # read_guides, global_route -end_incremental stopped with GRT-0265 (a guide segment that is not a line or a
 # via). On the top, repair_timing during the incremental route stopped with GRT-0703.
-set reroute_all [expr {[info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE) eq "all"}]
+# With ECO_REROUTE = guides, the global routes stay as well: the incremental route gives the changed nets
+# new ones, and every signal net, clock nets included, loses its wires after it, so that the detailed route
+# starts as the flow's own did, from the same guides, with the new cells in place.
+set reroute_mode changed
+if {[info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE) ne ""} {
+  set reroute_mode $::env(ECO_REROUTE)
+}
+if {$reroute_mode ni {changed all guides}} {
+  error "eco: ECO_REROUTE must be changed, all or guides, not '$reroute_mode'"
+}
+set reroute_all [expr {$reroute_mode eq "all"}]
 if {!$reroute_all} {
   global_route -start_incremental
 }
@@ -158,15 +168,35 @@ if {$reroute_all} {
 } else {
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 }
+# v19eco2's route of the changed nets alone went from 0 to 995 violations within its first iteration, and its
+# track assignment took every net's guide (761,612 guides), so the router laid new wires beside the kept ones.
+if {$reroute_mode eq "guides"} {
+  set destroyed 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+  puts "eco: wires of $destroyed more nets destroyed, their global routes kept"
+}
 
 # Detailed route
 # An ECO route can stop with DRT-1231 (a pin without access point) on a net that was not changed, in any
 # iteration. The wires of each net named are destroyed too and the route runs again, up to ECO_ROUTE_ROUNDS
 # times. v19eco and v19eco2 stopped on the same register pins far from any new cell; pin_access run in the
 # session before the route gave every standard-cell pin an access point, so the pins cannot be found ahead.
+set end_iteration $::env(DETAILED_ROUTE_END_ITERATION)
+if {[info exists ::env(ECO_ROUTE_END_ITERATION)] && $::env(ECO_ROUTE_END_ITERATION) ne ""} {
+  set end_iteration $::env(ECO_ROUTE_END_ITERATION)
+}
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
   -output_maze $::env(RESULTS_DIR)/maze.log \
-  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
+  -droute_end_iter $end_iteration -verbose 1]
 set route_rounds 1
 while {1} {
   utl::teeStringBegin
@@ -207,6 +237,8 @@ set drc_file [open $::env(REPORTS_DIR)/5_route_drc.rpt]
 set violations [regexp -all -line {^violation type:} [read $drc_file]]
 close $drc_file
 if {$violations > 0} {
+  # Kept for a further route from where this one ended; the flow does not go on from it.
+  write_db $::env(RESULTS_DIR)/6_0_eco_unclean.odb
   error "eco: $violations routing violations remain ($::env(REPORTS_DIR)/5_route_drc.rpt)"
 }
 
