@@ -136,13 +136,14 @@ edremit_pb-eco: edremit_pb-views
 	$(TOP_ORFS) do-6_report do-gds
 	cp -p $(TOP_RESULTS)/6_1_fill.sdc $(TOP_RESULTS)/6_final.sdc
 
-# Hold misses left after the ECO, from sign-off's extraction of TOP_VT_SOURCE: gates on the path take their
+# Hold misses left after the ECO, from sign-off's extraction of TOP_VT_SOURCE: cells on the path take their
 # slower threshold flavour, which keeps the wiring (eco_vt.tcl). v19eco3 missed hold at FF by 0.03 ps on one
-# path after its reroute.
+# path after its reroute, and flat hold into the partitions by up to 1.0 ps, where its sign-off read 9.5 to
+# 16.1 ps through the partition's view; so paths into a partition keep 20 ps (v19eco5, runs/top-route-9.rst).
 TOP_VT_SOURCE ?= eco
 TOP_VT_SIGNOFF ?=
 TOP_VT_HOLD_MARGIN ?= 2
-TOP_VT_BLOCK_MARGIN ?= 5
+TOP_VT_BLOCK_MARGIN ?= 20
 TOP_VT_SETUP_ROOM ?= 20
 TOP_VT_ROUNDS ?= 5
 TOP_VT_FROM = $(TOP_WORK)/results/asap7/edremit_pb/$(TOP_VT_SOURCE)

@@ -48,9 +48,9 @@ proc eco_vt_ends {args} {
   return $ends
 }
 
-# Paths into a hardened partition keep a margin of their own. The partition's Liberty view read hold into
-# its pins 1.5 ps better than flat timing did, and v19eco3 missed flat hold by up to 1.0 ps there while the
-# top's own sign-off passed them.
+# Paths into a hardened partition keep a margin of their own. On v19eco3 the partition's Liberty view read
+# hold into its pins 10 to 17 ps better than flat timing did, and the flat run missed by up to 1.0 ps there
+# while the top's own sign-off passed them.
 set block_pins {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock] || [string match fakeregfile* [[$inst getMaster] getName]]} {
