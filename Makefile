@@ -51,8 +51,12 @@ mutants:
 # The top's last hold misses are repaired on the routed base in two ECO stages, each from sign-off's extraction
 # of the one before: edremit_pb-eco (delay cells, every net rerouted from its global route) into the variant eco,
 # then edremit_pb-eco-vt (slower threshold flavours, no new wiring) into the variant vt, which is the top that
-# is signed off, handed off and checked (runs/top-route-9.rst).
-PART_FINAL = build/pb_partition/results/asap7/pb_partition/base
+# is signed off, handed off and checked (runs/top-route-9.rst). The partition takes the same two stages into its
+# own variant vt (runs/part-eco-3.rst) while the top's flow runs on the base partition's views; both sign-offs,
+# the hand-off and the own checks take the partition's vt.
+PART_BASE = build/pb_partition/results/asap7/pb_partition/base
+PART_ECO = build/pb_partition/results/asap7/pb_partition/eco
+PART_FINAL = build/pb_partition/results/asap7/pb_partition/vt
 TOP_BASE = build/edremit_pb/results/asap7/edremit_pb/base
 TOP_ECO = build/edremit_pb/results/asap7/edremit_pb/eco
 TOP_FINAL = build/edremit_pb/results/asap7/edremit_pb/vt
@@ -60,7 +64,17 @@ SIGNOFF_PART_JOBS ?= 3
 signoff: pb_partition-final
 	$(MAKE) --no-print-directory pb_partition-views
 	@mkdir -p build/signoff; failed=; \
-	signoff run signoff/pb_partition.toml -j $(SIGNOFF_PART_JOBS) --record > build/signoff/pb_partition.log 2>&1 & part=$$!; \
+	{ signoff run signoff/pb_partition.toml --only parasitics -D part=$(PART_BASE) \
+	    --out build/signoff/pb_partition-base-rc > build/signoff/pb_partition-base-rc.log 2>&1 && \
+	  $(MAKE) --no-print-directory pb_partition-eco PART_VARIANT=eco PART_ECO_SOURCE=base \
+	    PART_ECO_SIGNOFF=build/signoff/pb_partition-base-rc PART_THREADS=$(SIGNOFF_PART_JOBS) && \
+	  signoff run signoff/pb_partition.toml --only parasitics -D part=$(PART_ECO) \
+	    --out build/signoff/pb_partition-eco-rc > build/signoff/pb_partition-eco-rc.log 2>&1 && \
+	  $(MAKE) --no-print-directory pb_partition-eco-vt PART_VARIANT=vt PART_VT_SOURCE=eco \
+	    PART_VT_SIGNOFF=build/signoff/pb_partition-eco-rc PART_THREADS=$(SIGNOFF_PART_JOBS) && \
+	  $(MAKE) --no-print-directory pb_partition-views PART_VARIANT=vt PART_THREADS=$(SIGNOFF_PART_JOBS) && \
+	  signoff run signoff/pb_partition.toml -j $(SIGNOFF_PART_JOBS) -D part=$(PART_FINAL) --record \
+	    > build/signoff/pb_partition.log 2>&1; } & part=$$!; \
 	$(MAKE) --no-print-directory edremit_pb-final || failed="$$failed edremit_pb-final"; \
 	if [ -f $(TOP_BASE)/6_final.odb ]; then \
 	  signoff run signoff/edremit_pb.toml --only parasitics -D top=$(TOP_BASE) \
@@ -79,9 +93,16 @@ signoff: pb_partition-final
 	wait $$part || failed="$$failed pb_partition-signoff"; \
 	tail -n 60 build/signoff/pb_partition.log; \
 	if [ -f $(TOP_FINAL)/6_final.odb ]; then \
-	  signoff run signoff/edremit_pb.toml -D top=$(TOP_FINAL) --record > build/signoff/edremit_pb.log 2>&1 & top=$$!; \
-	  { $(MAKE) --no-print-directory views TOP_VARIANT=vt || failed="$$failed views"; \
-	    $(MAKE) --no-print-directory own-checks TOP_VARIANT=vt || failed="$$failed own-checks"; }; \
+	  $(MAKE) --no-print-directory edremit_pb-gds TOP_VARIANT=vt PART_VIEWS=$(abspath $(PART_FINAL)) \
+	    || failed="$$failed edremit_pb-gds"; \
+	fi; \
+	if [ -f $(TOP_FINAL)/6_final.gds ]; then \
+	  signoff run signoff/edremit_pb.toml -D top=$(TOP_FINAL) -D part=$(PART_FINAL) --record \
+	    > build/signoff/edremit_pb.log 2>&1 & top=$$!; \
+	  { $(MAKE) --no-print-directory views TOP_VARIANT=vt PART_VARIANT=vt PART_VIEWS=$(abspath $(PART_FINAL)) \
+	      || failed="$$failed views"; \
+	    $(MAKE) --no-print-directory own-checks TOP_VARIANT=vt PART_VIEWS=$(abspath $(PART_FINAL)) \
+	      || failed="$$failed own-checks"; }; \
 	  wait $$top || failed="$$failed edremit_pb-signoff"; \
 	  tail -n 60 build/signoff/edremit_pb.log; \
 	fi; \

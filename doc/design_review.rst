@@ -214,9 +214,11 @@ reading. Each was first shown on the design as it stood. Rows that did not hold,
      - moderate
      - The top passes at sign-off in release run 1. In the partition the register stands 39.5 um from its leaf
        buffer, 20 um beyond the leaf's other sinks. Moving it to the nearest leaf (``leaf_reach.tcl``, p8c) left
-       the routed south leaves later as a whole, 36 registers over at 45.5 ps, so it is not set; open after
-       three attempts (p6, p6b, p8c).
-     - runs/release-1.rst, runs/part-route-6.rst (p7: 44.0 ps), runs/part-clock-2.rst, signoff/pending
+       the routed south leaves later as a whole, 36 registers over at 45.5 ps, so it is not set in the flow.
+       The same move in the ECO stage on the routed p7 (``ECO_LEAF_REACH``, p7eco), with the tree kept as
+       routed, took the register to a leaf 13.7 um away, and p7vt2's sign-off passes at 36.0 ps, none over.
+     - runs/release-1.rst, runs/part-route-6.rst (p7: 44.0 ps), runs/part-clock-2.rst, runs/part-eco-3.rst
+       (p7vt2); signoff clocks
    * - C7
      - Scan-shift hold in the queue manager, -15.4 ps at FF, where a chain link crosses leaves 90 ps apart.
      - minor
@@ -256,8 +258,10 @@ reading. Each was first shown on the design as it stood. Rows that did not hold,
      - Moving them into the port band (p6) met setup but left -57 ps of hold and vertical congestion in the band.
        The setup and hold misses of p5 are on different registers (early and late leaves). The ECO p5eco2
        repaired setup to -20.4 ps but not hold (-17.2 ps), and was not kept. Judging the leaves again on global
-       routing (p6, p6b) made setup, hold and skew worse. Three attempts missed; open.
-     - runs/part-route-5.rst, runs/part-eco-2.rst, runs/part-clock-1.rst
+       routing (p6, p6b) made setup, hold and skew worse. The ECO chain on p7 (delay cells where setup keeps
+       25 ps, then threshold swaps, p7vt2) took hold at FF to -4.4 ps on 5 endpoints and left 8 ``wr_data_q``
+       setup misses; the delay cells ahead of the injection registers took their setup to -7.6 ps. Open.
+     - runs/part-route-5.rst, runs/part-eco-2.rst, runs/part-clock-1.rst, runs/part-eco-3.rst
    * - C11
      - The planned sizes (26,000 and 16,000 cells) were estimates.
      - minor

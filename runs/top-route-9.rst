@@ -132,6 +132,25 @@ paths by 3.9 ps, which the top's sign-off reads as met (+6.1 ps): the flat run r
 flat run read +1.7 ps where sign-off read +8.9 ps. A flat run on sign-off's extraction stopped at its check,
 because that SPEF names 5,579 drivers differently from the flow's netlist.
 
+v19eco6: the top on the new partition
+======================================
+
+The partition of record is now p7vt2 (runs/part-eco-3.rst). Signed off on p7vt2's views as it stood, v19eco5
+failed lvs (``gds/cells: pb_partition is not drawn as in its library``), because its GDS holds release run 1's
+partition. v19eco6 is v19eco5 with p7vt2's layout merged into its GDS (``make edremit_pb-gds``, which runs ORFS's
+GDS step again with PART_VIEWS set); its database, netlist and SPEF are v19eco5's.
+
+Sign-off of v19eco6 on p7vt2's views (``--record``, build/signoff/v19eco6): ``SIGNOFF OPEN edremit_pb (not signed off):
+27 passed; open: size, levels``. Slack, clocks, electrical (worst slew 302.2 ps on ``u_part2/wr_data[228]``), ir,
+drc, lvs and routing pass with the figures of v19eco5. Levels stays open with ``pb_partition: no run of its own
+has judged this GDS``: p7vt2's sign-off ran into build/signoff/pb_partition-p7vt2, and whether the check would
+find a passing run there was not tried, since that run does not pass.
+
+Flat timing of v19eco6 with p7vt2 (``make flat``, runs/flat-excerpt-v19eco6.rst): func setup at SS -6.6 ps on 36
+endpoints (inside the partitions -6.6 ps, the top's own paths -3.7 ps, into the partitions at least +5.4 ps),
+func hold at FF +1.7 ps (into ``u_part1``), shift met at SS and FF. On the flow's SPEF the partition's own
+worst paths read -6.6 ps in setup and +4.0 ps in hold, where its sign-off reads -13.2 and -4.4 ps.
+
 ``make signoff`` now runs both stages on the routed base, each from sign-off's extraction of the one before
 (``--only parasitics``), and signs off, hands off and checks the variant ``vt``. That chain has not yet run
 from a clean checkout. The gap between the partition's view and the flat run was read on three pins only, and its

@@ -157,10 +157,18 @@ edremit_pb-eco-vt: edremit_pb-views
 	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/scripts/eco_vt.tcl RUN_LOG_NAME_STEM=6_0_eco_vt \
 	  ECO_SOURCE=$(TOP_VT_FROM) ECO_SPEF_SLOW=$(abspath $(TOP_VT_SIGNOFF))/parasitics/SS.spef \
 	  ECO_SPEF_FAST=$(abspath $(TOP_VT_SIGNOFF))/parasitics/FF.spef ECO_VT_HOLD_MARGIN=$(TOP_VT_HOLD_MARGIN) \
-	  ECO_VT_BLOCK_MARGIN=$(TOP_VT_BLOCK_MARGIN) \
+	  ECO_VT_BLOCKS=pb_partition ECO_VT_BLOCK_MARGIN=$(TOP_VT_BLOCK_MARGIN) \
 	  ECO_VT_SETUP_ROOM=$(TOP_VT_SETUP_ROOM) ECO_VT_ROUNDS=$(TOP_VT_ROUNDS)
 	$(TOP_ORFS) do-6_report do-gds
 	cp -p $(TOP_RESULTS)/6_1_fill.sdc $(TOP_RESULTS)/6_final.sdc
+
+# The top's GDS again, with the partition's layout from PART_VIEWS merged in, for a partition changed after the
+# top was routed on its views (make signoff: the partition's ECO variant)
+.PHONY: edremit_pb-gds
+edremit_pb-gds: edremit_pb-views
+	mkdir -p $(TOP_WORK)/logs/asap7/edremit_pb/$(TOP_VARIANT)
+	rm -f $(TOP_RESULTS)/6_1_merged.gds $(TOP_RESULTS)/6_final.gds
+	$(TOP_ORFS) do-gds
 
 # Hand-off set for chip integration, in HANDOFF_DIR/edremit_pb: the block's own abstract and timing models, each
 # corner in a session of its own, the netlist, SPEF, GDS and the SDC of each mode, written and checked as for

@@ -83,17 +83,21 @@ pb_partition-port-slack:
 # names its output folder, else the source's own 6_final.spef, which is the same extraction.
 # The session reads the source's slack within 1 ps of sign-off, so the margins only cover the estimated
 # wires of the changed nets (p4eco2, rerouted in full, read setup 2.8 ps and hold 4.2 ps worse at sign-off).
-# On p5 the setup misses at SS and the hold misses at FF on wr_data are on different registers (early and
-# late clock leaves), so both are repaired, and the kit's hold delay cells are free for the hold side.
+# The kit's hold delay cells are free for the repair. The session repairs hold only, as the top's does: with
+# setup repair beside the incremental global route of the guides mode, the resizer stopped (RSZ-0074, p7eco),
+# and the threshold stage below takes setup (runs/part-eco-3.rst).
 PART_ECO_SOURCE ?= base
 PART_ECO_SIGNOFF ?=
-PART_ECO_REPAIR ?=
+PART_ECO_REPAIR ?= -hold
 PART_ECO_SETUP_MARGIN ?= 5
 PART_ECO_HOLD_MARGIN ?= 5
 PART_ECO_SLEW_MARGIN ?= 5
 PART_ECO_FREE_CELLS ?= HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*
-PART_ECO_REROUTE ?= all
+PART_ECO_REROUTE ?= guides
 PART_ECO_ROUTE_ROUNDS ?= 6
+PART_ECO_HOLD_CELL ?= HB1xp67_ASAP7_75t_R
+PART_ECO_HOLD_ROOM ?= 25
+PART_ECO_LEAF_REACH ?= 35
 PART_ECO_FROM = $(PART_WORK)/results/asap7/pb_partition/$(PART_ECO_SOURCE)
 PART_ECO_SPEF_SLOW = $(if $(PART_ECO_SIGNOFF),$(abspath $(PART_ECO_SIGNOFF))/parasitics/SS.spef,$(PART_ECO_FROM)/6_final.spef)
 PART_ECO_SPEF_FAST = $(if $(PART_ECO_SIGNOFF),$(abspath $(PART_ECO_SIGNOFF))/parasitics/FF.spef,$(PART_ECO_FROM)/6_final.spef)
@@ -107,7 +111,34 @@ pb_partition-eco:
 	  ECO_SOURCE=$(PART_ECO_FROM) ECO_SPEF_SLOW=$(PART_ECO_SPEF_SLOW) ECO_SPEF_FAST=$(PART_ECO_SPEF_FAST) \
 	  ECO_REPAIR='$(PART_ECO_REPAIR)' ECO_SETUP_MARGIN=$(PART_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(PART_ECO_HOLD_MARGIN) \
 	  ECO_FREE_CELLS='$(PART_ECO_FREE_CELLS)' \
-	  ECO_SLEW_MARGIN=$(PART_ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(PART_ECO_SLEW_MARGIN) ECO_REROUTE=$(PART_ECO_REROUTE) ECO_ROUTE_ROUNDS=$(PART_ECO_ROUTE_ROUNDS)
+	  ECO_SLEW_MARGIN=$(PART_ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(PART_ECO_SLEW_MARGIN) ECO_REROUTE=$(PART_ECO_REROUTE) ECO_ROUTE_ROUNDS=$(PART_ECO_ROUTE_ROUNDS) \
+	  ECO_HOLD_CELL=$(PART_ECO_HOLD_CELL) ECO_HOLD_ROOM=$(PART_ECO_HOLD_ROOM) ECO_LEAF_REACH=$(PART_ECO_LEAF_REACH)
+	$(PART_ORFS) do-6_report do-gds
+	cp -p $(PART_RESULTS)/6_1_fill.sdc $(PART_RESULTS)/6_final.sdc
+
+# Threshold swaps from sign-off's extraction of PART_VT_SOURCE, without new wiring (eco_vt.tcl): cells on the
+# setup paths within PART_VT_SETUP_MARGIN take the faster flavour where hold keeps PART_VT_HOLD_ROOM, then cells
+# on the hold paths the slower one where setup keeps PART_VT_SETUP_ROOM.
+PART_VT_SOURCE ?= eco
+PART_VT_SIGNOFF ?=
+PART_VT_SETUP_MARGIN ?= 2
+PART_VT_HOLD_ROOM ?= 15
+PART_VT_HOLD_MARGIN ?= 2
+PART_VT_SETUP_ROOM ?= 20
+PART_VT_ROUNDS ?= 5
+PART_VT_FROM = $(PART_WORK)/results/asap7/pb_partition/$(PART_VT_SOURCE)
+
+.PHONY: pb_partition-eco-vt
+pb_partition-eco-vt:
+	@test "$(PART_VARIANT)" != "$(PART_VT_SOURCE)" || { echo "pb_partition-eco-vt: PART_VARIANT must differ from $(PART_VT_SOURCE)"; exit 1; }
+	@test -n "$(PART_VT_SIGNOFF)" || { echo "pb_partition-eco-vt: PART_VT_SIGNOFF names no sign-off extraction"; exit 1; }
+	mkdir -p $(PART_RESULTS)
+	cp -p $(PART_VT_FROM)/1_2_yosys.v $(PART_VT_FROM)/1_2_yosys.sdc $(PART_RESULTS)/
+	$(PART_ORFS) run RUN_SCRIPT=$(PART_ROOT)/flow/scripts/eco_vt.tcl RUN_LOG_NAME_STEM=6_0_eco_vt \
+	  ECO_SOURCE=$(PART_VT_FROM) ECO_SPEF_SLOW=$(abspath $(PART_VT_SIGNOFF))/parasitics/SS.spef \
+	  ECO_SPEF_FAST=$(abspath $(PART_VT_SIGNOFF))/parasitics/FF.spef ECO_VT_SETUP_MARGIN=$(PART_VT_SETUP_MARGIN) \
+	  ECO_VT_HOLD_ROOM=$(PART_VT_HOLD_ROOM) ECO_VT_HOLD_MARGIN=$(PART_VT_HOLD_MARGIN) \
+	  ECO_VT_SETUP_ROOM=$(PART_VT_SETUP_ROOM) ECO_VT_ROUNDS=$(PART_VT_ROUNDS)
 	$(PART_ORFS) do-6_report do-gds
 	cp -p $(PART_RESULTS)/6_1_fill.sdc $(PART_RESULTS)/6_final.sdc
 

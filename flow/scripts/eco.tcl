@@ -73,6 +73,15 @@ foreach inst [$block getInsts] {
 }
 set pins_before [net_pins $block]
 
+# A register farther than ECO_LEAF_REACH um from its clock leaf buffer moves to the nearest leaf of its tree
+# (leaf_reach.tcl). In the partition this is u_desc_stage.out_data[56], 39.5 um from its buffer and the one
+# port register over the skew limit in release run 1 and p7. In the flow (p8c) the move changed the whole tree
+# that followed; here the tree stays as routed.
+if {[info exists ::env(ECO_LEAF_REACH)] && $::env(ECO_LEAF_REACH) ne ""} {
+  source [file join [file dirname [info script]] leaf_reach.tcl]
+  leaf_reach_repair $::env(ECO_LEAF_REACH)
+}
+
 # With ECO_REROUTE = all, every net is routed globally afresh after the repair. Otherwise the incremental
 # route starts here and takes the changed nets at its end. The source's route.guide cannot seed it: after
 # read_guides, global_route -end_incremental stopped with GRT-0265 (a guide segment that is not a line or a
