@@ -16,7 +16,8 @@ The top placed (f90faff, run v8, 70 um strip): [doc/images/edremit_pb_placed.png
 ## Status
 
 Nothing is signed off. The top's sign-off is open only on the size check and on levels, and the partition's on
-setup and hold. Three sources give the figures below, and each row names its run.
+setup and hold. Three sources give the figures below, and each row names its run. p7vt2, v19eco5 and v19eco6
+were made with the ECO scripts and settings of 83a9ca0, run from working copies ahead of that commit.
 
 - p7vt2 (runs/part-eco-3.rst) is the partition of record. It is run p7 (runs/part-route-6.rst: release run 1's
   tree with the slew repair after global routing, `flow/scripts/post_grt.tcl`) after the two ECO stages: hold
@@ -86,7 +87,8 @@ from its ports (tb/pb_partition_tb.sv, an extra bench in signoff/pb_partition.to
 one `make signoff`, the top's clock tree in branches balanced to the partitions' insertion delay, the write
 broadcast and merge chain placed and buffered by script, the bump plan and grid, an ECO stage on a routed database
 at both levels (make pb_partition-eco, make edremit_pb-eco; runs/part-eco-1.rst, runs/part-eco-2.rst) and the
-top's threshold ECO (make edremit_pb-eco-vt), both run by `make signoff` at the top (runs/top-route-9.rst), the
+threshold ECO at both levels (make pb_partition-eco-vt, make edremit_pb-eco-vt), all run by `make signoff`
+(runs/top-route-9.rst, runs/part-eco-3.rst), the
 top's sign-off timing at every corner (v19eco5 and v19eco6), the port
 budget revision (doc/budget_revision.rst, runs/budget-revision-1.csv), RTL freeze at 07a6d6b, the planned sizes by
 unit (doc/plan.rst, Size), the hand-off set with plain SDC by mode and corner (make views), make flat with its
@@ -117,6 +119,8 @@ What is open, by class (every open sign-off item is listed in signoff/pending wi
   taken at a partition's `clk` pin and leaves out the insertion inside the partition's model (v19 at SS: 271.4 ps
   in the top plus 359.3 ps inside, by `report_clock_latency -include_internal_latency`). doc/integration.rst
   tells the chip team to take the clock arrival from the sign-off figures or add the partition's own part.
+- Hand-off set of the pair of record: p7vt2's LEF, Liberty and netlist were written (`make pb_partition-views`),
+  but `make views` (both levels' sets with SDC and the top's own Liberty) was last run in release run 1.
 - Release: `signoff run --release` and the v1.0 tag wait for a run in which both levels pass.
 
 Mutant survivors at the top (signoff mutants at f70db99), each with the reason no bench check catches it. The
