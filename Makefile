@@ -51,12 +51,21 @@ mutants:
 # The top's last hold misses are repaired on the routed base in two ECO stages, each from sign-off's extraction
 # of the one before: edremit_pb-eco (delay cells, every net rerouted from its global route) into the variant eco,
 # then edremit_pb-eco-vt (slower threshold flavours, no new wiring) into the variant vt, which is the top that
-# is signed off, handed off and checked (runs/top-route-9.rst). The partition takes the same two stages into its
-# own variant vt (runs/part-eco-3.rst) while the top's flow runs on the base partition's views; both sign-offs,
-# the hand-off and the own checks take the partition's vt.
+# is signed off, handed off and checked (runs/top-route-9.rst). The partition takes the same two stages twice
+# (eco, vt1, eco2, then its own variant vt; runs/part-eco-3.rst, runs/part-eco-4.rst) while the top's flow runs
+# on the base partition's views; the threshold stage also takes SLVT cells at the partition, and eco2 starts from
+# vt1 with eco's extraction, since a threshold swap changes no wire. Both sign-offs, the hand-off and the own
+# checks take the partition's vt.
 PART_BASE = build/pb_partition/results/asap7/pb_partition/base
 PART_ECO = build/pb_partition/results/asap7/pb_partition/eco
+PART_ECO2 = build/pb_partition/results/asap7/pb_partition/eco2
 PART_FINAL = build/pb_partition/results/asap7/pb_partition/vt
+# The second hold ECO on the partition inserts SLVT delay cells, whose delay changes less from FF to SS than
+# RVT's (1.74 against 1.98 times for HB1xp67), into input paths whose window is narrow, without the resizer's
+# hold repair: in pe2 it read two misses as met in its session with no cell put on their paths, and sign-off
+# then read them at -3.6 ps (runs/part-eco-4.rst).
+PART_ECO2_HOLD_CELL = HB1xp67_ASAP7_75t_SL
+PART_ECO2_HOLD_ROOM = 15
 TOP_BASE = build/edremit_pb/results/asap7/edremit_pb/base
 TOP_ECO = build/edremit_pb/results/asap7/edremit_pb/eco
 TOP_FINAL = build/edremit_pb/results/asap7/edremit_pb/vt
@@ -70,8 +79,15 @@ signoff: pb_partition-final
 	    PART_ECO_SIGNOFF=build/signoff/pb_partition-base-rc PART_THREADS=$(SIGNOFF_PART_JOBS) && \
 	  signoff run signoff/pb_partition.toml --only parasitics -D part=$(PART_ECO) \
 	    --out build/signoff/pb_partition-eco-rc > build/signoff/pb_partition-eco-rc.log 2>&1 && \
-	  $(MAKE) --no-print-directory pb_partition-eco-vt PART_VARIANT=vt PART_VT_SOURCE=eco \
+	  $(MAKE) --no-print-directory pb_partition-eco-vt PART_VARIANT=vt1 PART_VT_SOURCE=eco \
 	    PART_VT_SIGNOFF=build/signoff/pb_partition-eco-rc PART_THREADS=$(SIGNOFF_PART_JOBS) && \
+	  $(MAKE) --no-print-directory pb_partition-eco PART_VARIANT=eco2 PART_ECO_SOURCE=vt1 \
+	    PART_ECO_SIGNOFF=build/signoff/pb_partition-eco-rc PART_ECO_HOLD_CELL=$(PART_ECO2_HOLD_CELL) \
+	    PART_ECO_HOLD_ROOM=$(PART_ECO2_HOLD_ROOM) PART_ECO_REPAIR=none PART_THREADS=$(SIGNOFF_PART_JOBS) && \
+	  signoff run signoff/pb_partition.toml --only parasitics -D part=$(PART_ECO2) \
+	    --out build/signoff/pb_partition-eco2-rc > build/signoff/pb_partition-eco2-rc.log 2>&1 && \
+	  $(MAKE) --no-print-directory pb_partition-eco-vt PART_VARIANT=vt PART_VT_SOURCE=eco2 \
+	    PART_VT_SIGNOFF=build/signoff/pb_partition-eco2-rc PART_THREADS=$(SIGNOFF_PART_JOBS) && \
 	  $(MAKE) --no-print-directory pb_partition-views PART_VARIANT=vt PART_THREADS=$(SIGNOFF_PART_JOBS) && \
 	  signoff run signoff/pb_partition.toml -j $(SIGNOFF_PART_JOBS) -D part=$(PART_FINAL) --record \
 	    > build/signoff/pb_partition.log 2>&1; } & part=$$!; \
@@ -132,13 +148,18 @@ views:
 # Flat timing through the four partitions, func and shift at SS and FF, from both levels' netlists and SPEF.
 # Every mode and corner runs before a miss fails the target. The func runs also list the worst path through each
 # port bus for the check of the partition's timing model.
+# FLAT_TOP_SIGNOFF and FLAT_PART_SIGNOFF may name sign-off runs, whose exported netlist and extraction of each
+# corner are then read in place of the flow's 6_final.v and 6_final.spef (on v19eco6 with p7vt2 both gave the
+# same slacks, runs/part-eco-4.rst).
 FLAT_DIR ?= build/flat
 FLAT_THREADS ?= 4
 FLAT_RUN ?= $(TOP_VARIANT) with $(notdir $(PART_VIEWS))
 flat:
 	@missed=; for mode in func shift; do for corner in slow fast; do \
 	  scripts/flat_timing.sh --threads $(FLAT_THREADS) $$([ $$mode = func ] && echo --bus-paths) \
-	    --top $(TOP_RESULTS) --part $(PART_VIEWS) $$mode $$corner $(FLAT_DIR)/ports_$${mode}_$${corner}.csv \
+	    --top $(TOP_RESULTS) --part $(PART_VIEWS) \
+	    $(if $(FLAT_TOP_SIGNOFF),--top-signoff $(FLAT_TOP_SIGNOFF)) $(if $(FLAT_PART_SIGNOFF),--part-signoff $(FLAT_PART_SIGNOFF)) \
+	    $$mode $$corner $(FLAT_DIR)/ports_$${mode}_$${corner}.csv \
 	    || missed="$$missed $$mode/$$corner"; \
 	done; done; \
 	$(PYTHON) scripts/flat_excerpt.py --dir $(FLAT_DIR) --run "$(FLAT_RUN)" --rst $(FLAT_DIR)/flat-excerpt.rst || exit 1; \

@@ -21,6 +21,11 @@ TOP_ORFS = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
            WORK_HOME=$(TOP_WORK) FLOW_VARIANT=$(TOP_VARIANT) \
            NUM_CORES=$(TOP_THREADS) DONT_USE_CELLS='$(TOP_DONT_USE)' \
            PART_VIEWS=$(PART_VIEWS)
+# Threshold flavours: the flow's stages use config.mk's list (LVT RVT); the ECO stages, the GDS merge and the
+# hand-off may also meet SLVT cells from the threshold stage (at most 35% of cells, scripts/figures.sh), so they
+# load its LEF, Liberty and GDS.
+TOP_ECO_VT ?= LVT RVT SLVT
+TOP_ORFS_ECO = $(TOP_ORFS) ASAP7_USE_VT='$(TOP_ECO_VT)'
 
 .PHONY: edremit_pb-views edremit_pb-synth edremit_pb-netlist edremit_pb-floorplan edremit_pb-place edremit_pb-cts \
         edremit_pb-grt edremit_pb-route edremit_pb-final edremit_pb-bumps edremit_pb-congestion \
@@ -127,21 +132,27 @@ edremit_pb-eco: edremit_pb-views
 	@test "$(TOP_VARIANT)" != "$(TOP_ECO_SOURCE)" || { echo "edremit_pb-eco: TOP_VARIANT must differ from $(TOP_ECO_SOURCE)"; exit 1; }
 	mkdir -p $(TOP_RESULTS)
 	cp -p $(TOP_ECO_FROM)/1_2_yosys.v $(TOP_ECO_FROM)/1_2_yosys.sdc $(TOP_RESULTS)/
-	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	$(TOP_ORFS_ECO) run RUN_SCRIPT=$(TOP_ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
 	  ECO_SOURCE=$(TOP_ECO_FROM) ECO_SPEF_SLOW=$(TOP_ECO_SPEF_SLOW) ECO_SPEF_FAST=$(TOP_ECO_SPEF_FAST) \
 	  ECO_REPAIR='$(TOP_ECO_REPAIR)' ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
 	  ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(TOP_ECO_SLEW_MARGIN) ECO_REROUTE=$(TOP_ECO_REROUTE) \
 	  ECO_HOLD_CELL=$(TOP_ECO_HOLD_CELL) ECO_HOLD_ROOM=$(TOP_ECO_HOLD_ROOM) ECO_ROUTE_ROUNDS=$(TOP_ECO_ROUTE_ROUNDS) \
 	  ECO_ROUTE_END_ITERATION=$(TOP_ECO_ROUTE_END_ITERATION)
-	$(TOP_ORFS) do-6_report do-gds
+	$(TOP_ORFS_ECO) do-6_report do-gds
 	cp -p $(TOP_RESULTS)/6_1_fill.sdc $(TOP_RESULTS)/6_final.sdc
 
 # Hold misses left after the ECO, from sign-off's extraction of TOP_VT_SOURCE: cells on the path take their
 # slower threshold flavour, which keeps the wiring (eco_vt.tcl). v19eco3 missed hold at FF by 0.03 ps on one
 # path after its reroute, and flat hold into the partitions by up to 1.0 ps, where its sign-off read 9.5 to
 # 16.1 ps through the partition's view; so paths into a partition keep 20 ps (v19eco5, runs/top-route-9.rst).
+# With TOP_VT_SETUP_MARGIN set, setup paths within it first take faster cells where hold keeps TOP_VT_HOLD_ROOM
+# after the swap. Flat timing counts the top's port budgets from the mean clock arrival over every register,
+# the partitions' included, which lay 6.8 ps later than the top's own on v19eco7 with pv3, so that
+# desc_in_data[5] met setup at +6.1 ps in the top's sign-off and missed by 0.7 ps flat (runs/part-eco-4.rst).
 TOP_VT_SOURCE ?= eco
 TOP_VT_SIGNOFF ?=
+TOP_VT_SETUP_MARGIN ?=
+TOP_VT_HOLD_ROOM ?= 3
 TOP_VT_HOLD_MARGIN ?= 2
 TOP_VT_BLOCK_MARGIN ?= 20
 TOP_VT_SETUP_ROOM ?= 20
@@ -154,21 +165,27 @@ edremit_pb-eco-vt: edremit_pb-views
 	@test -n "$(TOP_VT_SIGNOFF)" || { echo "edremit_pb-eco-vt: TOP_VT_SIGNOFF names no sign-off extraction"; exit 1; }
 	mkdir -p $(TOP_RESULTS)
 	cp -p $(TOP_VT_FROM)/1_2_yosys.v $(TOP_VT_FROM)/1_2_yosys.sdc $(TOP_RESULTS)/
-	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/scripts/eco_vt.tcl RUN_LOG_NAME_STEM=6_0_eco_vt \
+	$(TOP_ORFS_ECO) run RUN_SCRIPT=$(TOP_ROOT)/flow/scripts/eco_vt.tcl RUN_LOG_NAME_STEM=6_0_eco_vt \
 	  ECO_SOURCE=$(TOP_VT_FROM) ECO_SPEF_SLOW=$(abspath $(TOP_VT_SIGNOFF))/parasitics/SS.spef \
 	  ECO_SPEF_FAST=$(abspath $(TOP_VT_SIGNOFF))/parasitics/FF.spef ECO_VT_HOLD_MARGIN=$(TOP_VT_HOLD_MARGIN) \
 	  ECO_VT_BLOCKS=pb_partition ECO_VT_BLOCK_MARGIN=$(TOP_VT_BLOCK_MARGIN) \
-	  ECO_VT_SETUP_ROOM=$(TOP_VT_SETUP_ROOM) ECO_VT_ROUNDS=$(TOP_VT_ROUNDS)
-	$(TOP_ORFS) do-6_report do-gds
+	  ECO_VT_SETUP_ROOM=$(TOP_VT_SETUP_ROOM) ECO_VT_ROUNDS=$(TOP_VT_ROUNDS) \
+	  ECO_VT_SETUP_MARGIN=$(TOP_VT_SETUP_MARGIN) ECO_VT_HOLD_ROOM=$(TOP_VT_HOLD_ROOM)
+	$(TOP_ORFS_ECO) do-6_report do-gds
 	cp -p $(TOP_RESULTS)/6_1_fill.sdc $(TOP_RESULTS)/6_final.sdc
 
 # The top's GDS again, with the partition's layout from PART_VIEWS merged in, for a partition changed after the
 # top was routed on its views (make signoff: the partition's ECO variant)
 .PHONY: edremit_pb-gds
+# The partition's master in the top's database takes the obstructions that the final partition's LEF adds (the
+# SLVT implant layers after its threshold ECO), so that the layout is made with the LEF it is signed off with
+# (refresh_block_lef.tcl; any other difference stops it).
 edremit_pb-gds: edremit_pb-views
 	mkdir -p $(TOP_WORK)/logs/asap7/edremit_pb/$(TOP_VARIANT)
+	$(TOP_ORFS_ECO) run RUN_SCRIPT=$(TOP_ROOT)/flow/scripts/refresh_block_lef.tcl RUN_LOG_NAME_STEM=6_0_refresh_lef \
+	  REFRESH_ODB=$(TOP_RESULTS)/6_final.odb REFRESH_LEF=$(PART_VIEWS)/pb_partition.lef REFRESH_MASTER=pb_partition
 	rm -f $(TOP_RESULTS)/6_1_merged.gds $(TOP_RESULTS)/6_final.gds
-	$(TOP_ORFS) do-gds
+	$(TOP_ORFS_ECO) do-gds
 
 # Hand-off set for chip integration, in HANDOFF_DIR/edremit_pb: the block's own abstract and timing models, each
 # corner in a session of its own, the netlist, SPEF, GDS and the SDC of each mode, written and checked as for
@@ -177,7 +194,7 @@ edremit_pb-gds: edremit_pb-views
 HANDOFF_DIR ?= $(TOP_ROOT)/build/handoff
 TOP_HANDOFF = $(abspath $(HANDOFF_DIR))/edremit_pb
 TOP_VIEW_SOURCE ?= 6_final
-TOP_HANDOFF_ORFS = $(TOP_ORFS) LOG_DIR=$(TOP_HANDOFF)/logs REPORTS_DIR=$(TOP_HANDOFF)/logs \
+TOP_HANDOFF_ORFS = $(TOP_ORFS_ECO) LOG_DIR=$(TOP_HANDOFF)/logs REPORTS_DIR=$(TOP_HANDOFF)/logs \
                    OBJECTS_DIR=$(TOP_HANDOFF)/logs VIEW_SOURCE=$(TOP_VIEW_SOURCE) \
                    TYP_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(REGFILE_LIBS) $(PART_VIEWS)/pb_partition_typ.lib'
 
@@ -233,9 +250,9 @@ edremit_pb-drc-repair: edremit_pb-views
 	mkdir -p $(TOP_RESULTS)
 	cp -p $(DRC_REPAIR_FROM)/1_2_yosys.v $(DRC_REPAIR_FROM)/1_2_yosys.sdc $(TOP_RESULTS)/
 	cp -p $(DRC_REPAIR_FROM)/6_final.sdc $(TOP_RESULTS)/6_1_fill.sdc
-	$(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/scripts/drc_repair.tcl RUN_LOG_NAME_STEM=6_0_drc_repair \
+	$(TOP_ORFS_ECO) run RUN_SCRIPT=$(TOP_ROOT)/flow/scripts/drc_repair.tcl RUN_LOG_NAME_STEM=6_0_drc_repair \
 	  DRC_REPAIR_SOURCE=$(abspath $(DRC_REPAIR_FROM)) \
 	  DRC_REPAIR_SOURCE_REPORT=$(abspath $(DRC_REPAIR_FROM))/../../../../reports/asap7/edremit_pb/$(notdir $(DRC_REPAIR_FROM))/5_route_drc.rpt \
 	  DRC_REPAIR_MARGIN=$(DRC_REPAIR_MARGIN) DRC_REPAIR_ITERATIONS=$(DRC_REPAIR_ITERATIONS)
-	$(TOP_ORFS) do-6_report do-gds
+	$(TOP_ORFS_ECO) do-6_report do-gds
 	cp -p $(TOP_RESULTS)/6_1_fill.sdc $(TOP_RESULTS)/6_final.sdc

@@ -10,11 +10,17 @@ PART_RESULTS = $(PART_WORK)/results/asap7/pb_partition/$(PART_VARIANT)
 # DFFHQx4 has no scan twin, and the platform sets this list with '=', so it is given here.
 PART_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
+# Threshold flavours: the flow's stages use config.mk's list (LVT RVT); the ECO stages, and every session that
+# reads a database they wrote, may also use SLVT (eco_vt.tcl; at most 35% of cells, scripts/figures.sh), so they
+# load its LEF, Liberty and GDS.
+PART_ECO_VT ?= LVT RVT SLVT
+
 PART_ORFS = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
             DESIGN_CONFIG=$(PART_ROOT)/flow/pb_partition/config.mk \
             WORK_HOME=$(PART_WORK) FLOW_VARIANT=$(PART_VARIANT) \
             NUM_CORES=$(PART_THREADS) DONT_USE_CELLS='$(PART_DONT_USE)' \
             $(if $(PART_RTL),PART_RTL=$(PART_RTL))
+PART_ORFS_ECO = $(PART_ORFS) ASAP7_USE_VT='$(PART_ECO_VT)'
 
 .PHONY: pb_partition-views pb_partition-synth pb_partition-floorplan pb_partition-place pb_partition-cts \
         pb_partition-route pb_partition-final pb_partition-check pb_partition-early \
@@ -42,7 +48,7 @@ pb_partition-final:
 PART_VIEW_SOURCE ?= 6_final
 pb_partition-views:
 	@for corner in slow typ fast; do \
-	  $(PART_ORFS) run RUN_SCRIPT=$(PART_ROOT)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+	  $(PART_ORFS_ECO) run RUN_SCRIPT=$(PART_ROOT)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
 	    CORNERS=$$corner VIEW_SOURCE=$(PART_VIEW_SOURCE) || exit 1; \
 	done
 
@@ -107,24 +113,26 @@ pb_partition-eco:
 	@test "$(PART_VARIANT)" != "$(PART_ECO_SOURCE)" || { echo "pb_partition-eco: PART_VARIANT must differ from $(PART_ECO_SOURCE)"; exit 1; }
 	mkdir -p $(PART_RESULTS)
 	cp -p $(PART_ECO_FROM)/1_2_yosys.v $(PART_ECO_FROM)/1_2_yosys.sdc $(PART_RESULTS)/
-	$(PART_ORFS) run RUN_SCRIPT=$(PART_ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
+	$(PART_ORFS_ECO) run RUN_SCRIPT=$(PART_ROOT)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_0_eco \
 	  ECO_SOURCE=$(PART_ECO_FROM) ECO_SPEF_SLOW=$(PART_ECO_SPEF_SLOW) ECO_SPEF_FAST=$(PART_ECO_SPEF_FAST) \
 	  ECO_REPAIR='$(PART_ECO_REPAIR)' ECO_SETUP_MARGIN=$(PART_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(PART_ECO_HOLD_MARGIN) \
 	  ECO_FREE_CELLS='$(PART_ECO_FREE_CELLS)' \
 	  ECO_SLEW_MARGIN=$(PART_ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(PART_ECO_SLEW_MARGIN) ECO_REROUTE=$(PART_ECO_REROUTE) ECO_ROUTE_ROUNDS=$(PART_ECO_ROUTE_ROUNDS) \
 	  ECO_HOLD_CELL=$(PART_ECO_HOLD_CELL) ECO_HOLD_ROOM=$(PART_ECO_HOLD_ROOM) ECO_LEAF_REACH=$(PART_ECO_LEAF_REACH)
-	$(PART_ORFS) do-6_report do-gds
+	$(PART_ORFS_ECO) do-6_report do-gds
 	cp -p $(PART_RESULTS)/6_1_fill.sdc $(PART_RESULTS)/6_final.sdc
 
 # Threshold swaps from sign-off's extraction of PART_VT_SOURCE, without new wiring (eco_vt.tcl): cells on the
 # setup paths within PART_VT_SETUP_MARGIN take the faster flavour where hold keeps PART_VT_HOLD_ROOM, then cells
-# on the hold paths the slower one where setup keeps PART_VT_SETUP_ROOM.
+# on the hold paths the slower one where setup keeps PART_VT_SETUP_ROOM. Each room is judged after the swap, on
+# the same extraction as sign-off's; p7vt2 ran with a setup margin of 2 ps and a hold room of 15 ps judged before
+# the swap, pv1 onward with 3 ps each, and pv3 with a setup room of 5 ps in place of 20 (runs/part-eco-4.rst).
 PART_VT_SOURCE ?= eco
 PART_VT_SIGNOFF ?=
-PART_VT_SETUP_MARGIN ?= 2
-PART_VT_HOLD_ROOM ?= 15
+PART_VT_SETUP_MARGIN ?= 3
+PART_VT_HOLD_ROOM ?= 3
 PART_VT_HOLD_MARGIN ?= 2
-PART_VT_SETUP_ROOM ?= 20
+PART_VT_SETUP_ROOM ?= 5
 PART_VT_ROUNDS ?= 5
 PART_VT_FROM = $(PART_WORK)/results/asap7/pb_partition/$(PART_VT_SOURCE)
 
@@ -134,12 +142,12 @@ pb_partition-eco-vt:
 	@test -n "$(PART_VT_SIGNOFF)" || { echo "pb_partition-eco-vt: PART_VT_SIGNOFF names no sign-off extraction"; exit 1; }
 	mkdir -p $(PART_RESULTS)
 	cp -p $(PART_VT_FROM)/1_2_yosys.v $(PART_VT_FROM)/1_2_yosys.sdc $(PART_RESULTS)/
-	$(PART_ORFS) run RUN_SCRIPT=$(PART_ROOT)/flow/scripts/eco_vt.tcl RUN_LOG_NAME_STEM=6_0_eco_vt \
+	$(PART_ORFS_ECO) run RUN_SCRIPT=$(PART_ROOT)/flow/scripts/eco_vt.tcl RUN_LOG_NAME_STEM=6_0_eco_vt \
 	  ECO_SOURCE=$(PART_VT_FROM) ECO_SPEF_SLOW=$(abspath $(PART_VT_SIGNOFF))/parasitics/SS.spef \
 	  ECO_SPEF_FAST=$(abspath $(PART_VT_SIGNOFF))/parasitics/FF.spef ECO_VT_SETUP_MARGIN=$(PART_VT_SETUP_MARGIN) \
 	  ECO_VT_HOLD_ROOM=$(PART_VT_HOLD_ROOM) ECO_VT_HOLD_MARGIN=$(PART_VT_HOLD_MARGIN) \
 	  ECO_VT_SETUP_ROOM=$(PART_VT_SETUP_ROOM) ECO_VT_ROUNDS=$(PART_VT_ROUNDS)
-	$(PART_ORFS) do-6_report do-gds
+	$(PART_ORFS_ECO) do-6_report do-gds
 	cp -p $(PART_RESULTS)/6_1_fill.sdc $(PART_RESULTS)/6_final.sdc
 
 # Hand-off set for chip integration, in HANDOFF_DIR/pb_partition: abstract, timing models, netlist, SPEF, GDS and
@@ -147,7 +155,7 @@ pb_partition-eco-vt:
 # and corner, read back alone in another and timed, and the two sessions' slacks are compared.
 HANDOFF_DIR ?= $(PART_ROOT)/build/handoff
 PART_HANDOFF = $(abspath $(HANDOFF_DIR))/pb_partition
-PART_HANDOFF_RUN = $(PART_ORFS) run RUN_SCRIPT=$(PART_ROOT)/flow/scripts/handoff_sdc.tcl \
+PART_HANDOFF_RUN = $(PART_ORFS_ECO) run RUN_SCRIPT=$(PART_ROOT)/flow/scripts/handoff_sdc.tcl \
                    VIEW_SOURCE=$(PART_VIEW_SOURCE) LOG_DIR=$(PART_HANDOFF)/logs \
                    REPORTS_DIR=$(PART_HANDOFF)/logs OBJECTS_DIR=$(PART_HANDOFF)/logs
 

@@ -3,6 +3,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_SOURCE)/6_final.odb
+source [file join [file dirname [info script]] eco_flavours.tcl]
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 # The platform's *xp* pattern bars the kit's hold delay cells too. Synthesis would take them as plain
@@ -103,8 +104,14 @@ if {!$reroute_all} {
 
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
 
-repair_timing {*}$::env(ECO_REPAIR) -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) -repair_tns 100 \
-  -verbose
+# ECO_REPAIR = none leaves repair_timing out, so that only eco_hold.tcl inserts delay cells. In pe2 the hold
+# repair's first iterations took wr_data_q[92] from -3.9 ps to above its 5 ps margin with no cell added or
+# resized, and neither it nor eco_hold.tcl then put a cell on that path, which sign-off read at -3.6 ps after
+# the route (runs/part-eco-4.rst); the parasitics of nets whose trial edits were undone were not traced.
+if {$::env(ECO_REPAIR) ne "none"} {
+  repair_timing {*}$::env(ECO_REPAIR) -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) \
+    -repair_tns 100 -verbose
+}
 
 # Endpoints that repair_timing left short of hold get a delay cell ahead of their data pin (eco_hold.tcl)
 if {[info exists ::env(ECO_HOLD_CELL)] && $::env(ECO_HOLD_CELL) ne ""} {

@@ -2,12 +2,14 @@
 
 # The kit's LVT, RVT and SLVT cells share their footprint and pins, so a swap needs no new wiring, only a
 # new GDS. The source's sign-off extraction times the paths, one SPEF a corner. With ECO_VT_SETUP_MARGIN set,
-# the cells of each setup path within it first take the faster flavour where the worst hold slack through their
-# output keeps ECO_VT_HOLD_ROOM. A cell on a hold path takes the slower one only where the worst setup slack
-# through its output keeps ECO_VT_SETUP_ROOM.
+# the cells of each setup path within it first take the faster flavour, one step a round (RVT to LVT to SLVT,
+# where the variant loads SLVT: eco_flavours.tcl), until the path meets the margin, and only where the worst
+# hold slack through their output keeps ECO_VT_HOLD_ROOM after the swap. A cell on a hold path takes the slower
+# one only where the worst setup slack through its output keeps ECO_VT_SETUP_ROOM after the swap.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_SOURCE)/6_final.odb
+source [file join [file dirname [info script]] eco_flavours.tcl]
 read_spef -corner slow $::env(ECO_SPEF_SLOW)
 read_spef -corner fast $::env(ECO_SPEF_FAST)
 set ::clock_tree_built 1
@@ -30,6 +32,15 @@ proc eco_vt_flavour {master way} {
     }
   }
   return ""
+}
+
+# Setup slack at a path end, a cell's pin or a port
+proc eco_vt_end_setup {name} {
+  set object [get_pins -quiet $name]
+  if {[llength $object] == 0} {
+    set object [get_ports $name]
+  }
+  return [get_property $object slack_max]
 }
 
 # Hold path ends within a margin, each with the cells of its data path from the end back, the launching
@@ -77,6 +88,22 @@ if {[llength $block_pins] > 0} {
   puts "eco_vt: [llength $block_pins] block input pins with a hold margin of $::env(ECO_VT_BLOCK_MARGIN) ps"
 }
 
+# Worst hold slack of the paths through a pin into the blocks' input pins, or nothing
+proc eco_vt_block_hold {pin_name block_pins} {
+  if {[llength $block_pins] == 0} {
+    return ""
+  }
+  set worst ""
+  foreach path [find_timing_paths -path_delay min -through [get_pins $pin_name] -to $block_pins \
+                  -group_path_count 1 -endpoint_path_count 1] {
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
 # Setup: faster cells on the paths within the margin
 set swapped 0
 if {[info exists ::env(ECO_VT_SETUP_MARGIN)] && $::env(ECO_VT_SETUP_MARGIN) ne ""} {
@@ -96,9 +123,21 @@ if {[info exists ::env(ECO_VT_SETUP_MARGIN)] && $::env(ECO_VT_SETUP_MARGIN) ne "
         }
         set slower [[$inst getMaster] getName]
         $inst swapMaster [[ord::get_db] findMaster $faster]
-        puts [format "eco_vt: %s from %s to %s for %s (setup %.3f ps, hold %.1f ps)" $inst_name $slower $faster \
-          $end $setup $hold]
+        # The room is judged after the swap too: one flavour step takes 2 to 5 ps of hold from a buffer at FF.
+        # Hold paths from the cell into a hardened block keep the block's margin (below).
+        set hold_after [get_property [get_pins $pin_name] slack_min]
+        set block_hold [eco_vt_block_hold $pin_name $block_pins]
+        if {$hold_after < $::env(ECO_VT_HOLD_ROOM) || ($block_hold ne "" && $block_hold < $::env(ECO_VT_BLOCK_MARGIN))} {
+          $inst swapMaster [[ord::get_db] findMaster $slower]
+          continue
+        }
+        puts [format "eco_vt: %s from %s to %s for %s (setup %.3f ps, hold %.1f to %.1f ps)" $inst_name $slower \
+          $faster $end $setup $hold $hold_after]
         incr path_swaps
+        # A path that meets its margin takes no more swaps.
+        if {[eco_vt_end_setup $end] >= $::env(ECO_VT_SETUP_MARGIN)} {
+          break
+        }
       }
       if {$path_swaps == 0} {
         puts [format "eco_vt: %s left, setup %.3f ps, no cell with %s ps of hold to swap" $end $setup \
@@ -140,6 +179,11 @@ for {set round 0} {$round < $::env(ECO_VT_ROUNDS)} {incr round} {
       set faster [[$inst getMaster] getName]
       # odb's swap keeps the extracted parasitics of the nets; replace_cell crashed the session here
       $inst swapMaster [[ord::get_db] findMaster $slower]
+      # The room is judged after the swap too.
+      if {[get_property [get_pins $pin_name] slack_max] < $room} {
+        $inst swapMaster [[ord::get_db] findMaster $faster]
+        continue
+      }
       puts [format "eco_vt: %s from %s to %s for %s (hold %.3f ps, setup %.1f ps)" $inst_name $faster $slower \
         $end $hold $setup]
       incr round_swaps
