@@ -24,7 +24,11 @@ def read_paths(path):
         lines = [line for line in stream if not line.startswith("#")]
     rows = {}
     for row in csv.DictReader(lines):
-        if row["instance"] not in INSTANCES or row["way"] not in WAYS or row["check"] not in ("setup", "hold"):
+        # The top's own paths come in one row a check: instance top, way alone
+        top_alone = row["instance"] == "top" and row["way"] == "alone"
+        if not top_alone and (row["instance"] not in INSTANCES or row["way"] not in WAYS):
+            fail(f"{path}: unexpected row {row}")
+        if row["check"] not in ("setup", "hold"):
             fail(f"{path}: unexpected row {row}")
         rows[(row["check"], row["instance"], row["way"])] = row
     return rows
@@ -66,8 +70,10 @@ def main():
         "",
         f"Flat timing of {args.run}, with both levels' netlists and SPEF, from the scripts at {commit}.",
         "Slack is in ps. Into and out of count the paths through the instance's pins, so a path from one",
-        "partition to the next is out of the first and into the second. A slack marked (estimate) is that of a",
-        "path through a bank or a register file, whose Liberty views are typical only. The full paths are in",
+        "partition to the next is out of the first and into the second; top alone is the top's own paths, whose",
+        "port budgets count from the mean clock arrival over every register, the partitions' included. A slack",
+        "marked (estimate) is that of a path through a bank or a register file, whose Liberty views are typical",
+        "only. The full paths are in",
         "``ports_MODE_CORNER_paths.rpt`` of the run.",
         "",
     ]
@@ -86,19 +92,18 @@ def main():
             out += ["   * - Instance", "     - Check", "     - Path", "     - Slack", "     - Startpoint",
                     "     - Endpoint"]
             for check in checks:
-                for instance in INSTANCES:
-                    for way in WAYS:
-                        row = paths.get((check, instance, way))
-                        if row is None:
-                            fail(f"{stem}_paths.csv has no {check} row {way} {instance}")
-                        slack = f"{float(row['slack_ps']):.1f}" if row["slack_ps"] else "no path"
-                        if row.get("typical_only") is None:
-                            fail(f"{stem}_paths.csv has no typical_only column; the run is older than this script")
-                        if row["typical_only"]:
-                            slack += " (estimate)"
-                        out += [f"   * - ``{instance}``", f"     - {check}", f"     - {way}", f"     - {slack}",
-                                f"     - ``{row['startpoint']}``" if row["startpoint"] else "     - ",
-                                f"     - ``{row['endpoint']}``" if row["endpoint"] else "     - "]
+                for instance, way in [(i, w) for i in INSTANCES for w in WAYS] + [("top", "alone")]:
+                    row = paths.get((check, instance, way))
+                    if row is None:
+                        fail(f"{stem}_paths.csv has no {check} row {way} {instance}")
+                    slack = f"{float(row['slack_ps']):.1f}" if row["slack_ps"] else "no path"
+                    if row.get("typical_only") is None:
+                        fail(f"{stem}_paths.csv has no typical_only column; the run is older than this script")
+                    if row["typical_only"]:
+                        slack += " (estimate)"
+                    out += [f"   * - ``{instance}``", f"     - {check}", f"     - {way}", f"     - {slack}",
+                            f"     - ``{row['startpoint']}``" if row["startpoint"] else "     - ",
+                            f"     - ``{row['endpoint']}``" if row["endpoint"] else "     - "]
             out.append("")
     with open(args.rst, "w") as stream:
         stream.write("\n".join(out))

@@ -515,6 +515,17 @@ foreach side $sides {
       puts $report [captured {sta::report_path_end $end}]
     }
   }
+  # The top's own paths, whose port budgets count from the mean clock arrival over every register of the flat
+  # design, the partitions' included, where the top's sign-off sees its own registers only
+  set end [worst_end $side -from $top_cells -to $top_ends]
+  if {$end eq ""} {
+    puts $table "top,alone,$check,,,,"
+  } else {
+    puts $table [format "top,alone,%s,%.1f,%s,%s,%s" $check [get_property $end slack] [point_name $end start] \
+      [point_name $end end] [typical_only $end]]
+    puts $report "\ntop, worst $check path of the top alone\n"
+    puts $report [captured {sta::report_path_end $end}]
+  }
 }
 close $table
 close $report
