@@ -260,8 +260,12 @@ reading. Each was first shown on the design as it stood. Rows that did not hold,
        repaired setup to -20.4 ps but not hold (-17.2 ps), and was not kept. Judging the leaves again on global
        routing (p6, p6b) made setup, hold and skew worse. The ECO chain on p7 (delay cells where setup keeps
        25 ps, then threshold swaps, p7vt2) took hold at FF to -4.4 ps on 5 endpoints and left 8 ``wr_data_q``
-       setup misses; the delay cells ahead of the injection registers took their setup to -7.6 ps. Open.
-     - runs/part-route-5.rst, runs/part-eco-2.rst, runs/part-clock-1.rst, runs/part-eco-3.rst
+       setup misses; the delay cells ahead of the injection registers took their setup to -7.6 ps. Closed at
+       sign-off by the next round (C19): SLVT in the threshold stage and SLVT delay cells in two more hold ECOs
+       (pv3: setup +1.5 ps at SS, hold +1.7 ps at FF; SIGNOFF PASS). The registers still stand 91 um from their
+       pins.
+     - runs/part-route-5.rst, runs/part-eco-2.rst, runs/part-clock-1.rst, runs/part-eco-3.rst,
+       runs/part-eco-4.rst
    * - C11
      - The planned sizes (26,000 and 16,000 cells) were estimates.
      - minor
@@ -307,7 +311,8 @@ reading. Each was first shown on the design as it stood. Rows that did not hold,
        ``syndrome_nonzero`` (15 setup, to -29.7 ps), ``wr_data_q`` into the banks (17 setup, to -19.0 ps) and the
        injection registers (29 hold at FF, to -11.7 ps) miss as well.
      - serious
-     - Not fixed. The records, the pending row and the README now give the breakdown.
+     - The records, the pending row and the README gave the breakdown; every one of these misses closed at
+       sign-off in pv3 (runs/part-eco-4.rst).
      - runs/release-1.rst, signoff/pending
    * - C16
      - The partition has 5 pins over the 320 ps slew limit at SS (368 ps), all on one net: the BUFx2 placement
@@ -339,9 +344,33 @@ reading. Each was first shown on the design as it stood. Rows that did not hold,
        buffer to the median of its leaves (p9d) took the worst port leaf after the tree from 56.1 to 19.7 ps
        and left no setup miss before repair, but hold at global routing was 12 ps worse than p7's on a leaf
        that the move left behind; splitting wide branches (p9e) was worse in every figure. Smaller clusters
-       (p9a, p9c) were worse too. Not in the flow. Open.
+       (p9a, p9c) were worse too. Not in the flow. The late leaves stay; the misses closed at sign-off when the
+       threshold stage took two OR4x1 of the worst path to SLVT (pv1, runs/part-eco-4.rst).
      - p7 sign-off timing (func, SS), runs/part-route-6.rst; runs/part-clock-3.rst (p9a to p9e, tree stage
        and global routing only)
+   * - C19
+     - In the partition (p7vt2), 22 injection registers and 14 ``wr_data_q`` bits miss setup at SS or hold at
+       FF while setup plus hold stays positive (+1.0 to +20.0 ps): their input delay chains are RVT BUFx2 and
+       HB1xp67 from hold repair, whose delay grows about twice from FF to SS, more than the clock arrivals they
+       are compared with. The threshold stage had no SLVT to swap to and no slower flavour than RVT.
+     - serious
+     - Found by reading p7vt2's sign-off reports with both corners' slack per endpoint. The threshold stage now
+       loads SLVT at the partition (1.74 times from FF to SS for BUFx2, against 1.98 for RVT) and judges each
+       room after the swap; the second hold ECO uses SLVT delay cells. pv1 met every setup check; pv3 closes
+       the rest (runs/part-eco-4.rst).
+     - runs/part-eco-4.rst (pv1 to pv3); signoff slack
+   * - C20
+     - The partition's Liberty views read hold into its pins 10 to 17 ps better than flat timing (v19eco7 with
+       pv3: ``u_part1/wr_valid`` +11.7 ps at the top's sign-off, -0.2 ps flat). ``write_timing_model`` leaves
+       out the SDC's 5% early and late derates: on pv3 at FF its hold constraint at ``wr_valid`` is 205.0 ps
+       with or without them in the session, where the partition's own timing needs 220.8 ps with them and
+       205.0 ps without (clock uncertainty aside).
+     - moderate
+     - Found by timing the pin in the partition alone with the view's SDC, then writing the model with the
+       derates and with them set to 1.0. Not fixed in the views. The top's threshold ECO keeps 20 ps of hold
+       at the partitions' input pins, also in its setup pass, and flat timing judges the pair (v19eco9 with
+       pv3: into the partitions at least +7.3 ps at FF).
+     - runs/top-route-10.rst; runs/flat-excerpt-v19eco9.rst
 
 The merge register stage changes the architecture, so the changed plan was reviewed again against the statement of
 work by a reviewer who had only the two documents. The rows below are its findings.

@@ -181,6 +181,13 @@ views) gives the latest sink as ``u_part2/clk`` at 271.4 ps in the top plus 359.
 two parts. The chip should therefore take the arrival of ``clk`` from the sign-off figures above, not from the
 model's clock tree paths, or add the partition model's own clock tree path to the maximum.
 
+The timing models carry nominal delays. ``write_timing_model`` leaves out the block's 5% early and late
+derates: on the partition of record (pv3) at FF, the hold constraint of ``wr_valid`` is 205.0 ps in its model
+with or without the derates in the writing session, where the partition's own timing with them needs 220.8 ps
+(runs/top-route-10.rst). The chip's own on-chip-variation margin on paths into the block should cover the
+block's internal clock and data paths as well, or the chip should time the block flat from the hand-off
+netlist and SPEF.
+
 The ``pclk`` tree is small and stays in the APB area near the middle of the south edge. In release run 1 the mean
 arrival at the APB port registers is 202.7 ps at SS, 150.5 ps at TT and 122.2 ps at FF, with 6.2 ps of
 port-register skew at SS (limit 500 ps). The top's Liberty model gives ``pclk`` an insertion of 151.4 to 192.5 ps

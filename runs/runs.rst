@@ -582,11 +582,61 @@ after synthesis, macros aside. A dash means the run did not reach the stage that
      - \-
      - 0 (sign-off)
      - 3,460 placed and routed (25,546 cells)
-
+   * - part-eco-4 pv1
+     - b46b559 (its scripts, from a working copy)
+     - pb_partition
+     - threshold ECO on p7vt2 with SLVT: 48 cells swapped (sign-off timing only)
+     - every setup met (sign-off timing)
+     - \-
+     - -4.4 at FF (sign-off, 5 endpoints)
+     - \-
+     - \-
+     - \-
+   * - part-eco-4 pe2, pv2
+     - b46b559 (its scripts, from a working copy)
+     - pb_partition
+     - hold ECO with SLVT delay cells (14 cells), every net rerouted; threshold ECO (11 swaps)
+     - every setup met (sign-off timing)
+     - \-
+     - -3.6 at SS (sign-off, 2 endpoints)
+     - \-
+     - 0 (router after 8 iterations)
+     - \-
+   * - part-eco-4 pe3, pv3
+     - b46b559 (its scripts, from a working copy)
+     - pb_partition
+     - hold ECO, delay cells only (11), every net rerouted; threshold ECO (9 swaps); sign-off, all checks
+     - +1.5 (sign-off)
+     - 0
+     - +1.7 at FF (sign-off)
+     - \-
+     - 0 (sign-off)
+     - 3,461 placed and routed (25,571 cells)
+   * - top-route-10 v19eco8
+     - b46b559 (its scripts, from a working copy)
+     - edremit_pb
+     - threshold ECO on v19eco7 (v19eco6 with pv3's layout) with a setup pass: 24 cells swapped; sign-off
+     - +10.1 (ECO session)
+     - \-
+     - +2.8 at FF (ECO session)
+     - \-
+     - 0 (sign-off)
+     - \-
+   * - top-route-10 v19eco9
+     - b46b559 (its scripts, from a working copy)
+     - edremit_pb
+     - threshold ECO with SLVT: 5 cells swapped; sign-off, all checks
+     - +9.8 (sign-off)
+     - 0
+     - +3.2 at FF (sign-off)
+     - \-
+     - 0 (sign-off)
+     - \-
 Records of the runs above: `part-synth.rst <part-synth.rst>`_, `part-place-1.rst <part-place-1.rst>`_,
 `top-place-1.rst <top-place-1.rst>`_, `part-route-1.rst <part-route-1.rst>`_, `part-route-2.rst <part-route-2.rst>`_ and
 `top-place-2.rst <top-place-2.rst>`_ (with run v4), `part-route-3.rst <part-route-3.rst>`_ and
 `top-route-1.rst <top-route-1.rst>`_, `top-route-2.rst <top-route-2.rst>`_, `top-route-3.rst <top-route-3.rst>`_, `part-route-5.rst <part-route-5.rst>`_, `top-ir-1.rst <top-ir-1.rst>`_, `top-gatesim-1.rst <top-gatesim-1.rst>`_, `handoff-sdc-1.rst <handoff-sdc-1.rst>`_, `part-eco-1.rst <part-eco-1.rst>`_, `part-eco-2.rst <part-eco-2.rst>`_, `top-route-4.rst <top-route-4.rst>`_, `part-route-4.rst <part-route-4.rst>`_ `release-1.rst <release-1.rst>`_, `part-clock-1.rst <part-clock-1.rst>`_, `top-route-5.rst <top-route-5.rst>`_, `top-route-6.rst <top-route-6.rst>`_, `top-route-7.rst <top-route-7.rst>`_,
 `part-route-6.rst <part-route-6.rst>`_, `part-clock-2.rst <part-clock-2.rst>`_, `top-route-8.rst <top-route-8.rst>`_,
-`part-clock-3.rst <part-clock-3.rst>`_, `top-route-9.rst <top-route-9.rst>`_ and `part-eco-3.rst <part-eco-3.rst>`_.
+`part-clock-3.rst <part-clock-3.rst>`_, `top-route-9.rst <top-route-9.rst>`_, `part-eco-3.rst <part-eco-3.rst>`_,
+`part-eco-4.rst <part-eco-4.rst>`_ and `top-route-10.rst <top-route-10.rst>`_.
 The part-route-1 slack is the flow's own after global routing, and its DRC count is the detailed router's markers.

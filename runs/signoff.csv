@@ -10,23 +10,23 @@ edremit_pb,exceptions,7
 edremit_pb,hold_slack_ns,0.00319
 edremit_pb,max_delays_ns,0.833
 edremit_pb,period_ns,0.833
-edremit_pb,power_mw,107.834
-edremit_pb,setup_slack_ns,0.006068
+edremit_pb,power_mw,291.055
+edremit_pb,setup_slack_ns,0.00975
 edremit_pb,synth_cells,55142
 edremit_pb,timed_endpoints,67718
 edremit_pb,wire_length_um,878612
 pb_partition,bench_read_latency_cycles,12
 pb_partition,bench_read_pct,100
 pb_partition,bench_write_pct,100
-pb_partition,cell_area_um2,3459.59
+pb_partition,cell_area_um2,3461.22
 pb_partition,core_area_um2,18605.9
 pb_partition,die_area_um2,19976.9
 pb_partition,excepted_endpoints,0
 pb_partition,exceptions,1
-pb_partition,hold_slack_ns,-0.004401
+pb_partition,hold_slack_ns,0.001667
 pb_partition,period_ns,0.833
-pb_partition,power_mw,45.7978
-pb_partition,setup_slack_ns,-0.013179
+pb_partition,power_mw,45.8042
+pb_partition,setup_slack_ns,0.001497
 pb_partition,synth_cells,16619
 pb_partition,timed_endpoints,14478
-pb_partition,wire_length_um,327808
+pb_partition,wire_length_um,327919

@@ -148,10 +148,11 @@ edremit_pb-eco: edremit_pb-views
 # With TOP_VT_SETUP_MARGIN set, setup paths within it first take faster cells where hold keeps TOP_VT_HOLD_ROOM
 # after the swap. Flat timing counts the top's port budgets from the mean clock arrival over every register,
 # the partitions' included, which lay 6.8 ps later than the top's own on v19eco7 with pv3, so that
-# desc_in_data[5] met setup at +6.1 ps in the top's sign-off and missed by 0.7 ps flat (runs/part-eco-4.rst).
+# desc_in_data[5] met setup at +6.1 ps in the top's sign-off and missed by 0.7 ps flat; v19eco8 and v19eco9 ran
+# with a margin of 10 ps (runs/top-route-10.rst).
 TOP_VT_SOURCE ?= eco
 TOP_VT_SIGNOFF ?=
-TOP_VT_SETUP_MARGIN ?=
+TOP_VT_SETUP_MARGIN ?= 10
 TOP_VT_HOLD_ROOM ?= 3
 TOP_VT_HOLD_MARGIN ?= 2
 TOP_VT_BLOCK_MARGIN ?= 20
