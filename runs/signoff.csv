@@ -18,15 +18,15 @@ edremit_pb,wire_length_um,878612
 pb_partition,bench_read_latency_cycles,12
 pb_partition,bench_read_pct,100
 pb_partition,bench_write_pct,100
-pb_partition,cell_area_um2,3461.22
+pb_partition,cell_area_um2,3460.52
 pb_partition,core_area_um2,18605.9
 pb_partition,die_area_um2,19976.9
 pb_partition,excepted_endpoints,0
 pb_partition,exceptions,1
-pb_partition,hold_slack_ns,0.001667
+pb_partition,hold_slack_ns,0.000204
 pb_partition,period_ns,0.833
-pb_partition,power_mw,45.8042
-pb_partition,setup_slack_ns,0.001497
+pb_partition,power_mw,45.8032
+pb_partition,setup_slack_ns,0.001959
 pb_partition,synth_cells,16619
 pb_partition,timed_endpoints,14478
-pb_partition,wire_length_um,327919
+pb_partition,wire_length_um,327940

@@ -19,8 +19,9 @@ The partition is signed off: pv3 gives SIGNOFF PASS at pb_partition (28 passed).
 on pv3's views gives SIGNOFF OPEN (28 passed; open: size), open only on the size check, which stays pending. Flat timing of the pair
 meets setup and hold in func and shift at SS and FF. Each figure below names its run. pv3 and v19eco9 were made
 with the scripts and settings of b46b559 (the ECO stages run from working copies ahead of that commit), and
-both sign-offs ran with `--record` on the results copied under build/; `make signoff` has not yet run the
-partition's second ECO round or the top's setup pass from a clean checkout.
+both sign-offs ran with `--record` on the results copied under build/. Release run 2, one `make signoff` from a
+clean clone of 281f3aa with both levels' ECO stages, gives SIGNOFF PASS at pb_partition (runs/release-2.rst);
+the top's stages of that run are not recorded in this commit, and the top's figures below come from v19eco9.
 
 - pv3 (runs/part-eco-4.rst) is the partition of record: p7vt2 (runs/part-eco-3.rst) after a threshold stage that
   may take SLVT (pv1), a hold ECO with SLVT delay cells and every net rerouted from the kept global routes (pe2),
@@ -41,8 +42,10 @@ partition's second ECO round or the top's setup pass from a clean checkout.
   leaves the size check open.
 - Release run 1 (one `make signoff PART_THREADS=14 TOP_THREADS=12` from a clean clone of c41aa30 with build/
   empty, runs/release-1.rst) took both levels to GDS, sign-off, the hand-off views and the own checks in 4 h 8 min.
-  `make signoff` now also runs both levels' ECO stages (the partition's twice); it has not run since they were
-  added.
+- Release run 2 (one `make signoff PART_THREADS=14 TOP_THREADS=12` from a clean clone of 281f3aa with build/
+  empty, runs/release-2.rst) ran the partition's flow and its ECO chain (eco, vt1, eco2, vt) to SIGNOFF PASS
+  at pb_partition (28 passed, `--record`): setup at SS +2.0 ps, hold at FF +0.2 ps, port-register skew 36.8 ps,
+  slew 265.8 ps, IR 0.31%, power 45.80 mW. Its partition came out of the flow identical to p7.
 
 `signoff run --release` was not run and no release tag was set, because the top does not pass.
 
@@ -63,11 +66,11 @@ commit in CI.
 | Channels between partitions | at most 10 um | 5.058 um (8.208 um to the die edges) | scripts/figures.sh, release run 1 and v19eco5 |
 | Top global route after the tree | no overflow | v19: 0 after 4 extra rounds, with the placer's density capped over the merge stage's band; release run 1: 0 after 6 | v19, runs/top-route-7.rst; release run 1, runs/top-route-4.rst |
 | Top detailed route | no violation | v19eco9 (v19eco5's wires): 0 (the hold ECO's route from v19's global routes, clean after 15 iterations, 1 h 05 min at 12 threads; v19 itself: 0 after 14); sign-off routing, drc and lvs clean. Release run 1: 54 after the 16-iteration cap | v19eco3 to v19eco9, runs/top-route-9.rst, runs/top-route-10.rst; v19, runs/top-route-8.rst; runs/release-1.rst |
-| Partition sign-off, whole run | SIGNOFF PASS | pv3: SIGNOFF PASS, 28 passed (run with `--record` on the results under build/). p7vt2: SIGNOFF OPEN, 27 passed, open slack. Release run 1: 25 passed; open slack, clocks, electrical | signoff, pv3 (runs/part-eco-4.rst); p7vt2 (runs/part-eco-3.rst); release run 1 |
+| Partition sign-off, whole run | SIGNOFF PASS | Release run 2 (281f3aa, `make signoff`): SIGNOFF PASS, 28 passed. pv3: SIGNOFF PASS, 28 passed (run with `--record` on the results under build/). p7vt2: SIGNOFF OPEN, 27 passed, open slack. Release run 1: 25 passed; open slack, clocks, electrical | signoff, release run 2 (runs/release-2.rst); pv3 (runs/part-eco-4.rst); p7vt2 (runs/part-eco-3.rst); release run 1 |
 | Partition DRC, LVS, gate-level runs, equivalence | clean | pass | signoff, pv3, p7vt2 and release run 1 |
-| Partition sign-off timing, SS setup / FF hold | met | pv3: +1.5 ps (TT +60.2, FF +89.8) / +1.7 ps (SS +6.5, TT +6.2). p7vt2: -13.2 ps on 31 endpoints / -4.4 ps on 5. Release run 1: -32.0 ps on 56 / -16.7 ps on 50 | signoff, pv3; p7vt2; release run 1 |
-| Partition port-register skew | within 41.65 ps | pv3: 35.6 ps, none of 1,375 over (the far register moved to a nearer leaf in p7's ECO). Release run 1: 43.0 ps, 1 over | signoff clocks, pv3; release run 1 |
-| Partition slew at SS | 320 ps | pv3: none over, worst 272.2 ps (clock slew at TT 44.3 ps). Release run 1: 368 ps on 5 pins | signoff electrical and clocks, pv3; release run 1 |
+| Partition sign-off timing, SS setup / FF hold | met | Release run 2: +2.0 ps (TT +63.9, FF +91.8) / +0.2 ps (SS +4.4, TT +4.2). pv3: +1.5 ps (TT +60.2, FF +89.8) / +1.7 ps (SS +6.5, TT +6.2). p7vt2: -13.2 ps on 31 endpoints / -4.4 ps on 5. Release run 1: -32.0 ps on 56 / -16.7 ps on 50 | signoff, pv3; p7vt2; release run 1 |
+| Partition port-register skew | within 41.65 ps | Release run 2: 36.8 ps, none of 1,375 over. pv3: 35.6 ps, none of 1,375 over (the far register moved to a nearer leaf in p7's ECO). Release run 1: 43.0 ps, 1 over | signoff clocks, pv3; release run 1 |
+| Partition slew at SS | 320 ps | Release run 2: none over, worst 265.8 ps (clock slew at TT 44.1 ps). pv3: none over, worst 272.2 ps (clock slew at TT 44.3 ps). Release run 1: 368 ps on 5 pins | signoff electrical and clocks, pv3; release run 1 |
 | Partition static IR drop | 0.5% share of 3% | pv3: VDD 0.29%, VSS 0.31% | signoff ir, pv3 |
 | Partition power | - | 45.80 mW (pv3, p7vt2 and release run 1) | signoff power, pv3; release run 1 |
 | Top sign-off, whole run | SIGNOFF PASS | v19eco9 on pv3: SIGNOFF OPEN, 28 passed; open size (pending row). v19eco8: 27 passed, levels failed (the partition's run had been given its results by an absolute path, runs/top-route-10.rst). v19eco6 on p7vt2's views: 27 passed, open size and levels. v19: 20 passed, hold open | signoff, v19eco9 (runs/top-route-10.rst); v19eco6 (runs/top-route-9.rst); v19 |
@@ -110,10 +113,9 @@ What is open, by class (every open sign-off item is listed in signoff/pending wi
   `wr_valid` is 205.0 ps whether the session has them or not, the partition's own timing reads 220.8 ps with
   them and 205.0 ps without (clock uncertainty aside). The views are not mended; the top's threshold ECO keeps
   20 ps of hold at the partitions' pins for it, and flat timing is the judge.
-- `make signoff` from a clean checkout has not run since the ECO stages were added; pv3 and v19eco9 were made
-  stage by stage from working copies (runs/part-eco-4.rst, runs/top-route-10.rst), and the chain that `make
-  signoff` runs starts from the flow's own bases (the partition's base after eco, vt1, eco2 and vt; the top's
-  base after eco and vt, whose threshold stage now has the setup pass of v19eco8 and v19eco9).
+- The top from `make signoff` on a clean checkout: release run 2 has signed off its partition
+  (runs/release-2.rst); the top's sign-off, hand-off views and own checks of that run are not yet recorded.
+  v19eco9 was made stage by stage from working copies (runs/top-route-10.rst).
 - Hand-off: the top's Liberty model gives `clk` a max_clock_tree_path below its min_clock_tree_path (v19eco9's
   edremit_pb_slow.lib: 241.6 against 493.2 ps, rising; release run 1: 246.2 against 463.0 ps; also at TT and FF). The maximum is
   taken at a partition's `clk` pin and leaves out the insertion inside the partition's model (v19 at SS: 271.4 ps
