@@ -370,7 +370,10 @@ reading. Each was first shown on the design as it stood. Rows that did not hold,
        derates and with them set to 1.0. Not fixed in the views. The top's threshold ECO keeps 20 ps of hold
        at the partitions' input pins, also in its setup pass, and flat timing judges the pair (v19eco9 with
        pv3: into the partitions at least +7.3 ps at FF).
-     - runs/top-route-10.rst; runs/flat-excerpt-v19eco9.rst
+       In release run 2 the same optimism shows in setup: flat timing reads -5.7 ps into
+       ``u_part0/cfg_inject_pattern[11]``, where the top's sign-off through the view reads more than +10.4 ps.
+       The threshold stage has no setup margin at the partitions' pins yet.
+     - runs/top-route-10.rst; runs/flat-excerpt-v19eco9.rst; runs/release-2.rst
 
 The merge register stage changes the architecture, so the changed plan was reviewed again against the statement of
 work by a reviewer who had only the two documents. The rows below are its findings.

@@ -20,8 +20,9 @@ on pv3's views gives SIGNOFF OPEN (28 passed; open: size), open only on the size
 meets setup and hold in func and shift at SS and FF. Each figure below names its run. pv3 and v19eco9 were made
 with the scripts and settings of b46b559 (the ECO stages run from working copies ahead of that commit), and
 both sign-offs ran with `--record` on the results copied under build/. Release run 2, one `make signoff` from a
-clean clone of 281f3aa with both levels' ECO stages, gives SIGNOFF PASS at pb_partition (runs/release-2.rst);
-the top's stages of that run are not recorded in this commit, and the top's figures below come from v19eco9.
+clean clone of 281f3aa with both levels' ECO stages, gives SIGNOFF PASS at pb_partition and SIGNOFF OPEN at
+edremit_pb (28 passed; open: size), but its flat timing misses setup by 5.7 ps on one path into `u_part0`
+(runs/release-2.rst), so that run does not meet the closure targets as a whole.
 
 - pv3 (runs/part-eco-4.rst) is the partition of record: p7vt2 (runs/part-eco-3.rst) after a threshold stage that
   may take SLVT (pv1), a hold ECO with SLVT delay cells and every net rerouted from the kept global routes (pe2),
@@ -43,9 +44,15 @@ the top's stages of that run are not recorded in this commit, and the top's figu
 - Release run 1 (one `make signoff PART_THREADS=14 TOP_THREADS=12` from a clean clone of c41aa30 with build/
   empty, runs/release-1.rst) took both levels to GDS, sign-off, the hand-off views and the own checks in 4 h 8 min.
 - Release run 2 (one `make signoff PART_THREADS=14 TOP_THREADS=12` from a clean clone of 281f3aa with build/
-  empty, runs/release-2.rst) ran the partition's flow and its ECO chain (eco, vt1, eco2, vt) to SIGNOFF PASS
-  at pb_partition (28 passed, `--record`): setup at SS +2.0 ps, hold at FF +0.2 ps, port-register skew 36.8 ps,
-  slew 265.8 ps, IR 0.31%, power 45.80 mW. Its partition came out of the flow identical to p7.
+  empty, 6 h 38 min, runs/release-2.rst) ran both levels' flows and ECO chains. The partition (base as p7, then
+  eco, vt1, eco2, vt) gives SIGNOFF PASS (28 passed, `--record`): setup at SS +2.0 ps, hold at FF +0.2 ps,
+  port-register skew 36.8 ps, slew 265.8 ps, IR 0.31%, power 45.80 mW, 89 SLVT cells (0.35%). The top (base
+  routed clean after 17 iterations, eco, vt) gives SIGNOFF OPEN (28 passed, open only size, `--record`): setup
+  at SS +10.4 ps, hold at FF +2.2 ps, port skew 27.0 ps, clock slew 58.5 ps, slew 284.8 ps, IR 1.64% and
+  1.60%, power 291.0 mW; levels passes. Scan, the four-state run, figures.sh and the hand-off SDC check pass.
+  Flat timing misses setup at SS in func by 5.7 ps on one endpoint (`cfg_inject_pattern[11]` into
+  `u_part0/inject_pattern_q[11]`) and meets the other three contexts, so `make signoff` ends in
+  `FAIL in own-checks`.
 
 `signoff run --release` was not run and no release tag was set, because the top does not pass.
 
@@ -73,20 +80,20 @@ commit in CI.
 | Partition slew at SS | 320 ps | Release run 2: none over, worst 265.8 ps (clock slew at TT 44.1 ps). pv3: none over, worst 272.2 ps (clock slew at TT 44.3 ps). Release run 1: 368 ps on 5 pins | signoff electrical and clocks, pv3; release run 1 |
 | Partition static IR drop | 0.5% share of 3% | pv3: VDD 0.29%, VSS 0.31% | signoff ir, pv3 |
 | Partition power | - | 45.80 mW (pv3, p7vt2 and release run 1) | signoff power, pv3; release run 1 |
-| Top sign-off, whole run | SIGNOFF PASS | v19eco9 on pv3: SIGNOFF OPEN, 28 passed; open size (pending row). v19eco8: 27 passed, levels failed (the partition's run had been given its results by an absolute path, runs/top-route-10.rst). v19eco6 on p7vt2's views: 27 passed, open size and levels. v19: 20 passed, hold open | signoff, v19eco9 (runs/top-route-10.rst); v19eco6 (runs/top-route-9.rst); v19 |
-| Top sign-off timing, SS setup / FF hold | met | v19eco9: +9.8 ps (TT +116.3, FF +170.7) / +3.2 ps (TT +12.7, SS +22.8); shift setup +195.3 ps. v19eco6: +6.1 / +3.2 ps. v19: +8.9 / -16.6 ps on 311 endpoints (`desc_in_data` into `u_desc_west.out_data`). Release run 1: -65.6 / -24.9 ps | signoff slack, v19eco9; v19eco6; v19; release run 1 |
-| Top slew at SS | 320 ps | v19eco9: no pin over, worst 302.2 ps (`u_part2/wr_data[228]`). Release run 1: 67 pins over | signoff electrical, v19eco9 |
-| Top clock slew at TT | 60 ps | v19eco9: 52.6 ps, no pin over (each register file on a clock driver of its own; v19: 49.8 ps). Release run 1: 137.3 ps on 107 pins | signoff clocks, v19eco9 |
-| Top port-register skew | within 41.65 ps | v19eco9: 29.6 ps, the largest over the corners, 0 of 1,617 over (v19: 27.0 ps) | signoff clocks, v19eco9 |
-| Top static IR drop | 2.5% | v19eco9: VDD 1.65%, VSS 1.51%. Release run 1: 1.87% and 2.66% | signoff ir, v19eco9 |
-| Top power | - | v19eco9: 291.1 mW at TT on the workload run, the four partitions counted through their own passing run (v19eco6: 107.8 mW without them); release run 1: 289.2 mW | signoff power, v19eco9; release run 1 |
+| Top sign-off, whole run | SIGNOFF PASS | Release run 2 (281f3aa, `make signoff`): SIGNOFF OPEN, 28 passed; open size (pending row). v19eco9 on pv3: SIGNOFF OPEN, 28 passed; open size (pending row). v19eco8: 27 passed, levels failed (the partition's run had been given its results by an absolute path, runs/top-route-10.rst). v19eco6 on p7vt2's views: 27 passed, open size and levels. v19: 20 passed, hold open | signoff, v19eco9 (runs/top-route-10.rst); v19eco6 (runs/top-route-9.rst); v19 |
+| Top sign-off timing, SS setup / FF hold | met | Release run 2: +10.4 ps (TT +134.9, FF +185.8) / +2.2 ps (TT +10.0, SS +11.0). v19eco9: +9.8 ps (TT +116.3, FF +170.7) / +3.2 ps (TT +12.7, SS +22.8); shift setup +195.3 ps. v19eco6: +6.1 / +3.2 ps. v19: +8.9 / -16.6 ps on 311 endpoints (`desc_in_data` into `u_desc_west.out_data`). Release run 1: -65.6 / -24.9 ps | signoff slack, v19eco9; v19eco6; v19; release run 1 |
+| Top slew at SS | 320 ps | Release run 2: no pin over, worst 284.8 ps (`u_part2/wr_data[219]`). v19eco9: no pin over, worst 302.2 ps (`u_part2/wr_data[228]`). Release run 1: 67 pins over | signoff electrical, v19eco9 |
+| Top clock slew at TT | 60 ps | Release run 2: 58.5 ps, no pin over. v19eco9: 52.6 ps, no pin over (each register file on a clock driver of its own; v19: 49.8 ps). Release run 1: 137.3 ps on 107 pins | signoff clocks, v19eco9 |
+| Top port-register skew | within 41.65 ps | Release run 2: 27.0 ps, 0 of 1,616 over. v19eco9: 29.6 ps, the largest over the corners, 0 of 1,617 over (v19: 27.0 ps) | signoff clocks, v19eco9 |
+| Top static IR drop | 2.5% | Release run 2: VDD 1.64%, VSS 1.60%. v19eco9: VDD 1.65%, VSS 1.51%. Release run 1: 1.87% and 2.66% | signoff ir, v19eco9 |
+| Top power | - | Release run 2: 291.0 mW. v19eco9: 291.1 mW at TT on the workload run, the four partitions counted through their own passing run (v19eco6: 107.8 mW without them); release run 1: 289.2 mW | signoff power, v19eco9; release run 1 |
 | Top equivalence, RTL match, structure, crossings, gate-level runs | pass | pass | signoff, v19eco9 |
-| Flat timing, func SS setup / FF hold | met | v19eco9 with pv3: +2.9 ps (the top's own paths; inside the partitions +10.3, into them at least +20.1, out of them at least +142.1) / +3.2 ps (the top's own; inside the partitions +4.2, into them at least +7.3); shift setup +188.5 ps, shift hold +3.2 ps. v19eco6 with p7vt2: -6.6 / +1.7 ps. v19: -23.2 / -9.4 ps. Release run 1: -59.2 / -24.9 ps | make flat on v19eco9 (runs/flat-excerpt-v19eco9.rst, runs/top-route-10.rst); v19eco6 (runs/flat-excerpt-v19eco6.rst); v19; release run 1 |
+| Flat timing, func SS setup / FF hold | met | Release run 2: -5.7 ps on 1 endpoint (into `u_part0` from the top's `cfg_valid`; the top's own +10.4, inside the partitions +9.3) / +1.3 ps (into `u_part0`); shift setup +190.0 ps, shift hold +1.3 ps (runs/flat-excerpt-release2.rst). v19eco9 with pv3: +2.9 ps (the top's own paths; inside the partitions +10.3, into them at least +20.1, out of them at least +142.1) / +3.2 ps (the top's own; inside the partitions +4.2, into them at least +7.3); shift setup +188.5 ps, shift hold +3.2 ps. v19eco6 with p7vt2: -6.6 / +1.7 ps. v19: -23.2 / -9.4 ps. Release run 1: -59.2 / -24.9 ps | make flat on v19eco9 (runs/flat-excerpt-v19eco9.rst, runs/top-route-10.rst); v19eco6 (runs/flat-excerpt-v19eco6.rst); v19; release run 1 |
 | Hand-off SDC against the flow's SDC | same slack | same worst slack, TNS and count in every group, mode and corner at both levels | make views, pv3 and v19eco9; release run 1 |
 | Mutants, both levels | signoff bars | pass | signoff mutants, release run 1 |
 | Coverage, both levels | 90% lines and branches | top 100% and 99.5% (the `else` of a simulation-only reset check in the read return is never reached), partition 100% and 100% | signoff coverage, CI |
-| SLVT share per level | at most 35% | partition 0.15% (39 cells), top 0.01% (5 cells) | scripts/figures.sh, pv3 and v19eco9 |
-| Scan shift, four-state run | pass | every chain shifts (partition pv3: 6 chains, 540 shifts; top v19eco9 with pv3: 40 chains, 981 shifts); no unknown control output in 2,395 clk and 194 pclk cycles after both resets | tests/scan/run.sh, tests/xprop/run.sh, pv3 and v19eco9 |
+| SLVT share per level | at most 35% | release run 2: partition 0.35% (89 cells), top 0.01% (4 cells); pv3 and v19eco9: 0.15% (39 cells) and 0.01% (5 cells) | scripts/figures.sh, release run 2; pv3 and v19eco9 |
+| Scan shift, four-state run | pass | every chain shifts (partition pv3: 6 chains, 540 shifts; top v19eco9 with pv3: 40 chains, 981 shifts); no unknown control output in 2,395 clk and 194 pclk cycles after both resets | tests/scan/run.sh, tests/xprop/run.sh, release run 2 (the same counts; the top's 25,655 scan flops, longest chain 917), pv3 and v19eco9 |
 
 What is closed: the specification (doc/), the reference model and its vectors, the two Murphi models (make model),
 the RTL of both levels, the self-checking bench with its twelve runs and coverage in CI, the partition's own bench
@@ -113,9 +120,13 @@ What is open, by class (every open sign-off item is listed in signoff/pending wi
   `wr_valid` is 205.0 ps whether the session has them or not, the partition's own timing reads 220.8 ps with
   them and 205.0 ps without (clock uncertainty aside). The views are not mended; the top's threshold ECO keeps
   20 ps of hold at the partitions' pins for it, and flat timing is the judge.
-- The top from `make signoff` on a clean checkout: release run 2 has signed off its partition
-  (runs/release-2.rst); the top's sign-off, hand-off views and own checks of that run are not yet recorded.
-  v19eco9 was made stage by stage from working copies (runs/top-route-10.rst).
+- Flat timing of release run 2: setup at SS in func -5.7 ps on `u_part0/inject_pattern_q[11]`, from
+  `u_apb_regs.cfg_valid` through two RVT cells of the top and the partition's hold-repair buffers. The top's
+  sign-off reads the path through the partition's Liberty view above +10.4 ps, so the view's optimism (C20,
+  the OCV derates left out) is at least 16 ps here in setup. The top's threshold stage keeps a 20 ps hold
+  margin at the partitions' input pins but no setup margin there; a setup margin of its own at those pins is
+  the fix that follows, and it has not been run. No `make signoff` from a clean checkout has yet met every
+  target at once.
 - Hand-off: the top's Liberty model gives `clk` a max_clock_tree_path below its min_clock_tree_path (v19eco9's
   edremit_pb_slow.lib: 241.6 against 493.2 ps, rising; release run 1: 246.2 against 463.0 ps; also at TT and FF). The maximum is
   taken at a partition's `clk` pin and leaves out the insertion inside the partition's model (v19 at SS: 271.4 ps
@@ -138,7 +149,8 @@ catch it, because the mutant sits in all four copies, whose inversions cancel at
 not reach inside the design. The APB reset synchronizer's second stage in the clk domain stuck at 1 is caught by
 the `both_reset` run, but only at its tightest timing (write, `presetn` and `rst_n` within about 2 ns).
 
-Own checks beside sign-off, all run by `make own-checks` inside `make signoff` (release run 1):
+Own checks beside sign-off, all run by `make own-checks` inside `make signoff` (release run 1; release run 2's are in runs/release-2.rst).
+The figures in runs/signoff.csv come from release run 2's two `--record` sign-offs (281f3aa).
 `tests/scan/run.sh LEVEL ODB` traces and shifts every scan chain (partition: 6 chains, 540 shifts; top with the
 partitions: 24,066 scan flops on 40 chains, the longest 812 flops, 876 shifts, and the top's 16 flops without scan,
 the ten pb_sync stages and the six reset synchronizer stages, are off the chains as the plan states; both pass).
