@@ -55,7 +55,9 @@ mutants:
 # (eco, vt1, eco2, then its own variant vt; runs/part-eco-3.rst, runs/part-eco-4.rst) while the top's flow runs
 # on the base partition's views; the threshold stage also takes SLVT cells at the partition, and eco2 starts from
 # vt1 with eco's extraction, since a threshold swap changes no wire. Both sign-offs, the hand-off and the own
-# checks take the partition's vt.
+# checks take the partition's vt. The top's threshold stage waits for the partition's vt and times against its
+# views, whose input paths carry the partition's ECO delay cells (release run 2: a path into u_part0 missed by
+# 5.7 ps flat after a threshold stage on the base partition's views; runs/release-2.rst).
 PART_BASE = build/pb_partition/results/asap7/pb_partition/base
 PART_ECO = build/pb_partition/results/asap7/pb_partition/eco
 PART_ECO2 = build/pb_partition/results/asap7/pb_partition/eco2
@@ -99,15 +101,16 @@ signoff: pb_partition-final
 	  $(MAKE) --no-print-directory edremit_pb-eco TOP_VARIANT=eco TOP_ECO_SOURCE=base \
 	    TOP_ECO_SIGNOFF=build/signoff/edremit_pb-base-rc || failed="$$failed edremit_pb-eco"; \
 	fi; \
+	wait $$part || failed="$$failed pb_partition-signoff"; \
+	tail -n 60 build/signoff/pb_partition.log; \
 	if [ -f $(TOP_ECO)/6_final.odb ]; then \
 	  signoff run signoff/edremit_pb.toml --only parasitics -D top=$(TOP_ECO) \
 	    --out build/signoff/edremit_pb-eco-rc > build/signoff/edremit_pb-eco-rc.log 2>&1 \
 	    || failed="$$failed edremit_pb-eco-rc"; \
 	  $(MAKE) --no-print-directory edremit_pb-eco-vt TOP_VARIANT=vt TOP_VT_SOURCE=eco \
-	    TOP_VT_SIGNOFF=build/signoff/edremit_pb-eco-rc || failed="$$failed edremit_pb-eco-vt"; \
+	    TOP_VT_SIGNOFF=build/signoff/edremit_pb-eco-rc PART_VIEWS=$(abspath $(PART_FINAL)) \
+	    || failed="$$failed edremit_pb-eco-vt"; \
 	fi; \
-	wait $$part || failed="$$failed pb_partition-signoff"; \
-	tail -n 60 build/signoff/pb_partition.log; \
 	if [ -f $(TOP_FINAL)/6_final.odb ]; then \
 	  $(MAKE) --no-print-directory edremit_pb-gds TOP_VARIANT=vt PART_VIEWS=$(abspath $(PART_FINAL)) \
 	    || failed="$$failed edremit_pb-gds"; \

@@ -372,7 +372,9 @@ reading. Each was first shown on the design as it stood. Rows that did not hold,
        pv3: into the partitions at least +7.3 ps at FF).
        In release run 2 the same optimism shows in setup: flat timing reads -5.7 ps into
        ``u_part0/cfg_inject_pattern[11]``, where the top's sign-off through the view reads more than +10.4 ps.
-       The threshold stage has no setup margin at the partitions' pins yet.
+       Part of it is the stage's view: it timed the base partition, before the partition's hold ECOs put
+       delay cells on these inputs. The stage now runs on the final partition's views and keeps 55 ps of setup
+       at the partitions' pins (vt4: flat +16.2 ps into ``u_part0``, every context met; no full sign-off).
      - runs/top-route-10.rst; runs/flat-excerpt-v19eco9.rst; runs/release-2.rst
 
 The merge register stage changes the architecture, so the changed plan was reviewed again against the statement of

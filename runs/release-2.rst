@@ -214,6 +214,62 @@ The top's own sign-off, which reads the partition's Liberty view, has this path 
 and the top's threshold stage kept its 10 ps setup margin against that view. The view leaves out the 5% OCV
 derates inside the partition (design review C20), which on this path, with about 280 ps of data and 320 ps of
 clock inside the partition, is worth more than 16 ps. The threshold stage keeps a hold margin of 20 ps at the
-partitions' input pins for the same cause, but no setup margin there. Not fixed in this run: a setup margin of
-its own on paths into the partitions' input pins, in the same stage, is the fix that follows from it, and it was
-not run.
+partitions' input pins for the same cause, but no setup margin there.
+
+After the run: the threshold stage again
+========================================
+
+The top's threshold stage was run again from this run's eco, by hand in the same clone, with one change at a
+time::
+
+    make -f flow/edremit_pb/flow.mk edremit_pb-eco-vt TOP_VARIANT=vt4 TOP_VT_SOURCE=eco \
+      TOP_VT_SIGNOFF=build/signoff/edremit_pb-eco-rc TOP_THREADS=12 \
+      PART_VIEWS=.../pb_partition/results/asap7/pb_partition/vt
+
+``eco_vt.tcl`` gained a setup margin of its own for paths that end at a partition's input pin
+(``ECO_VT_BLOCK_SETUP_MARGIN``, ``TOP_VT_BLOCK_SETUP_MARGIN``). At 30 ps (vt2) and at 55 ps (vt3) it swapped
+nothing on the missing path, because in `make signoff` the top's threshold stage times against the base
+partition's views, and the partition's two hold ECOs then put delay cells on the ``cfg_inject_pattern`` inputs
+(``eco_hold_eco_0_3911575`` above), which the base view does not hold. The top's sign-off, on the final
+partition's views, reads the path at +41.6 ps, still 47.3 ps from flat timing's -5.7 ps. vt4 runs the stage on
+the final partition's views with the 55 ps margin::
+
+    eco_vt: place18485 from BUFx3_ASAP7_75t_R to BUFx3_ASAP7_75t_L for u_part0/cfg_inject_pattern[11] (setup 41.592 ps, hold 118.5 to 111.9 ps)
+    eco_vt: wire22734 from BUFx8_ASAP7_75t_R to BUFx8_ASAP7_75t_L for u_part3/wr_data[241] (setup 50.035 ps, hold 306.3 to 299.9 ps)
+    ...
+    eco_vt: slow setup 10.412 ps, hold 11.023 ps
+    eco_vt: fast setup 185.792 ps, hold 2.180 ps
+    eco_vt: 92 gates swapped
+    eco_vt: 0 hold endpoints still miss
+
+Flat timing of vt4 with the partition's vt passes in all four contexts (runs/flat-excerpt-vt4.rst; the four
+contexts ran side by side, and shift at SS was run again alone, since two slow contexts at once share the
+copied Liberty folder and one stopped on a syntax error in it):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flat timing
+     - vt (release run 2)
+     - vt4
+   * - func, SS, setup
+     - -5.7 ps, 1 endpoint (into ``u_part0``)
+     - +9.3 ps (inside ``u_part0``, a bank estimate); into ``u_part0`` +16.2 ps
+   * - func, FF, hold
+     - +1.3 ps
+     - +1.7 ps
+   * - shift, SS, setup / hold
+     - +190.0 / +11.0 ps
+     - +190.0 / +11.0 ps
+   * - shift, FF, hold
+     - +1.3 ps
+     - +1.7 ps
+
+Sign-off's timing checks alone on vt4 (``signoff run ... --only parasitics,corners,slack,clocks,electrical
+--out build/signoff/edremit_pb-vt4``, with the partition's vt) pass: setup at SS +10.4 ps and hold at FF +2.2 ps
+as in vt, port skew 27.0 ps, clock slew 58.5 ps, slew 284.8 ps; the view now reads
+``u_part0/cfg_inject_pattern[11]`` at +66.1 ps (vt: +41.6 ps). The other checks were not run on vt4.
+
+`make signoff` now runs the top's threshold stage after the partition's chain, on its final views
+(PART_VIEWS), with the 55 ps margin at the partitions' pins. This chain has not been run from a clean checkout,
+and vt4 has had no GDS step and no full sign-off.

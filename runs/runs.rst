@@ -652,11 +652,21 @@ after synthesis, macros aside. A dash means the run did not reach the stage that
      - 0 after 3 extra rounds
      - 0 (sign-off)
      - 10,131.8 placed and routed
+   * - release-2 vt4
+     - cab4be8 with eco_vt.tcl's block setup margin (from a working copy)
+     - edremit_pb
+     - threshold ECO from release run 2's eco on the final partition's views, 55 ps setup margin at partition pins; flat timing
+     - +10.4 (ECO session); flat +9.3
+     - \-
+     - +2.2 at FF (ECO session); flat +1.7
+     - \-
+     - \-
+     - \-
 Records of the runs above: `part-synth.rst <part-synth.rst>`_, `part-place-1.rst <part-place-1.rst>`_,
 `top-place-1.rst <top-place-1.rst>`_, `part-route-1.rst <part-route-1.rst>`_, `part-route-2.rst <part-route-2.rst>`_ and
 `top-place-2.rst <top-place-2.rst>`_ (with run v4), `part-route-3.rst <part-route-3.rst>`_ and
 `top-route-1.rst <top-route-1.rst>`_, `top-route-2.rst <top-route-2.rst>`_, `top-route-3.rst <top-route-3.rst>`_, `part-route-5.rst <part-route-5.rst>`_, `top-ir-1.rst <top-ir-1.rst>`_, `top-gatesim-1.rst <top-gatesim-1.rst>`_, `handoff-sdc-1.rst <handoff-sdc-1.rst>`_, `part-eco-1.rst <part-eco-1.rst>`_, `part-eco-2.rst <part-eco-2.rst>`_, `top-route-4.rst <top-route-4.rst>`_, `part-route-4.rst <part-route-4.rst>`_ `release-1.rst <release-1.rst>`_, `part-clock-1.rst <part-clock-1.rst>`_, `top-route-5.rst <top-route-5.rst>`_, `top-route-6.rst <top-route-6.rst>`_, `top-route-7.rst <top-route-7.rst>`_,
 `part-route-6.rst <part-route-6.rst>`_, `part-clock-2.rst <part-clock-2.rst>`_, `top-route-8.rst <top-route-8.rst>`_,
 `part-clock-3.rst <part-clock-3.rst>`_, `top-route-9.rst <top-route-9.rst>`_, `part-eco-3.rst <part-eco-3.rst>`_,
-`part-eco-4.rst <part-eco-4.rst>`_, `top-route-10.rst <top-route-10.rst>`_ `release-2.rst <release-2.rst>`_ and `flat-excerpt-release2.rst <flat-excerpt-release2.rst>`_.
+`part-eco-4.rst <part-eco-4.rst>`_, `top-route-10.rst <top-route-10.rst>`_ `release-2.rst <release-2.rst>`_, `flat-excerpt-release2.rst <flat-excerpt-release2.rst>`_ and `flat-excerpt-vt4.rst <flat-excerpt-vt4.rst>`_.
 The part-route-1 slack is the flow's own after global routing, and its DRC count is the detailed router's markers.

@@ -149,7 +149,10 @@ edremit_pb-eco: edremit_pb-views
 # after the swap. Flat timing counts the top's port budgets from the mean clock arrival over every register,
 # the partitions' included, which lay 6.8 ps later than the top's own on v19eco7 with pv3, so that
 # desc_in_data[5] met setup at +6.1 ps in the top's sign-off and missed by 0.7 ps flat; v19eco8 and v19eco9 ran
-# with a margin of 10 ps (runs/top-route-10.rst).
+# with a margin of 10 ps (runs/top-route-10.rst). Setup into a partition's pins keeps TOP_VT_BLOCK_SETUP_MARGIN,
+# since the partition's view leaves out its OCV derates: in release run 2, cfg_inject_pattern[11] into u_part0
+# met by 41.6 ps through the final partition's view and missed by 5.7 ps flat (runs/release-2.rst, vt4).
+TOP_VT_BLOCK_SETUP_MARGIN ?= 55
 TOP_VT_SOURCE ?= eco
 TOP_VT_SIGNOFF ?=
 TOP_VT_SETUP_MARGIN ?= 10
@@ -170,6 +173,7 @@ edremit_pb-eco-vt: edremit_pb-views
 	  ECO_SOURCE=$(TOP_VT_FROM) ECO_SPEF_SLOW=$(abspath $(TOP_VT_SIGNOFF))/parasitics/SS.spef \
 	  ECO_SPEF_FAST=$(abspath $(TOP_VT_SIGNOFF))/parasitics/FF.spef ECO_VT_HOLD_MARGIN=$(TOP_VT_HOLD_MARGIN) \
 	  ECO_VT_BLOCKS=pb_partition ECO_VT_BLOCK_MARGIN=$(TOP_VT_BLOCK_MARGIN) \
+	  ECO_VT_BLOCK_SETUP_MARGIN=$(TOP_VT_BLOCK_SETUP_MARGIN) \
 	  ECO_VT_SETUP_ROOM=$(TOP_VT_SETUP_ROOM) ECO_VT_ROUNDS=$(TOP_VT_ROUNDS) \
 	  ECO_VT_SETUP_MARGIN=$(TOP_VT_SETUP_MARGIN) ECO_VT_HOLD_ROOM=$(TOP_VT_HOLD_ROOM)
 	$(TOP_ORFS_ECO) do-6_report do-gds

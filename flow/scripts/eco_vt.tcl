@@ -108,10 +108,19 @@ proc eco_vt_block_hold {pin_name block_pins} {
 set swapped 0
 if {[info exists ::env(ECO_VT_SETUP_MARGIN)] && $::env(ECO_VT_SETUP_MARGIN) ne ""} {
   for {set round 0} {$round < $::env(ECO_VT_ROUNDS)} {incr round} {
-    set ends [eco_vt_ends max -slack_max $::env(ECO_VT_SETUP_MARGIN)]
+    set ends {}
+    foreach entry [eco_vt_ends max -slack_max $::env(ECO_VT_SETUP_MARGIN)] {
+      lappend ends [linsert $entry end $::env(ECO_VT_SETUP_MARGIN)]
+    }
+    # Setup into a hardened block keeps a margin of its own, since the block's view leaves out its OCV derates.
+    if {[llength $block_pins] > 0 && [info exists ::env(ECO_VT_BLOCK_SETUP_MARGIN)]} {
+      foreach entry [eco_vt_ends max -to $block_pins -slack_max $::env(ECO_VT_BLOCK_SETUP_MARGIN)] {
+        lappend ends [linsert $entry end $::env(ECO_VT_BLOCK_SETUP_MARGIN)]
+      }
+    }
     set round_swaps 0
     foreach entry $ends {
-      lassign $entry end setup drivers
+      lassign $entry end setup drivers end_margin
       set path_swaps 0
       foreach driver $drivers {
         lassign $driver inst_name pin_name
@@ -135,7 +144,7 @@ if {[info exists ::env(ECO_VT_SETUP_MARGIN)] && $::env(ECO_VT_SETUP_MARGIN) ne "
           $faster $end $setup $hold $hold_after]
         incr path_swaps
         # A path that meets its margin takes no more swaps.
-        if {[eco_vt_end_setup $end] >= $::env(ECO_VT_SETUP_MARGIN)} {
+        if {[eco_vt_end_setup $end] >= $end_margin} {
           break
         }
       }

@@ -123,10 +123,13 @@ What is open, by class (every open sign-off item is listed in signoff/pending wi
 - Flat timing of release run 2: setup at SS in func -5.7 ps on `u_part0/inject_pattern_q[11]`, from
   `u_apb_regs.cfg_valid` through two RVT cells of the top and the partition's hold-repair buffers. The top's
   sign-off reads the path through the partition's Liberty view above +10.4 ps, so the view's optimism (C20,
-  the OCV derates left out) is at least 16 ps here in setup. The top's threshold stage keeps a 20 ps hold
-  margin at the partitions' input pins but no setup margin there; a setup margin of its own at those pins is
-  the fix that follows, and it has not been run. No `make signoff` from a clean checkout has yet met every
-  target at once.
+  the OCV derates left out) is at least 16 ps here in setup. The top's threshold stage had timed the path on
+  the base partition's views, without the delay cells that the partition's hold ECOs later put on these
+  inputs. Run again by hand on the final partition's views with a 55 ps setup margin at the partitions' pins
+  (vt4, runs/release-2.rst), it swapped 92 cells and flat timing passes in all four contexts (func at SS
+  +9.3 ps, at FF +1.7 ps; runs/flat-excerpt-vt4.rst). `make signoff` now runs the stage so, but vt4 has had
+  no GDS step and no full sign-off, and no `make signoff` from a clean checkout has yet met every target at
+  once.
 - Hand-off: the top's Liberty model gives `clk` a max_clock_tree_path below its min_clock_tree_path (v19eco9's
   edremit_pb_slow.lib: 241.6 against 493.2 ps, rising; release run 1: 246.2 against 463.0 ps; also at TT and FF). The maximum is
   taken at a partition's `clk` pin and leaves out the insertion inside the partition's model (v19 at SS: 271.4 ps
