@@ -307,8 +307,8 @@ after it rises.
      - a setting written less than 40 ``clk`` plus 10 ``pclk`` cycles before the reset may be lost
    * - Kept
      - the settings (failed-bank masks and injection), which the core takes again from the register file, and
-       APB access, which goes on during the reset
-     - the core with its settings, its traffic and its error counters
+       APB access, which goes on during the reset, apart from the races below
+     - the core with its settings, its traffic and its error counters, apart from the races below
    * - After release
      - ``wr_ready`` and ``dq_ready`` rise after edge m + 4 at the earliest, within 100 ``clk`` cycles plus 10
        ``pclk`` cycles after edge m, with all 1,024 cells free
@@ -322,6 +322,11 @@ When both resets are low at some moment, all settings return to 0 on both sides,
 failed-bank masks again. The order in which the two are asserted and released is free. ``wr_ready`` and
 ``dq_ready`` then rise within the bounds above counted from the later release, with 30 ``pclk`` cycles in place of
 10. A setting written during a core reset alone is in force when ``wr_ready`` and ``dq_ready`` rise.
+
+Two races can also return the settings to 0: a core reset that begins after an APB reset has ended but before
+``pready`` has risen, and an APB reset that begins after a core reset has ended but before ``wr_ready`` and
+``dq_ready`` have risen. Both sides then agree, and ``wr_ready`` and ``dq_ready`` rise within the bound for both
+resets. After either race, software reads the failed-bank masks back and writes them again if they were lost.
 
 In shift mode the tester must hold both resets high, because the retiming flops of the reset synchronizers are on
 the scan chains.
@@ -682,4 +687,5 @@ What the chip provides
 * The ingress pipe on the west edge, the traffic manager on the east edge and an APB3 master on the south edge.
 * Micro-bumps for ``VDD`` and ``VSS`` at the block's bump plan, a package rule that allows 25 um between pads of
   the two rails, and no chip routing over the block.
-* Software that writes the failed-bank masks again after both resets have been low together.
+* Software that writes the failed-bank masks again after both resets have been low together, and that reads them
+  back after either race of the two resets (Resets) and writes them again if they were lost.

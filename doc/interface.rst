@@ -254,8 +254,8 @@ edge 12. A dequeue of queue 5 accepted at edge 11 finds the queue as it was befo
 
 With ``rd_ready`` held at 1, ``dq_ready`` stays high and one dequeue is accepted per cycle. This also
 holds with two failed banks in every partition at eight lanes. At four to seven lanes, while any bank of any
-partition is marked failed and for a few cycles around each change of the settings, no two dequeues are accepted at
-consecutive edges.
+partition is marked failed and in the 11 ``clk`` cycles after each write of a setting completes, no two dequeues are
+accepted at consecutive edges.
 
 Errors and erasures
 -------------------
@@ -367,7 +367,8 @@ one register. Where the order is not fixed, the table says so.
    * - ``rd_ready`` low
      - responses wait in order and none is lost, because ``dq_ready`` falls first (see Back pressure)
    * - core reset and APB reset, asserted or released in either order
-     - the order is free and the outcome is the same (see Both resets)
+     - the order is free and the outcome is the same, apart from the two races in which one reset begins shortly
+       after the other has ended and the settings may return to the defaults (see Both resets)
    * - each reset alone, and the first cycle after a reset
      - see Resets
 
@@ -378,15 +379,21 @@ The buffer holds at most 1,024 cells. ``wr_ready`` is high only while two partit
 each write that is accepted and not yet placed, including the writes that the ready latency can still admit. So
 ``wr_ready`` falls while a few cells are still free, and it stays low while only one partition has free cells, even
 a partition with many. Filling an empty buffer with no dequeues, at least 1,000 writes are accepted before
-``wr_ready`` falls. No accepted write is ever lost, and ``wr_ready`` rises again once dequeues have freed enough
-cells in two partitions.
+``wr_ready`` falls. No accepted write is ever lost. When two partitions each have five free cells at edge E,
+``wr_ready`` is 1 at edge E + 2. A cell counts as taken from the edge after its write is accepted, and as free
+again from edge Td + 6 of the dequeue that frees it.
 
 Back pressure
 -------------
 
 ``rd_ready`` may stay low for any number of cycles. At most 13 dequeues are outstanding,
-counted from acceptance to the transfer of their response, and ``dq_ready`` is low while that many are. When
-``rd_ready`` rises, the waiting responses transfer one per cycle in order.
+counted from acceptance to the transfer of their response, and ``dq_ready`` is low while that many are. Outside a
+core reset and the wait for ready after it, and apart from the throttle at four to seven lanes (see Latencies),
+``dq_ready`` is high after every edge that leaves fewer than 13 outstanding. When ``rd_ready`` rises, the waiting
+responses transfer one per cycle in order.
+
+A response can transfer from edge Td + 12, or from the edge after the previous response's transfer if that is
+later, and ``rd_valid`` is 1 from the cycle before that edge until the transfer, whatever ``rd_ready`` is.
 
 Register file
 =============
@@ -397,8 +404,8 @@ APB transfers
 The port is APB3. A transfer has a setup cycle with ``psel`` at 1 and ``penable`` at 0, then access cycles with both
 at 1, and it completes at the first ``pclk`` edge of the access phase at which ``pready`` is 1. ``pslverr`` and, for
 a read, ``prdata`` are valid at that edge. Transfers complete one at a time and in order. ``pready`` may be held low
-for wait states. Outside an APB reset and the reload after it, every transfer completes within 20 ``pclk`` cycles of
-its setup cycle.
+for wait states. Outside an APB reset and the reload after it, every transfer completes by the 20th ``pclk`` edge
+after the edge that begins its setup cycle.
 
 A transfer completes with ``pslverr`` at 1 and changes nothing when
 
@@ -480,7 +487,8 @@ fails with ``pslverr`` and leaves the mask as it was.
 
 ``ERR_COUNT_p`` counts the responses of partition p with ``rd_error`` at 1 since the last core reset, including
 responses still waiting on the read interface. A read returns a snapshot that is at most 16 ``pclk`` cycles old.
-So a read that starts 16 ``pclk`` cycles or more after the transfer of a response includes that response. Because
+A response is counted by edge Td + 12, also while it waits, so a read whose setup cycle begins 16 ``pclk`` cycles
+or more after that edge includes it. Because
 the ports do not show which partition a cell came from, a test can compare the sum of the four counters with the
 responses seen, or enable injection in one partition only.
 
@@ -491,17 +499,18 @@ The settings are the masks and the injection registers of all four partitions. T
 as one bundle, so each dequeue is served with the register file's contents after some completed write. A write of
 a setting that completes at a ``pclk`` edge is in force for every dequeue accepted 40 ``clk`` cycles plus 10 ``pclk``
 cycles or more after that edge, and for no dequeue accepted before it. A dequeue accepted in between may be served
-with either setting. In all cases a whole cell is decoded with one mask, and the status follows the tables in
-Errors and erasures for the mask that was used.
+with either setting. A later dequeue never uses an older bundle than an earlier one. In all cases a whole cell is
+decoded with one mask, and the status follows the tables in Errors and erasures for the mask that was used.
 
 A read of a setting returns the register file's value, which can be in force a little later on the ``clk`` side.
 
 Resets
 ======
 
-Each reset is asserted asynchronously at its port and released on its own clock. The clocks must run during a
-reset, and each reset must stay low for at least five cycles of its clock. In the table, k is the first rising edge
-of the reset's clock after the reset falls, and m is the first rising edge after it rises.
+Each reset is asserted asynchronously at its port and released on its own clock. The clocks must run during a reset,
+and each reset must stay low for at least five cycles of its clock. ``pclk`` may stop between APB transfers while
+neither reset is low, and a bound in ``pclk`` cycles then counts ``pclk`` edges. In the table, k is the first rising
+edge of the reset's clock after the reset falls, and m is the first rising edge after it rises.
 
 .. list-table:: Reset timing
    :header-rows: 1
@@ -512,7 +521,7 @@ of the reset's clock after the reset falls, and m is the first rising edge after
    * - last edge at which a write, a dequeue or a response can transfer after ``rst_n`` falls
      - k + 1, after which ``wr_ready``, ``dq_ready`` and ``rd_valid`` are low
    * - last edge at which an APB transfer can complete after ``presetn`` falls
-     - k + 1 of ``pclk``
+     - k + 1 of ``pclk``, and a read completing then returns the value from before the reset
    * - ``wr_ready`` and ``dq_ready`` rise after a core reset alone
      - after edge m + 4 at the earliest, and within 100 ``clk`` cycles plus 10 ``pclk`` cycles after edge m
    * - ``pready`` rises after an APB reset alone
@@ -526,24 +535,24 @@ Core reset
 
 A core reset empties every queue and drops every cell and response in flight. Cells written before the reset are
 lost, and a dequeue whose response has not transferred by edge k + 1 gets none. The free lists are refilled, so
-after the reset the buffer is empty with all 1,024 cells free. ``ERR_COUNT_p`` is cleared and starts again from 0,
-and a read shows this within the 16 ``pclk`` cycles of snapshot age.
+after the reset the buffer is empty with all 1,024 cells free. ``ERR_COUNT_p`` is cleared at edge k + 2 and starts
+again from 0, and a read shows this within the 16 ``pclk`` cycles of snapshot age.
 
-The settings survive a core reset. The core takes them again from the register file, and ``wr_ready`` and
-``dq_ready`` stay low until it has them and the free lists are full. APB transfers go on as normal during a core
-reset, and a setting written during it is in force when ``wr_ready`` and ``dq_ready`` rise. The descriptor bus is not
-affected.
+The settings survive a core reset, apart from the races in Both resets. The core takes them again from the register
+file, and ``wr_ready`` and ``dq_ready`` stay low until it has them and the free lists are full. APB transfers go on
+as normal during a core reset, and a setting written during it is in force when ``wr_ready`` and ``dq_ready`` rise.
+The descriptor bus is not affected.
 
 APB reset
 ---------
 
-An APB reset leaves the core running with its settings, so traffic and error counting go on. After the reset the
-register file reloads the settings from the core, and ``pready`` stays low until the reload is complete. The
-registers then read the settings that the core uses.
+An APB reset leaves the core running with its settings, apart from the races in Both resets. Traffic and error
+counting go on. After the reset the register file reloads the settings from the core, and ``pready`` stays low until
+the reload is complete. The registers then read the settings that the core uses.
 
-A setting written less than 40 ``clk`` plus 10 ``pclk`` cycles before an APB reset may be lost. After the reload the
-register file and the core agree, either with or without that write. An APB reset does not clear ``ERR_COUNT_p``,
-because the count is kept on the core side.
+A setting written less than 40 ``clk`` plus 10 ``pclk`` cycles before an APB reset may be lost, and a write that the
+reset cuts off may still take effect. After the reload the register file and the core agree, either with or without
+that write. An APB reset does not clear ``ERR_COUNT_p``, because the count is kept on the core side.
 
 Both resets
 -----------
@@ -553,7 +562,10 @@ which the two resets are asserted and released is free and gives the same outcom
 core is still in reset loads the defaults without waiting for the core, so ``pready`` rises within its usual bound.
 
 A core reset that begins after an APB reset has ended, but before ``pready`` has risen, leaves either the core's
-earlier settings or the defaults. Both sides then hold the same values, and a read shows which.
+earlier settings or the defaults. An APB reset that begins after a core reset has ended, but before ``wr_ready``
+and ``dq_ready`` have risen, also leaves either the core's earlier settings or the defaults. After either race both
+sides hold the same values, a read shows which, and ``wr_ready`` and ``dq_ready`` rise within the bound for both
+resets, counted from the later release.
 
 First cycle after a reset
 -------------------------

@@ -323,9 +323,15 @@ pipeline model (``model/murphi/pb_pipeline.m``) follows the queue manager cycle 
 only the forwards listed above. It runs at two queues and two partitions of two cells each, the smallest size at
 which requests collide, and checks ownership, the counts, the cells' fields, their order and the visibility rule of
 the interface. It keeps two of the four partitions, folds a cell's start, end and byte count into one field of two
-values, and leaves out the cell data in the banks, which the unit tests cover. A message model
-(``model/murphi/pb_messages.m``, planned) will treat any unexpected message as an error and check the same
-properties on the protocol alone.
+values, and leaves out the cell data in the banks, which the unit tests cover. The message model
+(``model/murphi/pb_messages.m``) keeps only the messages that carry cell addresses between write steering, the
+free lists, the queue manager and the read side, with the partitions and the read return free to answer at any
+later time. It checks the same ownership, data and order properties on the protocol alone, treats any unexpected
+message as an error (a pop of an address that is not free, an enqueue or push in the wrong state, a read and a
+write of one partition at one edge, a response without a return entry), and checks that every accepted write and
+dequeue completes and that ``wr_ready`` can always rise again. It runs at two queues and two partitions of two
+cells, and at one queue and three partitions, where the ranking can leave a partition out. Neither model has
+resets.
 
 Resets and settings
 -------------------
