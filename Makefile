@@ -36,9 +36,11 @@ unit:
 model:
 	model/murphi/run.sh
 
+# The dequeue throttle acts only below eight lanes, so one run of the top's bench is built at four.
 bench:
 	signoff run signoff/pb_partition.toml --only lock,design,bench,coverage --out build/signoff/pb_partition-bench
 	signoff run signoff/edremit_pb.toml --only lock,design,bench,coverage --out build/signoff/edremit_pb-bench
+	LANES=4 tb/run.sh apb_reset_throttle
 
 mutants:
 	signoff run signoff/pb_partition.toml --only mutants --out build/signoff/pb_partition-mutants

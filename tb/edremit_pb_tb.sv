@@ -187,19 +187,20 @@ module edremit_pb_tb;
     power_on_reset();
 
     case (test_name)
-      "workload":     run_workload();
-      "backpressure": run_backpressure();
-      "errors":       run_errors();
-      "same_queue":   run_same_queue();
-      "heads":        run_heads();
-      "empty":        run_empty();
-      "full":         run_full();
-      "core_reset":   run_core_reset();
-      "apb_reset":    run_apb_reset();
-      "both_reset":   run_both_reset();
-      "mask_change":  run_mask_change();
-      "regs":         run_regs();
-      default:        fail($sformatf("unknown test %s", test_name));
+      "workload":           run_workload();
+      "backpressure":       run_backpressure();
+      "errors":             run_errors();
+      "same_queue":         run_same_queue();
+      "heads":              run_heads();
+      "empty":              run_empty();
+      "full":               run_full();
+      "core_reset":         run_core_reset();
+      "apb_reset":          run_apb_reset();
+      "apb_reset_throttle": run_apb_reset_throttle();
+      "both_reset":         run_both_reset();
+      "mask_change":        run_mask_change();
+      "regs":               run_regs();
+      default:              fail($sformatf("unknown test %s", test_name));
     endcase
 
     drain_all();

@@ -35,6 +35,11 @@ bit  window_open = 1'b0;
 int  window_cycles = 0;
 int  window_writes = 0;
 int  window_reads = 0;
+int  window_dequeues = 0;
+int  window_offer_gaps = 0;
+
+// last edge at which an offered dequeue was refused
+longint dq_refused_edge = -1;
 
 // edges with wr_ready high, kept while a run checks the admission rule
 bit     track_ready = 1'b0;
@@ -158,6 +163,13 @@ always @(posedge clk) begin : core_monitor
   if (dq_valid && dq_ready === 1'b1) begin
     sb_dequeue(int'(dq_queue));
     dq_taken = 1'b1;
+    if (window_open) begin
+      window_dequeues++;
+    end
+  end else if (dq_valid) begin
+    dq_refused_edge = edge_count;
+  end else if (window_open) begin
+    window_offer_gaps++;
   end
 
   // responses

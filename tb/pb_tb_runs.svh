@@ -483,6 +483,32 @@ task automatic run_core_reset();
   check_counters("after a core reset with responses held");
 endtask
 
+// After the reload the registers must hold, in every partition, the settings from
+// before the cut write or those with it.
+task automatic resolve_cut_write(input logic [11:0] address, input logic [31:0] data, input real offset_ns,
+                                 input settings_t earlier, output bit kept);
+  settings_t value;
+  int        count;
+  int        part;
+
+  void'(register_kind(address, part));
+  read_settings(value);
+  count = settings_resolve(value, apb_done_ps);
+  if (count < 0) begin
+    for (int other = 0; other < PARTS; other++) begin
+      if (settings_text(value, other) != settings_text(earlier, other)) begin
+        part = other;
+      end
+    end
+    fail($sformatf("APB reset %.1f ns after a write of %08h to %03h: partition %0d reads %s, expected %s or %s",
+                   offset_ns, data, address, part, settings_text(value, part), settings_text(earlier, part),
+                   settings_text(state_value[state_value.size() - 1], part)));
+  end
+  kept = count > 0;
+  $display("%s: write to %03h cut %.1f ns after it completed, %s", test_name, address, offset_ns,
+           kept ? "kept" : "lost");
+endtask
+
 // One settings write, then presetn falls offset_ns after the write completes. The
 // write may be lost, so afterwards the registers must hold the old or the new
 // setting whole, and the cells must follow what the registers show.
@@ -491,13 +517,11 @@ task automatic apb_reset_after_write(input real offset_ns, output bit kept);
   int          bank;
   int          first;
   int          second;
-  int          count;
   logic [11:0] address;
   logic [31:0] data;
   logic [63:0] pattern;
   longint      done_before;
   settings_t   earlier;
-  settings_t   value;
 
   // a change that the cells of this partition show
   part = pick(0, PARTS - 1);
@@ -551,20 +575,7 @@ task automatic apb_reset_after_write(input real offset_ns, output bit kept);
     end
   join
 
-  read_settings(value);
-  count = settings_resolve(value, apb_done_ps);
-  if (count < 0) begin
-    for (int other = 0; other < PARTS; other++) begin
-      if (settings_text(value, other) != settings_text(earlier, other)) begin
-        part = other;
-      end
-    end
-    fail($sformatf("APB reset %.1f ns after a write of %08h to %03h: partition %0d reads %s, expected %s or %s",
-                   offset_ns, data, address, part, settings_text(value, part), settings_text(earlier, part),
-                   settings_text(state_value[state_value.size() - 1], part)));
-  end
-  kept = count > 0;
-  $display("apb_reset: write to %03h cut %.1f ns after it completed, %s", address, offset_ns, kept ? "kept" : "lost");
+  resolve_cut_write(address, data, offset_ns, earlier, kept);
 endtask
 
 // APB reset in mid-traffic
@@ -648,6 +659,141 @@ task automatic run_apb_reset();
   join
   drain_all();
   check_counters("after APB reset");
+endtask
+
+// Opens a window now and closes it after cycles edges. With rd_ready at 1 and a
+// dequeue of a backlogged queue offered at every edge, every edge must take one.
+task automatic check_dequeue_rate(input int cycles, input string where);
+  window_cycles = 0;
+  window_writes = 0;
+  window_reads = 0;
+  window_dequeues = 0;
+  window_offer_gaps = 0;
+  window_open = 1'b1;
+  repeat (cycles) @(negedge clk);
+  window_open = 1'b0;
+
+  $display("%s: %s, %0d dequeues in %0d cycles", test_name, where, window_dequeues, window_cycles);
+  if (window_offer_gaps > 0) begin
+    fail($sformatf("%s: no dequeue offered at %0d edges of the window", where, window_offer_gaps));
+  end
+  if (window_dequeues < window_cycles) begin
+    fail($sformatf("%s: %0d dequeues accepted in %0d cycles, one per cycle expected (last refused at edge %0d)", where,
+                   window_dequeues, window_cycles, dq_refused_edge));
+  end
+endtask
+
+// Writes INJ_PAT_LO_2 and pulls presetn low offset_ns after the pclk edge at which
+// the write completes, for six pclk cycles. Returns at the release.
+task automatic cut_pattern_write(input real offset_ns, output logic [11:0] address, output logic [31:0] data,
+                                 output settings_t earlier, output longint release_edge);
+  longint done_before;
+
+  address = register_address(REG_INJ_PAT_LO, 2);
+  do begin
+    data = $urandom;
+  end while (data == register_file.inject_pattern[2][31:0] || {register_file.inject_pattern[2][63:32], data} == '0);
+
+  earlier = register_file;
+  done_before = apb_done_ps;
+  fork
+    apb_write(address, data);
+    begin
+      wait (apb_done_ps != done_before);
+      #(offset_ns);
+      settings_at_risk(now_ps());
+      presetn = 1'b0;
+      #(6.0 * PCLK_PERIOD_NS);
+      presetn = 1'b1;
+    end
+  join
+  release_edge = edge_count;
+endtask
+
+// APB resets that cut a settings write, with no bank failed, and the dequeue rate after each
+task automatic run_apb_reset_throttle();
+  real         offsets [8] = '{1.5, 0.2, 0.5, 1.0, 2.0, 2.5, 3.0, 4.0};
+  int          window_edges;
+  int          settle_edges;
+  int          accepted;
+  int          counted;
+  int          kept_count;
+  int          last_refusal;
+  int          refusal;
+  bit          refused_seen;
+  bit          kept;
+  bit          done;
+  longint      release_edge;
+  logic [11:0] address;
+  logic [31:0] data;
+  settings_t   earlier;
+
+  // no failed bank, bank 3 injected, then a backlog
+  for (int part = 0; part < PARTS; part++) begin
+    set_part(part, 10'd0, 1'b1, 4'd3, random_pattern());
+  end
+  wait_in_force();
+  traffic(300, 100, 0, 0, 15, 100, 0);
+
+  // The window opens once the in-force bound of a settings write (40 clk plus 10
+  // pclk cycles) and eight more edges have passed since presetn rose. The cut write
+  // completed before the reset, and the reload sends nothing to the core.
+  window_edges = 2000;
+  settle_edges = int'($ceil(real'(in_force_ps()) / (period_ns * 1000.0))) + 8;
+  accepted = 0;
+  counted = 0;
+  kept_count = 0;
+  refused_seen = 1'b0;
+
+  done = 1'b0;
+  fork
+    while (!done) begin
+      traffic(1, 100, 100, 0, 15, 100, 0);
+    end
+    begin
+      repeat (50) @(negedge clk);
+      check_dequeue_rate(500, "before any APB reset");
+
+      foreach (offsets[index]) begin
+        cut_pattern_write(offsets[index], address, data, earlier, release_edge);
+        fork
+          resolve_cut_write(address, data, offsets[index], earlier, kept);
+          begin
+            while (edge_count < release_edge + longint'(settle_edges)) begin
+              @(negedge clk);
+            end
+            check_dequeue_rate(window_edges, $sformatf("presetn %.1f ns after the write, window from release + %0d",
+                                                       offsets[index], settle_edges));
+          end
+        join
+        accepted += window_dequeues;
+        counted += window_cycles;
+        kept_count += int'(kept);
+        if (dq_refused_edge >= 0) begin
+          refusal = int'(dq_refused_edge - release_edge);
+          if (!refused_seen || refusal > last_refusal) begin
+            last_refusal = refusal;
+          end
+          refused_seen = 1'b1;
+          $display("%s: last dequeue refused at edge %0d, presetn rose at edge %0d", test_name, dq_refused_edge,
+                   release_edge);
+        end
+        repeat (pick(0, 20)) @(negedge clk);
+      end
+      done = 1'b1;
+    end
+  join
+  $display("%s: %0d of %0d cut writes kept", test_name, kept_count, $size(offsets));
+  $display("FIGURE throttle_window_dequeues %0d", accepted);
+  $display("FIGURE throttle_window_cycles %0d", counted);
+  if (refused_seen) begin
+    $display("FIGURE last_refusal_from_release %0d", last_refusal);
+  end else begin
+    $display("%s: no dequeue refused", test_name);
+  end
+
+  drain_all();
+  check_counters("after cut settings writes");
 endtask
 
 // overlapping resets

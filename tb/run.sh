@@ -3,6 +3,7 @@
 #   tb/run.sh                 build and run all runs
 #   tb/run.sh heads errors    only these runs
 #   RTL=dir tb/run.sh         take the RTL from another tree with the layout of rtl/
+#   LANES=4 tb/run.sh         build at another RECON_LANES, in build/bench-lanes4 unless BUILD is set
 #   VERILATOR_FLAGS=... tb/run.sh   extra build options (--coverage, --no-assert)
 #   PLUSARGS=+seed=3 tb/run.sh      extra run options
 set -euo pipefail
@@ -11,7 +12,12 @@ root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 
 rtl=${RTL:-rtl}
-build=${BUILD:-build/bench}
+lanes=${LANES:-}
+if [ -n "$lanes" ]; then
+  build=${BUILD:-build/bench-lanes$lanes}
+else
+  build=${BUILD:-build/bench}
+fi
 jobs=${JOBS:-4}
 period=${PERIOD_NS:-0.833}
 runs=(workload backpressure errors same_queue heads empty full core_reset apb_reset both_reset mask_change regs)
@@ -29,7 +35,15 @@ kit=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
   sed -n '/^module ICGx1_ASAP7_75t_R /,/^endmodule/p' "$kit" | sed 's/ICGx1_ASAP7_75t_R/ICGx1_ASAP7_75t_L/'
 } > "$build/icg_l.v"
 
-sources=("$rtl"/pkg/pb_pkg.sv "$rtl"/wrap/*.sv "$rtl"/macro/*.sv)
+# Another lane count takes a copy of the package with only RECON_LANES changed.
+package=$rtl/pkg/pb_pkg.sv
+if [ -n "$lanes" ]; then
+  sed "s/RECON_LANES = [0-9]*;/RECON_LANES = $lanes;/" "$rtl/pkg/pb_pkg.sv" > "$build/pb_pkg.sv"
+  grep -q "RECON_LANES = $lanes;" "$build/pb_pkg.sv" || { echo "RECON_LANES not found in $rtl/pkg/pb_pkg.sv"; exit 1; }
+  package=$build/pb_pkg.sv
+fi
+
+sources=("$package" "$rtl"/wrap/*.sv "$rtl"/macro/*.sv)
 for unit in "$rtl"/part/*.sv "$rtl"/top/*.sv; do
   [ -e "$unit" ] && sources+=("$unit")
 done

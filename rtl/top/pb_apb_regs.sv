@@ -330,7 +330,8 @@ module pb_apb_regs
     core_bundle <= bundle;
   end
 
-  // A bundle taken during a core reset is dropped and asked for again.
+  // A bundle taken during a core reset is dropped and asked for again. An update ends when its
+  // bundle is taken, or when the APB reset clears the settle chain, after which no take follows.
   always_ff @(posedge clk) begin
     if (!c_rst_n) begin
       cfg_valid <= 1'b0;
@@ -342,7 +343,7 @@ module pb_apb_regs
       end
       if (arrive) begin
         update <= 1'b1;
-      end else if (take) begin
+      end else if (take | !c_apb_rst_n) begin
         update <= 1'b0;
       end
       bank_failed <= update | (|core_mask);
