@@ -96,7 +96,8 @@ commit in CI.
 | Scan shift, four-state run | pass | every chain shifts (partition pv3: 6 chains, 540 shifts; top v19eco9 with pv3: 40 chains, 981 shifts); no unknown control output in 2,395 clk and 194 pclk cycles after both resets | tests/scan/run.sh, tests/xprop/run.sh, release run 2 (the same counts; the top's 25,655 scan flops, longest chain 917), pv3 and v19eco9 |
 
 What is closed: the specification (doc/), the reference model and its vectors, the two Murphi models (make model),
-the RTL of both levels, the self-checking bench with its twelve runs and coverage in CI, the partition's own bench
+the RTL of both levels, the self-checking bench with its twelve runs at eight lanes and coverage in CI, its thirteenth run
+(`apb_reset_throttle`, the dequeue rate after an APB reset that cuts a settings write) at four lanes in `make bench`, the partition's own bench
 from its ports (tb/pb_partition_tb.sv, an extra bench in signoff/pb_partition.toml), both levels' flows to GDS from
 one `make signoff`, the top's clock tree in branches balanced to the partitions' insertion delay, the write
 broadcast and merge chain placed and buffered by script, the bump plan and grid, an ECO stage on a routed database
@@ -139,6 +140,13 @@ What is open, by class (every open sign-off item is listed in signoff/pending wi
   GDS and SDC by mode and corner, run by hand on the results under build/) passed its SDC comparison at both
   levels (6 mode and corner pairs each, 72 and 84 group rows); the set stays in build/, outside the repository.
 - Release: `signoff run --release` and the v1.0 tag wait for a run in which both levels pass.
+- Bench at four lanes: only `apb_reset_throttle` runs there, outside sign-off's bench, coverage, mutant and
+  gate-level runs (design.json lists the eight-lane runs). The other twelve runs were tried once at four lanes on
+  d3a6bb8's RTL: all pass but `workload`, whose 100% write-throughput target with two failed banks in every
+  partition holds only at eight lanes (75.6% at four, where degraded reads take one dequeue per two cycles).
+  The window of `apb_reset_throttle` opens 169 edges after `presetn` rises (the in-force bound of a setting plus 8
+  edges); the RTL ends the throttle before the release, so a throttle held up to about 169 edges longer would
+  still pass.
 
 Mutant survivors at the top (signoff mutants at f70db99), each with the reason no bench check catches it. The
 ingress start-field enable stuck at 1 makes `ing_start` load `wr_start` in every cycle, but the field is read only
@@ -190,7 +198,7 @@ the mean clock arrival, and that register differs by corner.
 | Path | Content |
 |---|---|
 | rtl/ | SystemVerilog: pkg (sizes), part (partition), top, wrap (SRAM, clock gate and synchronizer wrappers), macro (behavioural models of the three macros) |
-| tb/ | self-checking top-level bench (Verilator), twelve runs |
+| tb/ | self-checking top-level bench (Verilator), twelve runs at eight lanes and one at four (`LANES=4 tb/run.sh`) |
 | model/ | Python reference model, vector generator, Murphi models |
 | tests/ | unit tests (tests/unit), model tests (tests/model), vectors (tests/cases), scan shift (tests/scan), four-state run (tests/xprop) |
 | constraints/ | SDC of both levels, func and shift modes in one file each |
@@ -211,7 +219,8 @@ The test command, which CI runs through `.ci/run`:
     make test
 
 It takes about 10 minutes on this machine (a34a4b4; 9 minutes at f790ed8 with flow runs beside it). It runs the reference model's self-check and pytest, the unit
-tests, `signoff run --only lock,design,bench,coverage` and `--only mutants` at both levels, and beside them the
+tests, `signoff run --only lock,design,bench,coverage` and `--only mutants` at both levels, the bench's
+`apb_reset_throttle` run at four lanes, and beside them the
 partition flow through global placement with the floorplan and scan check and `signoff run --early` on the placed
 partition, and the top's synthesis with `signoff run --early` on its netlist.
 Other targets: `make model` (Murphi, outside CI), `make pb_partition-final`, `make pb_partition-views` (LEF,
