@@ -1,5 +1,5 @@
-# After route_patch.py: the detailed router's design rule check around each patched net (its wire's bounding box
-# and PATCH_CHECK_MARGIN um), then the ECO's own end (fill, supplies, SDC), written as the fill stage
+# After route_patch.py: the detailed router's design rule check around each patched net (the box of its pins and
+# moved points, and PATCH_CHECK_MARGIN um), then the ECO's own end (fill, supplies, SDC), written as the fill stage
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -22,11 +22,21 @@ foreach line $lines {
   if {$net eq "NULL" || [$net getWire] eq "NULL"} {
     error "route_patch: no routed net $name"
   }
-  set box [[$net getWire] getBBox]
-  set x0 [expr {[$box xMin] - $margin}]
-  set y0 [expr {[$box yMin] - $margin}]
-  set x1 [expr {[$box xMax] + $margin}]
-  set y1 [expr {[$box yMax] + $margin}]
+  # The box of the net's pins and of its moved points (the wire's own box is not reachable from Tcl)
+  lassign [lrange [regexp -all -inline {\S+} $line] 1 2] old_x new_x
+  set xs [list $old_x $new_x]
+  set ys {}
+  foreach iterm [$net getITerms] {
+    set pin [$iterm getBBox]
+    lappend xs [$pin xMin] [$pin xMax]
+    lappend ys [$pin yMin] [$pin yMax]
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  set x0 [expr {[lindex $xs 0] - $margin}]
+  set y0 [expr {[lindex $ys 0] - $margin}]
+  set x1 [expr {[lindex $xs end] + $margin}]
+  set y1 [expr {[lindex $ys end] + $margin}]
   set report $::env(REPORTS_DIR)/5_route_patch_drc_$checked.rpt
   drt::check_drc -box [list $x0 $y0 $x1 $y1] -output_file $report
   set file [open $report]
