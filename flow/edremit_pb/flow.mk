@@ -188,6 +188,8 @@ TOP_VT_HOLD_MARGIN ?= 2
 TOP_VT_BLOCK_MARGIN ?= 20
 TOP_VT_SETUP_ROOM ?= 20
 TOP_VT_ROUNDS ?= 5
+# Drivers of pins over the slew limit take the faster flavour as well (release run 3: 38 pins over 320 ps at SS)
+TOP_VT_SLEW ?= 1
 TOP_VT_FROM = $(TOP_WORK)/results/asap7/edremit_pb/$(TOP_VT_SOURCE)
 
 .PHONY: edremit_pb-eco-vt
@@ -202,7 +204,7 @@ edremit_pb-eco-vt: edremit_pb-views
 	  ECO_VT_BLOCKS=pb_partition ECO_VT_BLOCK_MARGIN=$(TOP_VT_BLOCK_MARGIN) \
 	  ECO_VT_BLOCK_SETUP_MARGIN=$(TOP_VT_BLOCK_SETUP_MARGIN) \
 	  ECO_VT_SETUP_ROOM=$(TOP_VT_SETUP_ROOM) ECO_VT_ROUNDS=$(TOP_VT_ROUNDS) \
-	  ECO_VT_SETUP_MARGIN=$(TOP_VT_SETUP_MARGIN) ECO_VT_HOLD_ROOM=$(TOP_VT_HOLD_ROOM)
+	  ECO_VT_SETUP_MARGIN=$(TOP_VT_SETUP_MARGIN) ECO_VT_HOLD_ROOM=$(TOP_VT_HOLD_ROOM) ECO_VT_SLEW=$(TOP_VT_SLEW)
 	$(TOP_ORFS_ECO) do-6_report do-gds
 	cp -p $(TOP_RESULTS)/6_1_fill.sdc $(TOP_RESULTS)/6_final.sdc
 

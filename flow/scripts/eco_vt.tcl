@@ -45,9 +45,9 @@ proc eco_vt_end_setup {name} {
 
 # Hold path ends within a margin, each with the cells of its data path from the end back, the launching
 # register included (clock gates aside), since a register that drives a partition pin straight has no gate
-proc eco_vt_ends {delay args} {
+proc eco_vt_ends {delay count args} {
   set ends {}
-  foreach path [find_timing_paths -path_delay $delay -group_path_count 1000 -endpoint_path_count 1 {*}$args] {
+  foreach path [find_timing_paths -path_delay $delay -group_path_count $count -endpoint_path_count 1 {*}$args] {
     set drivers {}
     foreach point [get_property $path points] {
       set pin [get_property $point pin]
@@ -109,12 +109,14 @@ set swapped 0
 if {[info exists ::env(ECO_VT_SETUP_MARGIN)] && $::env(ECO_VT_SETUP_MARGIN) ne ""} {
   for {set round 0} {$round < $::env(ECO_VT_ROUNDS)} {incr round} {
     set ends {}
-    foreach entry [eco_vt_ends max -slack_max $::env(ECO_VT_SETUP_MARGIN)] {
+    foreach entry [eco_vt_ends max 1000 -slack_max $::env(ECO_VT_SETUP_MARGIN)] {
       lappend ends [linsert $entry end $::env(ECO_VT_SETUP_MARGIN)]
     }
     # Setup into a hardened block keeps a margin of its own, since the block's view leaves out its OCV derates.
+    # Every pin within it is read: in release run 3's vt, with the first 1,000 paths alone, u_part0/rst_n at
+    # +44.4 ps through the view was not among them and missed by 7.8 ps flat (runs/release-3.rst).
     if {[llength $block_pins] > 0 && [info exists ::env(ECO_VT_BLOCK_SETUP_MARGIN)]} {
-      foreach entry [eco_vt_ends max -to $block_pins -slack_max $::env(ECO_VT_BLOCK_SETUP_MARGIN)] {
+      foreach entry [eco_vt_ends max [llength $block_pins] -to $block_pins -slack_max $::env(ECO_VT_BLOCK_SETUP_MARGIN)] {
         lappend ends [linsert $entry end $::env(ECO_VT_BLOCK_SETUP_MARGIN)]
       }
     }
@@ -166,9 +168,9 @@ set margin $::env(ECO_VT_HOLD_MARGIN)
 set room $::env(ECO_VT_SETUP_ROOM)
 for {set round 0} {$round < $::env(ECO_VT_ROUNDS)} {incr round} {
   # Paths are read in full at once: the next search, or a swap, frees them.
-  set ends [eco_vt_ends min -slack_max $margin]
+  set ends [eco_vt_ends min 1000 -slack_max $margin]
   if {[llength $block_pins] > 0} {
-    set ends [concat $ends [eco_vt_ends min -to $block_pins -slack_max $::env(ECO_VT_BLOCK_MARGIN)]]
+    set ends [concat $ends [eco_vt_ends min 1000 -to $block_pins -slack_max $::env(ECO_VT_BLOCK_MARGIN)]]
   }
   if {[llength $ends] == 0} {
     break
@@ -207,6 +209,68 @@ for {set round 0} {$round < $::env(ECO_VT_ROUNDS)} {incr round} {
   if {$round_swaps == 0} {
     break
   }
+}
+
+# Slew: with ECO_VT_SLEW set, the driver of each net with a pin over the slew limit, at either corner, takes the
+# faster flavour where the hold slack through its output keeps ECO_VT_HOLD_ROOM after the swap (and the blocks'
+# margin into their pins). Release run 3's vt had 38 pins over 320 ps at SS, the most on two nets of 60 loads
+# (runs/release-3.rst); a threshold swap changes no wire, so the source's extraction still holds.
+if {[info exists ::env(ECO_VT_SLEW)] && $::env(ECO_VT_SLEW) ne "" && $::env(ECO_VT_SLEW)} {
+  for {set round 0} {$round < $::env(ECO_VT_ROUNDS)} {incr round} {
+    utl::teeStringBegin
+    report_check_types -max_slew -violators
+    set text [utl::teeStringEnd]
+    set drivers {}
+    set over 0
+    foreach {line pin_name} [regexp -all -line -inline {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $text] {
+      incr over
+      set net [get_nets -quiet -of_objects [get_pins $pin_name]]
+      if {[llength $net] == 0} {
+        continue
+      }
+      foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+        dict set drivers [get_full_name [get_cells -of_objects $driver]] [get_full_name $driver]
+      }
+    }
+    if {$over == 0} {
+      break
+    }
+    set round_swaps 0
+    dict for {inst_name pin_name} $drivers {
+      set inst [$block findInst [regsub -all {([][])} $inst_name {\\\1}]]
+      if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      set slower [[$inst getMaster] getName]
+      set faster [eco_vt_flavour $slower faster]
+      set hold [get_property [get_pins $pin_name] slack_min]
+      if {$faster eq "" || $hold eq "" || $hold eq "INF" || $hold < $::env(ECO_VT_HOLD_ROOM)} {
+        puts [format "eco_vt: %s (%s) drives a pin over the slew limit and is not swapped" $inst_name $slower]
+        continue
+      }
+      $inst swapMaster [[ord::get_db] findMaster $faster]
+      set hold_after [get_property [get_pins $pin_name] slack_min]
+      set block_hold [eco_vt_block_hold $pin_name $block_pins]
+      if {$hold_after < $::env(ECO_VT_HOLD_ROOM) || ($block_hold ne "" && $block_hold < $::env(ECO_VT_BLOCK_MARGIN))} {
+        $inst swapMaster [[ord::get_db] findMaster $slower]
+        puts [format "eco_vt: %s (%s) drives a pin over the slew limit; the swap would leave hold at %.1f ps" \
+          $inst_name $slower $hold_after]
+        continue
+      }
+      puts [format "eco_vt: %s from %s to %s for slew (hold %.1f to %.1f ps)" $inst_name $slower $faster \
+        $hold $hold_after]
+      incr round_swaps
+    }
+    puts "eco_vt: slew round $round, $over pins over the limit, $round_swaps drivers swapped"
+    incr swapped $round_swaps
+    if {$round_swaps == 0} {
+      break
+    }
+  }
+  utl::teeStringBegin
+  report_check_types -max_slew -violators
+  set text [utl::teeStringEnd]
+  puts "eco_vt: [llength [regexp -all -line -inline {\(VIOLATED\)} $text]] pins still over the slew limit"
 }
 
 foreach corner {slow fast} {
