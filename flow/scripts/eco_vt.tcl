@@ -104,6 +104,22 @@ proc eco_vt_block_hold {pin_name block_pins} {
   return $worst
 }
 
+# Worst setup slack of the paths through a pin into the blocks' input pins, or nothing
+proc eco_vt_block_setup {pin_name block_pins} {
+  if {[llength $block_pins] == 0} {
+    return ""
+  }
+  set worst ""
+  foreach path [find_timing_paths -path_delay max -through [get_pins $pin_name] -to $block_pins \
+                  -group_path_count 1 -endpoint_path_count 1] {
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
 # Setup: faster cells on the paths within the margin
 set swapped 0
 if {[info exists ::env(ECO_VT_SETUP_MARGIN)] && $::env(ECO_VT_SETUP_MARGIN) ne ""} {
@@ -113,8 +129,7 @@ if {[info exists ::env(ECO_VT_SETUP_MARGIN)] && $::env(ECO_VT_SETUP_MARGIN) ne "
       lappend ends [linsert $entry end $::env(ECO_VT_SETUP_MARGIN)]
     }
     # Setup into a hardened block keeps a margin of its own, since the block's view leaves out its OCV derates.
-    # Every pin within it is read: in release run 3's vt, with the first 1,000 paths alone, u_part0/rst_n at
-    # +44.4 ps through the view was not among them and missed by 7.8 ps flat (runs/release-3.rst).
+    # Every pin within it is read (one path a pin), not the first 1,000 paths alone.
     if {[llength $block_pins] > 0 && [info exists ::env(ECO_VT_BLOCK_SETUP_MARGIN)]} {
       foreach entry [eco_vt_ends max [llength $block_pins] -to $block_pins -slack_max $::env(ECO_VT_BLOCK_SETUP_MARGIN)] {
         lappend ends [linsert $entry end $::env(ECO_VT_BLOCK_SETUP_MARGIN)]
@@ -190,8 +205,15 @@ for {set round 0} {$round < $::env(ECO_VT_ROUNDS)} {incr round} {
       set faster [[$inst getMaster] getName]
       # odb's swap keeps the extracted parasitics of the nets; replace_cell crashed the session here
       $inst swapMaster [[ord::get_db] findMaster $slower]
-      # The room is judged after the swap too.
-      if {[get_property [get_pins $pin_name] slack_max] < $room} {
+      # The room is judged after the swap too, and setup into a block keeps the block's setup margin: in
+      # release run 3's vt this pass made u_core_reset.retime[1] slower for hold into u_part2/rst_n, and setup
+      # into u_part0/rst_n then missed by 7.8 ps flat (+44.4 ps through the view; runs/release-3.rst).
+      set block_setup ""
+      if {[info exists ::env(ECO_VT_BLOCK_SETUP_MARGIN)]} {
+        set block_setup [eco_vt_block_setup $pin_name $block_pins]
+      }
+      if {[get_property [get_pins $pin_name] slack_max] < $room || \
+          ($block_setup ne "" && $block_setup < $::env(ECO_VT_BLOCK_SETUP_MARGIN))} {
         $inst swapMaster [[ord::get_db] findMaster $faster]
         continue
       }
