@@ -662,11 +662,42 @@ after synthesis, macros aside. A dash means the run did not reach the stage that
      - \-
      - \-
      - \-
+   * - release-3 (partition)
+     - 40c081a, make signoff from a clean clone
+     - pb_partition
+     - base, eco, vt1, eco2, vt (as release-2, line for line); sign-off, all checks
+     - +2.0 (sign-off)
+     - 0
+     - +0.2 at FF (sign-off)
+     - \-
+     - 0 (sign-off)
+     - 3,460.5 placed and routed
+   * - release-3 (top, first vt)
+     - 40c081a; from eco on by hand: metal patch at cec4875, vt at 40c081a's scripts
+     - edremit_pb
+     - base, eco (2 route violations, stopped), metal patch, vt; sign-off (electrical fails: 38 pins over the slew limit); own checks (flat fails)
+     - +10.3 (sign-off); flat -7.8
+     - 0
+     - +2.1 at FF (sign-off)
+     - 0 after 9 extra rounds
+     - 0 after the patch (sign-off)
+     - 10,105 placed and routed
+   * - release-3 (top)
+     - 40c081a; vt again at f9b0cf8, by hand
+     - edremit_pb
+     - vt with the slew pass and the block setup margin in hold swaps; sign-off (electrical fails: 25 pins over at SS, 36 at FF; size open); own checks pass
+     - +10.3 (sign-off); flat +1.8
+     - 0
+     - +2.1 at FF (sign-off); flat +2.1
+     - 0 after 9 extra rounds
+     - 0 after the patch (sign-off)
+     - 10,105 placed and routed
 Records of the runs above: `part-synth.rst <part-synth.rst>`_, `part-place-1.rst <part-place-1.rst>`_,
 `top-place-1.rst <top-place-1.rst>`_, `part-route-1.rst <part-route-1.rst>`_, `part-route-2.rst <part-route-2.rst>`_ and
 `top-place-2.rst <top-place-2.rst>`_ (with run v4), `part-route-3.rst <part-route-3.rst>`_ and
 `top-route-1.rst <top-route-1.rst>`_, `top-route-2.rst <top-route-2.rst>`_, `top-route-3.rst <top-route-3.rst>`_, `part-route-5.rst <part-route-5.rst>`_, `top-ir-1.rst <top-ir-1.rst>`_, `top-gatesim-1.rst <top-gatesim-1.rst>`_, `handoff-sdc-1.rst <handoff-sdc-1.rst>`_, `part-eco-1.rst <part-eco-1.rst>`_, `part-eco-2.rst <part-eco-2.rst>`_, `top-route-4.rst <top-route-4.rst>`_, `part-route-4.rst <part-route-4.rst>`_ `release-1.rst <release-1.rst>`_, `part-clock-1.rst <part-clock-1.rst>`_, `top-route-5.rst <top-route-5.rst>`_, `top-route-6.rst <top-route-6.rst>`_, `top-route-7.rst <top-route-7.rst>`_,
 `part-route-6.rst <part-route-6.rst>`_, `part-clock-2.rst <part-clock-2.rst>`_, `top-route-8.rst <top-route-8.rst>`_,
 `part-clock-3.rst <part-clock-3.rst>`_, `top-route-9.rst <top-route-9.rst>`_, `part-eco-3.rst <part-eco-3.rst>`_,
-`part-eco-4.rst <part-eco-4.rst>`_, `top-route-10.rst <top-route-10.rst>`_ `release-2.rst <release-2.rst>`_, `flat-excerpt-release2.rst <flat-excerpt-release2.rst>`_ and `flat-excerpt-vt4.rst <flat-excerpt-vt4.rst>`_.
+`part-eco-4.rst <part-eco-4.rst>`_, `top-route-10.rst <top-route-10.rst>`_ `release-2.rst <release-2.rst>`_, `flat-excerpt-release2.rst <flat-excerpt-release2.rst>`_, `flat-excerpt-vt4.rst <flat-excerpt-vt4.rst>`_,
+`release-3.rst <release-3.rst>`_ and `flat-excerpt-release3.rst <flat-excerpt-release3.rst>`_.
 The part-route-1 slack is the flow's own after global routing, and its DRC count is the detailed router's markers.

@@ -188,7 +188,8 @@ TOP_VT_HOLD_MARGIN ?= 2
 TOP_VT_BLOCK_MARGIN ?= 20
 TOP_VT_SETUP_ROOM ?= 20
 TOP_VT_ROUNDS ?= 5
-# Drivers of pins over the slew limit take the faster flavour as well (release run 3: 38 pins over 320 ps at SS)
+# Drivers of pins over the slew limit take the faster flavour as well (release run 3: 38 pins over 320 ps at SS,
+# 36 after the pass)
 TOP_VT_SLEW ?= 1
 TOP_VT_FROM = $(TOP_WORK)/results/asap7/edremit_pb/$(TOP_VT_SOURCE)
 

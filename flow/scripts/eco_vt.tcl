@@ -235,8 +235,9 @@ for {set round 0} {$round < $::env(ECO_VT_ROUNDS)} {incr round} {
 
 # Slew: with ECO_VT_SLEW set, the driver of each net with a pin over the slew limit, at either corner, takes the
 # faster flavour where the hold slack through its output keeps ECO_VT_HOLD_ROOM after the swap (and the blocks'
-# margin into their pins). Release run 3's vt had 38 pins over 320 ps at SS, the most on two nets of 60 loads
-# (runs/release-3.rst); a threshold swap changes no wire, so the source's extraction still holds.
+# margin into their pins). A threshold swap changes no wire, so the source's extraction still holds. In release
+# run 3 (38 pins over 320 ps at SS, on the long low-metal nets of two placement buffers, one with 60 loads) it
+# swapped three drivers and left 36 pins over, since the wire's own delay sets those slews (runs/release-3.rst).
 if {[info exists ::env(ECO_VT_SLEW)] && $::env(ECO_VT_SLEW) ne "" && $::env(ECO_VT_SLEW)} {
   for {set round 0} {$round < $::env(ECO_VT_ROUNDS)} {incr round} {
     utl::teeStringBegin

@@ -7,7 +7,7 @@ buffer writes one cell and reads one cell every cycle with two banks failed in e
 the partitions holds write steering, the queue manager with its head, tail and link tables, four free lists, the
 read return and an APB register file.
 
-![Top level routed (run v19eco5, v19 after its two ECO stages; v19eco6 to v19eco9 keep its wiring): four partitions above the 80 um strip, register files along the south edge; the detailed route is clean; ORFS's final routing picture, scaled by scripts/readme_picture.py](doc/images/edremit_pb_routed_small.png)
+![Top level routed (release run 3, final vt): four partitions above the 80 um strip, register files along the south edge; ORFS's final routing picture, scaled by scripts/readme_picture.py](doc/images/edremit_pb_routed_small.png)
 
 The same picture at full size: [doc/images/edremit_pb_routed.png](doc/images/edremit_pb_routed.png).
 The partition routed (pv3, ORFS's final routing picture): [doc/images/pb_partition_routed.png](doc/images/pb_partition_routed.png).
@@ -15,14 +15,28 @@ The top placed (f90faff, run v8, 70 um strip): [doc/images/edremit_pb_placed.png
 
 ## Status
 
-The partition is signed off: pv3 gives SIGNOFF PASS at pb_partition (28 passed). The top is not signed off: v19eco9
-on pv3's views gives SIGNOFF OPEN (28 passed; open: size), open only on the size check, which stays pending. Flat timing of the pair
-meets setup and hold in func and shift at SS and FF. Each figure below names its run. pv3 and v19eco9 were made
-with the scripts and settings of b46b559 (the ECO stages run from working copies ahead of that commit), and
-both sign-offs ran with `--record` on the results copied under build/. Release run 2, one `make signoff` from a
-clean clone of 281f3aa with both levels' ECO stages, gives SIGNOFF PASS at pb_partition and SIGNOFF OPEN at
-edremit_pb (28 passed; open: size), but its flat timing misses setup by 5.7 ps on one path into `u_part0`
-(runs/release-2.rst), so that run does not meet the closure targets as a whole.
+Release run 3 (runs/release-3.rst) is the only layout of the RTL at this commit. It is `make signoff
+PART_THREADS=14 TOP_THREADS=12` from a clean clone of 40c081a, whose APB register file ends a settings update on
+an APB reset (d3a6bb8); the top's synthesized netlist changed with it (54,490 cells against 55,142), so the top
+was laid out afresh. That `make signoff` stopped at the top's hold ECO on two routing violations. The rest of its
+chain ran by hand in the same clone with the commands of `make signoff`: the ECO's metal patch (`make
+edremit_pb-eco-patch`, flow/edremit_pb/eco_route_patch.txt, at cec4875) and the
+top's threshold stage, twice (the second with the scripts of f9b0cf8). `make signoff` at f9b0cf8 runs the same
+chain, but has not run from a clean checkout.
+
+- The partition signs off: SIGNOFF PASS at pb_partition, 28 passed, with release run 2's figures to the last digit.
+- The top does not sign off: SIGNOFF FAIL at edremit_pb, on electrical (25 pins over the 320 ps slew limit at SS
+  and 36 at FF, worst 335.6 ps, on two long nets of placement buffers in the strip) and with size open (50,927
+  cells against 48,000, pending). Its other 27 checks pass, timing at every corner among them.
+- Flat timing of the pair passes in func and shift at SS and FF: func setup at SS +1.8 ps (into `u_part0` +8.8
+  ps), hold at FF +2.1 ps; shift +189.8 / +2.1 ps (runs/flat-excerpt-release3.rst). Scan, the four-state run,
+  figures.sh and the hand-off SDC check pass.
+
+The earlier layouts below come from the RTL before d3a6bb8; at eight lanes that RTL and this one are equal in
+function (sign-off's `rtl` check of d3a6bb8's RTL against that RTL's synthesized top passed, runs/release-3.rst).
+Of them, v19eco9 on pv3 gives SIGNOFF OPEN at edremit_pb (28 passed; open: size) with flat timing met, by hand,
+and release run 2 (281f3aa) gives the same sign-off with flat timing missed by 5.7 ps. Each figure below names
+its run.
 
 - pv3 (runs/part-eco-4.rst) is the partition of record: p7vt2 (runs/part-eco-3.rst) after a threshold stage that
   may take SLVT (pv1), a hold ECO with SLVT delay cells and every net rerouted from the kept global routes (pe2),
@@ -67,33 +81,33 @@ commit in CI.
 | Read throughput, two failed banks per partition | 100% | 100% | bench `workload`, release run 1 |
 | Read latency, dequeue accepted to cell out | at most 12 cycles | 12 cycles (11 before the merge register stage) | bench, every commit in CI |
 | Partition cells (estimate) | about 26,000 | 16,619 after synthesis at RECON_LANES 8 (25,330 standard cells routed); by unit in doc/plan.rst (Size) | signoff and scripts/figures.sh, release run 1; scripts/size_breakdown.sh (f70db99) |
-| Top's own cells (estimate) | about 16,000; sign-off size at most 48,000 (1.5 x 32,000) | v19eco5 (as v19): 55,142 after synthesis, 51,448 without buffers and ties: over the size check's limit since the merge register stage (release run 1: 50,977 and 47,475); 65,376 standard cells placed and routed; the block 121,618 after synthesis (4 x 16,619 + 55,142) against about 120,000 | signoff size, v19eco5; doc/plan.rst (Size) |
+| Top's own cells (estimate) | about 16,000; sign-off size at most 48,000 (1.5 x 32,000) | Release run 3 (d3a6bb8's RTL): 54,490 after synthesis, 50,927 without buffers and ties (open, pending). v19eco5 (as v19): 55,142 after synthesis, 51,448 without buffers and ties: over the size check's limit since the merge register stage (release run 1: 50,977 and 47,475); 65,376 standard cells placed and routed; the block 121,618 after synthesis (4 x 16,619 + 55,142) against about 120,000 | signoff size, v19eco5; doc/plan.rst (Size) |
 | Partition utilization at floorplan | 52% | 56.35% routed, macros included (52.0% at floorplan in runs/part-route-3.rst); die 84.078 x 237.6 um, 19,976.9 um2 within the 19,977 um2 goal | scripts/figures.sh and signoff goals, pv3 |
 | Top outline | within 119,300 um2 | die 367.902 x 324.270 um (119,299.6 um2), strip 80 um | signoff goals, release run 1 and v19eco5 |
 | Channels between partitions | at most 10 um | 5.058 um (8.208 um to the die edges) | scripts/figures.sh, release run 1 and v19eco5 |
-| Top global route after the tree | no overflow | v19: 0 after 4 extra rounds, with the placer's density capped over the merge stage's band; release run 1: 0 after 6 | v19, runs/top-route-7.rst; release run 1, runs/top-route-4.rst |
-| Top detailed route | no violation | v19eco9 (v19eco5's wires): 0 (the hold ECO's route from v19's global routes, clean after 15 iterations, 1 h 05 min at 12 threads; v19 itself: 0 after 14); sign-off routing, drc and lvs clean. Release run 1: 54 after the 16-iteration cap | v19eco3 to v19eco9, runs/top-route-9.rst, runs/top-route-10.rst; v19, runs/top-route-8.rst; runs/release-1.rst |
-| Partition sign-off, whole run | SIGNOFF PASS | Release run 2 (281f3aa, `make signoff`): SIGNOFF PASS, 28 passed. pv3: SIGNOFF PASS, 28 passed (run with `--record` on the results under build/). p7vt2: SIGNOFF OPEN, 27 passed, open slack. Release run 1: 25 passed; open slack, clocks, electrical | signoff, release run 2 (runs/release-2.rst); pv3 (runs/part-eco-4.rst); p7vt2 (runs/part-eco-3.rst); release run 1 |
+| Top global route after the tree | no overflow | Release run 3: 0 after 9 extra rounds. v19: 0 after 4 extra rounds, with the placer's density capped over the merge stage's band; release run 1: 0 after 6 | v19, runs/top-route-7.rst; release run 1, runs/top-route-4.rst |
+| Top detailed route | no violation | Release run 3: base 1 after the 16-iteration cap; its hold ECO's route 2 after 24 iterations (end-of-line keep-outs of one M4 wire beside the head table's pins), 0 after the scripted metal patch (make edremit_pb-eco-patch); sign-off routing, drc and lvs clean. v19eco9 (v19eco5's wires): 0 (the hold ECO's route from v19's global routes, clean after 15 iterations, 1 h 05 min at 12 threads; v19 itself: 0 after 14); sign-off routing, drc and lvs clean. Release run 1: 54 after the 16-iteration cap | v19eco3 to v19eco9, runs/top-route-9.rst, runs/top-route-10.rst; v19, runs/top-route-8.rst; runs/release-1.rst |
+| Partition sign-off, whole run | SIGNOFF PASS | Release run 3 (40c081a, `make signoff`): SIGNOFF PASS, 28 passed, release run 2's figures to the last digit. Release run 2 (281f3aa, `make signoff`): SIGNOFF PASS, 28 passed. pv3: SIGNOFF PASS, 28 passed (run with `--record` on the results under build/). p7vt2: SIGNOFF OPEN, 27 passed, open slack. Release run 1: 25 passed; open slack, clocks, electrical | signoff, release run 2 (runs/release-2.rst); pv3 (runs/part-eco-4.rst); p7vt2 (runs/part-eco-3.rst); release run 1 |
 | Partition DRC, LVS, gate-level runs, equivalence | clean | pass | signoff, pv3, p7vt2 and release run 1 |
-| Partition sign-off timing, SS setup / FF hold | met | Release run 2: +2.0 ps (TT +63.9, FF +91.8) / +0.2 ps (SS +4.4, TT +4.2). pv3: +1.5 ps (TT +60.2, FF +89.8) / +1.7 ps (SS +6.5, TT +6.2). p7vt2: -13.2 ps on 31 endpoints / -4.4 ps on 5. Release run 1: -32.0 ps on 56 / -16.7 ps on 50 | signoff, pv3; p7vt2; release run 1 |
+| Partition sign-off timing, SS setup / FF hold | met | Release runs 2 and 3: +2.0 ps (TT +63.9, FF +91.8) / +0.2 ps (SS +4.4, TT +4.2). pv3: +1.5 ps (TT +60.2, FF +89.8) / +1.7 ps (SS +6.5, TT +6.2). p7vt2: -13.2 ps on 31 endpoints / -4.4 ps on 5. Release run 1: -32.0 ps on 56 / -16.7 ps on 50 | signoff, pv3; p7vt2; release run 1 |
 | Partition port-register skew | within 41.65 ps | Release run 2: 36.8 ps, none of 1,375 over. pv3: 35.6 ps, none of 1,375 over (the far register moved to a nearer leaf in p7's ECO). Release run 1: 43.0 ps, 1 over | signoff clocks, pv3; release run 1 |
 | Partition slew at SS | 320 ps | Release run 2: none over, worst 265.8 ps (clock slew at TT 44.1 ps). pv3: none over, worst 272.2 ps (clock slew at TT 44.3 ps). Release run 1: 368 ps on 5 pins | signoff electrical and clocks, pv3; release run 1 |
 | Partition static IR drop | 0.5% share of 3% | pv3: VDD 0.29%, VSS 0.31% | signoff ir, pv3 |
 | Partition power | - | 45.80 mW (pv3, p7vt2 and release run 1) | signoff power, pv3; release run 1 |
-| Top sign-off, whole run | SIGNOFF PASS | Release run 2 (281f3aa, `make signoff`): SIGNOFF OPEN, 28 passed; open size (pending row). v19eco9 on pv3: SIGNOFF OPEN, 28 passed; open size (pending row). v19eco8: 27 passed, levels failed (the partition's run had been given its results by an absolute path, runs/top-route-10.rst). v19eco6 on p7vt2's views: 27 passed, open size and levels. v19: 20 passed, hold open | signoff, v19eco9 (runs/top-route-10.rst); v19eco6 (runs/top-route-9.rst); v19 |
-| Top sign-off timing, SS setup / FF hold | met | Release run 2: +10.4 ps (TT +134.9, FF +185.8) / +2.2 ps (TT +10.0, SS +11.0). v19eco9: +9.8 ps (TT +116.3, FF +170.7) / +3.2 ps (TT +12.7, SS +22.8); shift setup +195.3 ps. v19eco6: +6.1 / +3.2 ps. v19: +8.9 / -16.6 ps on 311 endpoints (`desc_in_data` into `u_desc_west.out_data`). Release run 1: -65.6 / -24.9 ps | signoff slack, v19eco9; v19eco6; v19; release run 1 |
-| Top slew at SS | 320 ps | Release run 2: no pin over, worst 284.8 ps (`u_part2/wr_data[219]`). v19eco9: no pin over, worst 302.2 ps (`u_part2/wr_data[228]`). Release run 1: 67 pins over | signoff electrical, v19eco9 |
-| Top clock slew at TT | 60 ps | Release run 2: 58.5 ps, no pin over. v19eco9: 52.6 ps, no pin over (each register file on a clock driver of its own; v19: 49.8 ps). Release run 1: 137.3 ps on 107 pins | signoff clocks, v19eco9 |
-| Top port-register skew | within 41.65 ps | Release run 2: 27.0 ps, 0 of 1,616 over. v19eco9: 29.6 ps, the largest over the corners, 0 of 1,617 over (v19: 27.0 ps) | signoff clocks, v19eco9 |
-| Top static IR drop | 2.5% | Release run 2: VDD 1.64%, VSS 1.60%. v19eco9: VDD 1.65%, VSS 1.51%. Release run 1: 1.87% and 2.66% | signoff ir, v19eco9 |
-| Top power | - | Release run 2: 291.0 mW. v19eco9: 291.1 mW at TT on the workload run, the four partitions counted through their own passing run (v19eco6: 107.8 mW without them); release run 1: 289.2 mW | signoff power, v19eco9; release run 1 |
-| Top equivalence, RTL match, structure, crossings, gate-level runs | pass | pass | signoff, v19eco9 |
-| Flat timing, func SS setup / FF hold | met | Release run 2: -5.7 ps on 1 endpoint (into `u_part0` from the top's `cfg_valid`; the top's own +10.4, inside the partitions +9.3) / +1.3 ps (into `u_part0`); shift setup +190.0 ps, shift hold +1.3 ps (runs/flat-excerpt-release2.rst). v19eco9 with pv3: +2.9 ps (the top's own paths; inside the partitions +10.3, into them at least +20.1, out of them at least +142.1) / +3.2 ps (the top's own; inside the partitions +4.2, into them at least +7.3); shift setup +188.5 ps, shift hold +3.2 ps. v19eco6 with p7vt2: -6.6 / +1.7 ps. v19: -23.2 / -9.4 ps. Release run 1: -59.2 / -24.9 ps | make flat on v19eco9 (runs/flat-excerpt-v19eco9.rst, runs/top-route-10.rst); v19eco6 (runs/flat-excerpt-v19eco6.rst); v19; release run 1 |
-| Hand-off SDC against the flow's SDC | same slack | same worst slack, TNS and count in every group, mode and corner at both levels | make views, pv3 and v19eco9; release run 1 |
+| Top sign-off, whole run | SIGNOFF PASS | Release run 3 (40c081a, continued by hand at f9b0cf8): SIGNOFF FAIL, 27 passed; failed electrical (slew), open size. Release run 2 (281f3aa, `make signoff`): SIGNOFF OPEN, 28 passed; open size (pending row). v19eco9 on pv3: SIGNOFF OPEN, 28 passed; open size (pending row). v19eco8: 27 passed, levels failed (the partition's run had been given its results by an absolute path, runs/top-route-10.rst). v19eco6 on p7vt2's views: 27 passed, open size and levels. v19: 20 passed, hold open | signoff, v19eco9 (runs/top-route-10.rst); v19eco6 (runs/top-route-9.rst); v19 |
+| Top sign-off timing, SS setup / FF hold | met | Release run 3: +10.3 ps (TT +111.3, FF +162.6) / +2.1 ps (TT +6.1, SS +6.8). Release run 2: +10.4 ps (TT +134.9, FF +185.8) / +2.2 ps (TT +10.0, SS +11.0). v19eco9: +9.8 ps (TT +116.3, FF +170.7) / +3.2 ps (TT +12.7, SS +22.8); shift setup +195.3 ps. v19eco6: +6.1 / +3.2 ps. v19: +8.9 / -16.6 ps on 311 endpoints (`desc_in_data` into `u_desc_west.out_data`). Release run 1: -65.6 / -24.9 ps | signoff slack, v19eco9; v19eco6; v19; release run 1 |
+| Top slew at SS | 320 ps | Release run 3: 25 pins over, worst 329.1 ps (`_47171_/B`); at FF 36 over, worst 335.6 ps (`_52791_/C`): loads of two long nets of placement buffers (FAIL). Release run 2: no pin over, worst 284.8 ps (`u_part2/wr_data[219]`). v19eco9: no pin over, worst 302.2 ps (`u_part2/wr_data[228]`). Release run 1: 67 pins over | signoff electrical, v19eco9 |
+| Top clock slew at TT | 60 ps | Release run 3: 42.6 ps, no pin over. Release run 2: 58.5 ps, no pin over. v19eco9: 52.6 ps, no pin over (each register file on a clock driver of its own; v19: 49.8 ps). Release run 1: 137.3 ps on 107 pins | signoff clocks, v19eco9 |
+| Top port-register skew | within 41.65 ps | Release run 3: 20.2 ps, 0 of 1,617 over. Release run 2: 27.0 ps, 0 of 1,616 over. v19eco9: 29.6 ps, the largest over the corners, 0 of 1,617 over (v19: 27.0 ps) | signoff clocks, v19eco9 |
+| Top static IR drop | 2.5% | Release run 3: VDD 1.65%, VSS 1.68%. Release run 2: VDD 1.64%, VSS 1.60%. v19eco9: VDD 1.65%, VSS 1.51%. Release run 1: 1.87% and 2.66% | signoff ir, v19eco9 |
+| Top power | - | Release run 3: 291.2 mW. Release run 2: 291.0 mW. v19eco9: 291.1 mW at TT on the workload run, the four partitions counted through their own passing run (v19eco6: 107.8 mW without them); release run 1: 289.2 mW | signoff power, v19eco9; release run 1 |
+| Top equivalence, RTL match, structure, crossings, gate-level runs | pass | pass | signoff, release run 3 and v19eco9 |
+| Flat timing, func SS setup / FF hold | met | Release run 3: +1.8 ps (the top's own paths; into `u_part0` +8.8, inside the partitions +9.5) / +2.1 ps; shift setup +189.8 ps, shift hold +2.1 ps (runs/flat-excerpt-release3.rst); its first vt missed setup by 7.8 ps into `u_part0/rst_n`. Release run 2: -5.7 ps on 1 endpoint (into `u_part0` from the top's `cfg_valid`; the top's own +10.4, inside the partitions +9.3) / +1.3 ps (into `u_part0`); shift setup +190.0 ps, shift hold +1.3 ps (runs/flat-excerpt-release2.rst). v19eco9 with pv3: +2.9 ps (the top's own paths; inside the partitions +10.3, into them at least +20.1, out of them at least +142.1) / +3.2 ps (the top's own; inside the partitions +4.2, into them at least +7.3); shift setup +188.5 ps, shift hold +3.2 ps. v19eco6 with p7vt2: -6.6 / +1.7 ps. v19: -23.2 / -9.4 ps. Release run 1: -59.2 / -24.9 ps | make flat on v19eco9 (runs/flat-excerpt-v19eco9.rst, runs/top-route-10.rst); v19eco6 (runs/flat-excerpt-v19eco6.rst); v19; release run 1 |
+| Hand-off SDC against the flow's SDC | same slack | same worst slack, TNS and count in every group, mode and corner at both levels | make views, release run 3, pv3 and v19eco9; release run 1 |
 | Mutants, both levels | signoff bars | pass | signoff mutants, release run 1 |
 | Coverage, both levels | 90% lines and branches | top 100% and 99.5% (the `else` of a simulation-only reset check in the read return is never reached), partition 100% and 100% | signoff coverage, CI |
-| SLVT share per level | at most 35% | release run 2: partition 0.35% (89 cells), top 0.01% (4 cells); pv3 and v19eco9: 0.15% (39 cells) and 0.01% (5 cells) | scripts/figures.sh, release run 2; pv3 and v19eco9 |
-| Scan shift, four-state run | pass | every chain shifts (partition pv3: 6 chains, 540 shifts; top v19eco9 with pv3: 40 chains, 981 shifts); no unknown control output in 2,395 clk and 194 pclk cycles after both resets | tests/scan/run.sh, tests/xprop/run.sh, release run 2 (the same counts; the top's 25,655 scan flops, longest chain 917), pv3 and v19eco9 |
+| SLVT share per level | at most 35% | release run 3: partition 0.35% (89 cells), top 0.07% (45 cells); release run 2: partition 0.35% (89 cells), top 0.01% (4 cells); pv3 and v19eco9: 0.15% (39 cells) and 0.01% (5 cells) | scripts/figures.sh, release run 2; pv3 and v19eco9 |
+| Scan shift, four-state run | pass | release run 3: partition 6 chains, 540 shifts; top 40 chains, 981 shifts; four-state pass. Earlier: every chain shifts (partition pv3: 6 chains, 540 shifts; top v19eco9 with pv3: 40 chains, 981 shifts); no unknown control output in 2,395 clk and 194 pclk cycles after both resets | tests/scan/run.sh, tests/xprop/run.sh, release run 2 (the same counts; the top's 25,655 scan flops, longest chain 917), pv3 and v19eco9 |
 
 What is closed: the specification (doc/), the reference model and its vectors, the two Murphi models (make model),
 the RTL of both levels, the self-checking bench with its twelve runs at eight lanes and coverage in CI, its thirteenth run
@@ -102,7 +116,7 @@ from its ports (tb/pb_partition_tb.sv, an extra bench in signoff/pb_partition.to
 one `make signoff`, the top's clock tree in branches balanced to the partitions' insertion delay, the write
 broadcast and merge chain placed and buffered by script, the bump plan and grid, an ECO stage on a routed database
 at both levels (make pb_partition-eco, make edremit_pb-eco; runs/part-eco-1.rst, runs/part-eco-2.rst) and the
-threshold ECO at both levels with SLVT (make pb_partition-eco-vt, make edremit_pb-eco-vt), all run by `make
+threshold ECO at both levels with SLVT (make pb_partition-eco-vt, make edremit_pb-eco-vt), a scripted metal patch of the top's ECO route (make edremit_pb-eco-patch, runs/release-3.rst), all run by `make
 signoff` (runs/top-route-9.rst, runs/part-eco-3.rst, runs/part-eco-4.rst), the partition's sign-off (pv3,
 SIGNOFF PASS), the top's sign-off timing at every corner (v19eco5 to v19eco9), flat timing of the pair of record
 in func and shift at SS and FF (runs/flat-excerpt-v19eco9.rst), the port budget revision
@@ -112,8 +126,15 @@ in func and shift at SS and FF (runs/flat-excerpt-v19eco9.rst), the port budget 
 
 What is open, by class (every open sign-off item is listed in signoff/pending with its figure):
 
-- Size at the top: 51,448 cells against the size check's 48,000 since the merge register stage (design review
-  C17); listed in signoff/pending. This alone keeps the top from SIGNOFF PASS.
+- Slew at the top (release run 3): 25 pins over the 320 ps limit at SS (worst 329.1 ps), 26 at TT and 36 at FF
+  (worst 335.6 ps), all loads of two nets of placement buffers in the strip (`place18702`, 60 loads over 26 by
+  19 um, and `place19632`). Sign-off's extraction of the top's base already had them (worst 367.6 ps); the hold
+  ECO's `repair_design`, which times changed nets by their placement estimate, found 5 slew violations and
+  left these, and the threshold stage's slew pass can only make their drivers faster (3 swapped, 38 pins
+  reduced to 36 in its reading). Mending them needs buffering on the routed base and a new ECO route, which
+  did not fit the session. This fails sign-off's electrical check, so the top is SIGNOFF FAIL.
+- Size at the top: 50,927 cells in release run 3 (51,448 in v19) against the size check's 48,000 since the merge
+  register stage (design review C17); listed in signoff/pending.
 - Partition views against flat timing: the partition's Liberty view reads hold into its pins better than flat
   timing does (v19eco7: `u_part1/wr_valid` +11.7 ps in the top's sign-off, -0.2 ps flat; release run 1's views:
   10 to 17 ps on three pins, runs/top-route-9.rst). Traced on pv3 at FF (runs/top-route-10.rst, design review
@@ -121,24 +142,19 @@ What is open, by class (every open sign-off item is listed in signoff/pending wi
   `wr_valid` is 205.0 ps whether the session has them or not, the partition's own timing reads 220.8 ps with
   them and 205.0 ps without (clock uncertainty aside). The views are not mended; the top's threshold ECO keeps
   20 ps of hold at the partitions' pins for it, and flat timing is the judge.
-- Flat timing of release run 2: setup at SS in func -5.7 ps on `u_part0/inject_pattern_q[11]`, from
-  `u_apb_regs.cfg_valid` through two RVT cells of the top and the partition's hold-repair buffers. The top's
-  sign-off reads the path through the partition's Liberty view above +10.4 ps, so the view's optimism (C20,
-  the OCV derates left out) is at least 16 ps here in setup. The top's threshold stage had timed the path on
-  the base partition's views, without the delay cells that the partition's hold ECOs later put on these
-  inputs. Run again by hand on the final partition's views with a 55 ps setup margin at the partitions' pins
-  (vt4, runs/release-2.rst), it swapped 92 cells and flat timing passes in all four contexts (func at SS
-  +9.3 ps, at FF +1.7 ps; runs/flat-excerpt-vt4.rst). `make signoff` now runs the stage so, but vt4 has had
-  no GDS step and no full sign-off, and no `make signoff` from a clean checkout has yet met every target at
-  once.
+- Release run 3's chain: its `make signoff` stopped at the top's hold ECO, whose route left two end-of-line
+  keep-outs; the metal patch (`make edremit_pb-eco-patch`), the threshold stage and everything after them ran by
+  hand in the same clone with the commands of `make signoff` (runs/release-3.rst). flow/edremit_pb/eco_route_patch.txt
+  holds that layout's patch alone (40c081a's top, routed by the ECO of f9b0cf8's scripts at 12 threads); another
+  layout needs its own. No `make signoff` from a clean checkout has yet met every target at once.
 - Hand-off: the top's Liberty model gives `clk` a max_clock_tree_path below its min_clock_tree_path (v19eco9's
   edremit_pb_slow.lib: 241.6 against 493.2 ps, rising; release run 1: 246.2 against 463.0 ps; also at TT and FF). The maximum is
   taken at a partition's `clk` pin and leaves out the insertion inside the partition's model (v19 at SS: 271.4 ps
   in the top plus 359.3 ps inside, by `report_clock_latency -include_internal_latency`). doc/integration.rst
   tells the chip team to take the clock arrival from the sign-off figures or add the partition's own part.
-- Hand-off set of the pair of record: `make views` on pv3 and v19eco9 (both levels' LEF, Liberty, netlist, SPEF,
-  GDS and SDC by mode and corner, run by hand on the results under build/) passed its SDC comparison at both
-  levels (6 mode and corner pairs each, 72 and 84 group rows); the set stays in build/, outside the repository.
+- Hand-off set: `make views` in release run 3 (both levels' LEF, Liberty, netlist, SPEF, GDS and SDC by mode and
+  corner) passed its SDC comparison at both levels (6 mode and corner pairs each, 72 and 84 group rows), as it
+  did on pv3 and v19eco9; the set stays in build/, outside the repository.
 - Release: `signoff run --release` and the v1.0 tag wait for a run in which both levels pass.
 - Bench at four lanes: only `apb_reset_throttle` runs there, outside sign-off's bench, coverage, mutant and
   gate-level runs (design.json lists the eight-lane runs). The other twelve runs were tried once at four lanes on
@@ -160,8 +176,8 @@ catch it, because the mutant sits in all four copies, whose inversions cancel at
 not reach inside the design. The APB reset synchronizer's second stage in the clk domain stuck at 1 is caught by
 the `both_reset` run, but only at its tightest timing (write, `presetn` and `rst_n` within about 2 ns).
 
-Own checks beside sign-off, all run by `make own-checks` inside `make signoff` (release run 1; release run 2's are in runs/release-2.rst).
-The figures in runs/signoff.csv come from release run 2's two `--record` sign-offs (281f3aa).
+Own checks beside sign-off, all run by `make own-checks` inside `make signoff` (release run 1; release runs 2 and 3 in runs/release-2.rst and runs/release-3.rst).
+The figures in runs/signoff.csv come from release run 3's two `--record` sign-offs (40c081a, the top's at f9b0cf8).
 `tests/scan/run.sh LEVEL ODB` traces and shifts every scan chain (partition: 6 chains, 540 shifts; top with the
 partitions: 24,066 scan flops on 40 chains, the longest 812 flops, 876 shifts, and the top's 16 flops without scan,
 the ten pb_sync stages and the six reset synchronizer stages, are off the chains as the plan states; both pass).
@@ -230,6 +246,7 @@ flow's 6_final files), `make pb_partition-port-slack`, `make edremit_pb-grt` (gl
 `make edremit_pb-eco` (a timing ECO on a routed variant into a new one: PART_VARIANT or TOP_VARIANT, with
 PART_ECO_SOURCE or TOP_ECO_SOURCE), `make edremit_pb-eco-vt` (threshold swaps for the last hold misses, from
 TOP_VT_SOURCE and its sign-off extraction TOP_VT_SIGNOFF),
+`make edremit_pb-eco-patch` (the metal patch of flow/edremit_pb/eco_route_patch.txt on the ECO's kept database, which `make signoff` runs when the ECO route ends with violations),
 `make own-checks` and `make signoff` (every level from a clean checkout, then sign-off, the hand-off views and the
 own checks; `make signoff PART_THREADS=14 TOP_THREADS=12` took 4 h 8 min on this machine's 15 cores in release
 run 1, of which the top's detailed route took 1 h 58 min; the top's two ECO stages, added since, take about 1 h 20
