@@ -38,14 +38,14 @@ Of them, v19eco9 on pv3 gives SIGNOFF OPEN at edremit_pb (28 passed; open: size)
 and release run 2 (281f3aa) gives the same sign-off with flat timing missed by 5.7 ps. Each figure below names
 its run.
 
-- pv3 (runs/part-eco-4.rst) is the partition of record: p7vt2 (runs/part-eco-3.rst) after a threshold stage that
+- pv3 (runs/part-eco-4.rst) was the partition of record before release run 3: p7vt2 (runs/part-eco-3.rst) after a threshold stage that
   may take SLVT (pv1), a hold ECO with SLVT delay cells and every net rerouted from the kept global routes (pe2),
   the threshold stage again (pv2), a second hold ECO with the delay cells alone (pe3) and the threshold stage a
   third time (pv3). Its sign-off passes every check: setup at SS +1.5 ps, hold at FF +1.7 ps (p7vt2: -13.2 ps
   on 31 endpoints and -4.4 ps on 5), port-register skew 35.6 ps, slew 272.2 ps, IR 0.31%, drc, lvs and
   gate-level runs. It holds 39 SLVT cells (0.15%). The partition's RTL is frozen at 07a6d6b (one later change,
   at 1a20d6f, is to simulation-only check code).
-- v19eco9 is the top of record: v19 (runs/top-route-7.rst and runs/top-route-8.rst) after the top's hold ECO
+- v19eco9 was the top of record before release run 3 (RTL before d3a6bb8): v19 (runs/top-route-7.rst and runs/top-route-8.rst) after the top's hold ECO
   (v19eco3, 402 cells, every net rerouted from v19's global routes) and three threshold stages without new
   wiring: v19eco5 (28 slower cells for hold), v19eco8 (on pv3's views, with pv3's layout merged and its LEF's
   SLVT obstructions added to the partition's master: 21 faster delay cells on the west descriptor inputs and the
@@ -118,7 +118,7 @@ broadcast and merge chain placed and buffered by script, the bump plan and grid,
 at both levels (make pb_partition-eco, make edremit_pb-eco; runs/part-eco-1.rst, runs/part-eco-2.rst) and the
 threshold ECO at both levels with SLVT (make pb_partition-eco-vt, make edremit_pb-eco-vt), a scripted metal patch of the top's ECO route (make edremit_pb-eco-patch, runs/release-3.rst), all run by `make
 signoff` (runs/top-route-9.rst, runs/part-eco-3.rst, runs/part-eco-4.rst), the partition's sign-off (pv3,
-SIGNOFF PASS), the top's sign-off timing at every corner (v19eco5 to v19eco9), flat timing of the pair of record
+SIGNOFF PASS), the top's sign-off timing at every corner (v19eco5 to v19eco9), flat timing of the earlier pair of record
 in func and shift at SS and FF (runs/flat-excerpt-v19eco9.rst), the port budget revision
 (doc/budget_revision.rst, runs/budget-revision-1.csv), RTL freeze at 07a6d6b, the planned sizes by unit
 (doc/plan.rst, Size), the hand-off set with plain SDC by mode and corner (make views), make flat with its excerpt
@@ -185,17 +185,17 @@ the ten pb_sync stages and the six reset synchronizer stages, are off the chains
 2,395 clk and 194 pclk cycles after both resets at their five-cycle minimum). `make flat` times both levels'
 netlists and SPEF flat in func and shift at SS and FF (fails in release run 1, figures above). `scripts/figures.sh` gives
 utilization, SLVT share, channels and clock arrivals (pass: the partitions' clk pins within 3.0 ps of each other,
-the top's registers at 544.4 ps). On the pair of record (v19eco9 with pv3), run by hand: scan (partition 6
+the top's registers at 544.4 ps). On the earlier pair of record (v19eco9 with pv3), run by hand: scan (partition 6
 chains, 540 shifts; top 40 chains, 981 shifts), xprop, make flat and figures.sh (partition clk pins within 2.6
 ps, the top's registers at 543.7 ps) all pass.
 
 ## Hand-off views
 
 `make views` writes both levels' sets into build/handoff/LEVEL, from the final databases (PART_VARIANT,
-TOP_VARIANT, with the partition views in PART_VIEWS). Release run 1 made both sets from its own databases, and
-so did a run by hand on the pair of record (pv3 and v19eco9); in both, the hand-off SDC timed the same as the
-flow's SDC in every group, mode and corner at both levels (72 and 84 group rows). The partition's set is that
-of a signed-off block; the top's is not signed off (size).
+TOP_VARIANT, with the partition views in PART_VIEWS). Release runs 1 and 3 made both sets from their own
+databases, and so did a run by hand on the earlier pair of record (pv3 and v19eco9); in each, the hand-off SDC
+timed the same as the flow's SDC in every group, mode and corner at both levels (72 and 84 group rows). The
+partition's set is that of a signed-off block; release run 3's top is not signed off (slew, size).
 
 | View | Target | pb_partition | edremit_pb | Source |
 |---|---|---|---|---|
