@@ -253,9 +253,9 @@ edge 12. A dequeue of queue 5 accepted at edge 11 finds the queue as it was befo
      - the values on ``desc_in_*`` in cycle n are on ``desc_out_*`` in cycle n + 6
 
 With ``rd_ready`` held at 1, ``dq_ready`` stays high and one dequeue is accepted per cycle. This also
-holds with two failed banks in every partition at eight lanes. At four to seven lanes, while any bank of any
-partition is marked failed and in the 11 ``clk`` cycles after each write of a setting completes, no two dequeues are
-accepted at consecutive edges.
+holds with two failed banks in every partition at eight lanes. At four to seven lanes, no two dequeues are
+accepted at consecutive edges while any bank of any partition is marked failed, and this may also happen in the
+11 ``clk`` cycles after each write of a setting completes.
 
 Errors and erasures
 -------------------
