@@ -118,11 +118,14 @@ TOP_ECO_REPAIR ?= -hold
 TOP_ECO_SETUP_MARGIN ?= 5
 TOP_ECO_HOLD_MARGIN ?= 5
 TOP_ECO_SLEW_MARGIN ?= 5
-# Nets left over the slew limit by their extracted parasitics are split into groups of at most TOP_ECO_SLEW_LOADS
-# loads and TOP_ECO_SLEW_SPAN um, each with a buffer of its own (eco_slew.tcl)
+# Nets of more than TOP_ECO_SLEW_LOADS loads whose slowest load reads over the slew limit less
+# TOP_ECO_SLEW_SPLIT_MARGIN percent in the source's extraction are split into groups of at most
+# TOP_ECO_SLEW_LOADS loads within TOP_ECO_SLEW_SPAN um, each with a buffer of its own (eco_slew.tcl). The margin
+# covers the reroute: release run 3's net18701 read 309.5 ps in its base's extraction and 335.6 ps after the ECO.
 TOP_ECO_SLEW_BUFFER ?= BUFx4f_ASAP7_75t_L
 TOP_ECO_SLEW_LOADS ?= 12
 TOP_ECO_SLEW_SPAN ?= 15
+TOP_ECO_SLEW_SPLIT_MARGIN ?= 15
 TOP_ECO_REROUTE ?= guides
 TOP_ECO_ROUTE_END_ITERATION ?= 24
 TOP_ECO_HOLD_CELL ?= HB2xp67_ASAP7_75t_R
@@ -142,6 +145,7 @@ edremit_pb-eco: edremit_pb-views
 	  ECO_REPAIR='$(TOP_ECO_REPAIR)' ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
 	  ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(TOP_ECO_SLEW_MARGIN) ECO_REROUTE=$(TOP_ECO_REROUTE) \
 	  ECO_SLEW_BUFFER=$(TOP_ECO_SLEW_BUFFER) ECO_SLEW_LOADS=$(TOP_ECO_SLEW_LOADS) ECO_SLEW_SPAN=$(TOP_ECO_SLEW_SPAN) \
+	  ECO_SLEW_SPLIT_MARGIN=$(TOP_ECO_SLEW_SPLIT_MARGIN) \
 	  ECO_HOLD_CELL=$(TOP_ECO_HOLD_CELL) ECO_HOLD_ROOM=$(TOP_ECO_HOLD_ROOM) ECO_ROUTE_ROUNDS=$(TOP_ECO_ROUTE_ROUNDS) \
 	  ECO_ROUTE_END_ITERATION=$(TOP_ECO_ROUTE_END_ITERATION)
 	$(TOP_ORFS_ECO) do-6_report do-gds

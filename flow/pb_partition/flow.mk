@@ -98,11 +98,14 @@ PART_ECO_REPAIR ?= -hold
 PART_ECO_SETUP_MARGIN ?= 5
 PART_ECO_HOLD_MARGIN ?= 5
 PART_ECO_SLEW_MARGIN ?= 5
-# Nets left over the slew limit by their extracted parasitics are split into groups of at most PART_ECO_SLEW_LOADS
-# loads and PART_ECO_SLEW_SPAN um, each with a buffer of its own (eco_slew.tcl)
+# Nets of more than PART_ECO_SLEW_LOADS loads whose slowest load reads over the slew limit less
+# PART_ECO_SLEW_SPLIT_MARGIN percent in the source's extraction are split into groups of at most
+# PART_ECO_SLEW_LOADS loads within PART_ECO_SLEW_SPAN um, each with a buffer of its own (eco_slew.tcl). The margin
+# covers the reroute: release run 3's net18701 read 309.5 ps in its base's extraction and 335.6 ps after the ECO.
 PART_ECO_SLEW_BUFFER ?= BUFx4f_ASAP7_75t_L
 PART_ECO_SLEW_LOADS ?= 12
 PART_ECO_SLEW_SPAN ?= 15
+PART_ECO_SLEW_SPLIT_MARGIN ?= 15
 PART_ECO_FREE_CELLS ?= HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*
 PART_ECO_REROUTE ?= guides
 PART_ECO_ROUTE_ROUNDS ?= 6
@@ -124,6 +127,7 @@ pb_partition-eco:
 	  ECO_FREE_CELLS='$(PART_ECO_FREE_CELLS)' \
 	  ECO_SLEW_MARGIN=$(PART_ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(PART_ECO_SLEW_MARGIN) ECO_REROUTE=$(PART_ECO_REROUTE) ECO_ROUTE_ROUNDS=$(PART_ECO_ROUTE_ROUNDS) \
 	  ECO_SLEW_BUFFER=$(PART_ECO_SLEW_BUFFER) ECO_SLEW_LOADS=$(PART_ECO_SLEW_LOADS) ECO_SLEW_SPAN=$(PART_ECO_SLEW_SPAN) \
+	  ECO_SLEW_SPLIT_MARGIN=$(PART_ECO_SLEW_SPLIT_MARGIN) \
 	  ECO_HOLD_CELL=$(PART_ECO_HOLD_CELL) ECO_HOLD_ROOM=$(PART_ECO_HOLD_ROOM) ECO_LEAF_REACH=$(PART_ECO_LEAF_REACH)
 	$(PART_ORFS_ECO) do-6_report do-gds
 	cp -p $(PART_RESULTS)/6_1_fill.sdc $(PART_RESULTS)/6_final.sdc

@@ -107,7 +107,8 @@ repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MA
 # Nets that repair_design leaves over the slew limit by their extracted parasitics have their loads divided
 # among new buffers (eco_slew.tcl)
 source [file join [file dirname [info script]] eco_slew.tcl]
-eco_slew_split $::env(ECO_SLEW_BUFFER) $::env(ECO_SLEW_LOADS) $::env(ECO_SLEW_SPAN) eco_slew_$::env(FLOW_VARIANT)
+eco_slew_split $::env(ECO_SLEW_BUFFER) $::env(ECO_SLEW_LOADS) $::env(ECO_SLEW_SPAN) $::env(ECO_SLEW_SPLIT_MARGIN) \
+  eco_slew_$::env(FLOW_VARIANT)
 
 # ECO_REPAIR = none leaves repair_timing out, so that only eco_hold.tcl inserts delay cells. In pe2 the hold
 # repair's first iterations took wr_data_q[92] from -3.9 ps to above its 5 ps margin with no cell added or

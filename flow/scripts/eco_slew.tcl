@@ -5,14 +5,18 @@
 # the estimate, it finds the net, inserts nothing and leaves it over the limit. Release run 3's top base held two
 # such nets in the strip: net19631 (place19632, a BUFx8, 57 loads over 38 by 18 um) and net20136 (place20137,
 # a BUFx10, 41 loads over 67 by 11 um), read at up to 367.6 ps against 320 ps at SS in sign-off's extraction,
-# where the global route's repair, with the same 20% margin, had left them within the limit.
+# where the global route's repair, with the same 20% margin, had left them within the limit. The ECO reroutes
+# every net, and a third, net18701 (place18702, a BUFx10 with 60 loads), went from 309.5 ps in the base's
+# extraction to 335.6 ps at FF in the ECO's (runs/release-3.rst).
 #
-# Each net that still has a pin over its slew limit here has its loads divided into groups, by halving along
-# the longer side of the group's bounding box until a group holds at most max_loads loads and spans at most
-# max_span um on each side. Each group takes a buffer of its own at its centre, driven by the net. A net whose
-# loads form one group is left alone and reported. The new nets are timed by the Steiner estimate (the eco's
-# parasitics source) and the changed nets are routed afresh; sign-off's extraction of the result judges them.
-# Where no pin is over the limit, as in the partition's ECOs of release runs 2 and 3, nothing is changed.
+# So each net with more than max_loads loads whose slowest load reads over the limit less margin percent here
+# (the extracted slew for a net that repair_design left alone, the worst over the loaded corners) has its loads
+# divided into groups, by halving along the longer side of the group's bounding box until a group holds at most
+# max_loads loads and spans at most max_span um on each side. Each group takes a buffer of its own at its
+# centre, driven by the net. Nets with fewer loads that are over the limit are listed and left: their slew is
+# the wire's, which a split does not shorten. The new nets are timed by the Steiner estimate (the ECO's
+# parasitics source) and routed afresh; sign-off's extraction of the result judges them.
+# Where no such net exists, as in the partition's ECOs of release runs 2 and 3, nothing is changed.
 
 # The load pins of a dbNet as {name x y} in um, from each pin's shape
 proc eco_slew_loads {net units} {
@@ -51,58 +55,105 @@ proc eco_slew_groups {loads max_loads max_span} {
     [eco_slew_groups [lrange $sorted $half end] $max_loads $max_span]]
 }
 
-# Nets with a pin over the slew limit at any corner, by the timer's present parasitics, in name order
-proc eco_slew_nets {} {
+# The timer's pin of a database pin name, whose brackets the database keeps escaped
+proc eco_slew_pin {name} {
+  set pin [sta::find_pin $name]
+  if {$pin eq "NULL"} {
+    set pin [sta::find_pin [string map {\\ ""} $name]]
+  }
+  if {$pin eq "NULL"} {
+    error "eco_slew: no timing pin $name"
+  }
+  return $pin
+}
+
+# The worst load slew of each signal net with more than min_loads loads, over every loaded corner, in ps
+proc eco_slew_worst {net min_loads} {
+  set worst ""
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    incr count
+  }
+  if {$count <= $min_loads} {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    set pin [eco_slew_pin $pin_name]
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || ![string is double $slew]} {
+      error "eco_slew: no slew on $pin_name ('$slew')"
+    }
+    if {$worst eq "" || $slew > $worst} {
+      set worst $slew
+    }
+  }
+  return $worst
+}
+
+# Pins over the slew limit, from the timer's own report
+proc eco_slew_over {} {
   utl::teeStringBegin
   report_check_types -max_slew -violators
   set text [utl::teeStringEnd]
-  set nets {}
-  foreach {line pin_name} [regexp -all -line -inline {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $text] {
-    set net [get_nets -quiet -of_objects [get_pins $pin_name]]
-    if {[llength $net] == 0} {
-      error "eco_slew: no net on $pin_name"
-    }
-    dict lappend nets [get_full_name $net] $pin_name
-  }
-  set pins [llength [regexp -all -line -inline {\(VIOLATED\)} $text]]
-  set read [expr {[dict size $nets] == 0 ? 0 : [llength [concat {*}[dict values $nets]]]}]
-  if {$read != $pins} {
-    error "eco_slew: $pins pins over the slew limit, $read read from the report"
-  }
-  return [lsort -stride 2 -index 0 $nets]
+  return [regexp -all -line -inline {^\S+\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)$} $text]
 }
 
-proc eco_slew_split {cell max_loads max_span prefix} {
+proc eco_slew_split {cell max_loads max_span margin prefix} {
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
-  set nets [eco_slew_nets]
-  set added 0
-  set index 0
-  dict for {name pins} $nets {
-    set net [$block findNet [regsub -all {([][])} $name {\\\1}]]
-    if {$net eq "NULL"} {
-      error "eco_slew: no net $name"
-    }
-    set loads [eco_slew_loads $net $units]
-    set groups [eco_slew_groups $loads $max_loads $max_span]
-    if {[llength $groups] < 2} {
-      puts [format "eco_slew: %s, %d pins over the limit, %d loads in one group: not split" $name \
-        [llength $pins] [llength $loads]]
+  # The limit of the pin with the least slew slack, from the timer's report, in ps
+  utl::teeStringBegin
+  report_check_types -max_slew
+  set text [utl::teeStringEnd]
+  if {![regexp -line {^\S+\s+([\d.]+)\s+[\d.]+\s+-?[\d.]+ \((VIOLATED|MET)\)$} $text -> limit]} {
+    error "eco_slew: no slew limit read from the timer's report"
+  }
+  set threshold [expr {$limit * (1.0 - $margin / 100.0)}]
+  set over_before [llength [eco_slew_over]]
+  # The nets are chosen before any is changed, in name order
+  set chosen {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
       continue
     }
+    set worst [eco_slew_worst $net $max_loads]
+    if {$worst ne "" && $worst > $threshold} {
+      lappend chosen [list [$net getName] $worst]
+    }
+  }
+  set chosen [lsort -index 0 $chosen]
+  set added 0
+  set index 0
+  foreach entry $chosen {
+    lassign $entry name worst
+    set net [$block findNet $name]
+    set loads [eco_slew_loads $net $units]
+    set groups [eco_slew_groups $loads $max_loads $max_span]
     foreach group $groups {
       lassign [eco_slew_extent $group] x0 y0 x1 y1
-      insert_buffer -buffer_cell $cell -net [get_nets $name] \
-        -load_pins [get_pins [lmap load $group {lindex $load 0}]] \
+      # Without -buffer_name and -net_name, insert_buffer crashed (makeNewName, a null name)
+      insert_buffer -buffer_cell $cell -net [get_nets -of_objects [eco_slew_pin [lindex $group 0 0]]] \
+        -load_pins [lmap load $group {eco_slew_pin [lindex $load 0]}] \
         -location [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]] \
         -buffer_name ${prefix}_$index -net_name ${prefix}_net_$index
       incr index
     }
-    puts [format "eco_slew: %s, %d pins over the limit, %d loads in %d groups" $name [llength $pins] \
-      [llength $loads] [llength $groups]]
+    puts [format "eco_slew: %s, worst load %.1f ps, %d loads in %d groups" $name $worst [llength $loads] \
+      [llength $groups]]
     incr added [llength $groups]
   }
-  set left [dict size [eco_slew_nets]]
-  puts "eco_slew: [dict size $nets] nets over the slew limit, $added buffers inserted, $left nets over it after"
+  set over_after [eco_slew_over]
+  foreach line $over_after {
+    puts "eco_slew: left over the limit: $line"
+  }
+  puts [format "eco_slew: limit %.1f ps, threshold %.1f ps; %d nets split, %d buffers inserted; pins over the limit %d before, %d after" \
+    $limit $threshold [llength $chosen] $added $over_before [llength $over_after]]
   return $added
 }
