@@ -121,11 +121,13 @@ TOP_ECO_SLEW_MARGIN ?= 5
 # Nets of more than TOP_ECO_SLEW_LOADS loads whose slowest load reads over the slew limit less
 # TOP_ECO_SLEW_SPLIT_MARGIN percent in the source's extraction are split into groups of at most
 # TOP_ECO_SLEW_LOADS loads within TOP_ECO_SLEW_SPAN um, each with a buffer of its own (eco_slew.tcl). The margin
-# covers the reroute: release run 3's net18701 read 309.5 ps in its base's extraction and 335.6 ps after the ECO.
+# covers the reroute: release run 3's net18701 read 309.5 ps in its base's extraction and 335.6 ps after the ECO
+# (8.4% more). At 14% (275.2 ps) release run 3's partition has no such net (its slowest, net3720, reads 272.0 ps
+# in the base's extraction and 251.1 ps in vt1's), so its ECOs are unchanged; the top splits four.
 TOP_ECO_SLEW_BUFFER ?= BUFx4f_ASAP7_75t_L
 TOP_ECO_SLEW_LOADS ?= 12
 TOP_ECO_SLEW_SPAN ?= 15
-TOP_ECO_SLEW_SPLIT_MARGIN ?= 15
+TOP_ECO_SLEW_SPLIT_MARGIN ?= 14
 TOP_ECO_REROUTE ?= guides
 TOP_ECO_ROUTE_END_ITERATION ?= 24
 TOP_ECO_HOLD_CELL ?= HB2xp67_ASAP7_75t_R

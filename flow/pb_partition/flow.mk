@@ -101,11 +101,13 @@ PART_ECO_SLEW_MARGIN ?= 5
 # Nets of more than PART_ECO_SLEW_LOADS loads whose slowest load reads over the slew limit less
 # PART_ECO_SLEW_SPLIT_MARGIN percent in the source's extraction are split into groups of at most
 # PART_ECO_SLEW_LOADS loads within PART_ECO_SLEW_SPAN um, each with a buffer of its own (eco_slew.tcl). The margin
-# covers the reroute: release run 3's net18701 read 309.5 ps in its base's extraction and 335.6 ps after the ECO.
+# covers the reroute: release run 3's net18701 read 309.5 ps in its base's extraction and 335.6 ps after the ECO
+# (8.4% more). At 14% (275.2 ps) release run 3's partition has no such net (its slowest, net3720, reads 272.0 ps
+# in the base's extraction and 251.1 ps in vt1's), so its ECOs are unchanged; the top splits four.
 PART_ECO_SLEW_BUFFER ?= BUFx4f_ASAP7_75t_L
 PART_ECO_SLEW_LOADS ?= 12
 PART_ECO_SLEW_SPAN ?= 15
-PART_ECO_SLEW_SPLIT_MARGIN ?= 15
+PART_ECO_SLEW_SPLIT_MARGIN ?= 14
 PART_ECO_FREE_CELLS ?= HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*
 PART_ECO_REROUTE ?= guides
 PART_ECO_ROUTE_ROUNDS ?= 6
