@@ -59,9 +59,8 @@ mutants:
 # vt1 with eco's extraction, since a threshold swap changes no wire. Both sign-offs, the hand-off and the own
 # checks take the partition's vt. The top's threshold stage waits for the partition's vt and times against its
 # views, whose input paths carry the partition's ECO delay cells (release run 2: a path into u_part0 missed by
-# 5.7 ps flat after a threshold stage on the base partition's views; runs/release-2.rst). Where the top's ECO
-# route ends with violations, its metal patch (edremit_pb-eco-patch, flow/edremit_pb/eco_route_patch.txt) takes
-# the kept database to the variant eco (release run 3's two end-of-line keep-outs; runs/release-3.rst).
+# 5.7 ps flat after a threshold stage on the base partition's views; runs/release-2.rst). The hold ECO of each level splits
+# nets that their source's extraction reads near or over the slew limit (flow/scripts/eco_slew.tcl).
 PART_BASE = build/pb_partition/results/asap7/pb_partition/base
 PART_ECO = build/pb_partition/results/asap7/pb_partition/eco
 PART_ECO2 = build/pb_partition/results/asap7/pb_partition/eco2
@@ -103,10 +102,7 @@ signoff: pb_partition-final
 	    --out build/signoff/edremit_pb-base-rc > build/signoff/edremit_pb-base-rc.log 2>&1 \
 	    || failed="$$failed edremit_pb-base-rc"; \
 	  $(MAKE) --no-print-directory edremit_pb-eco TOP_VARIANT=eco TOP_ECO_SOURCE=base \
-	    TOP_ECO_SIGNOFF=build/signoff/edremit_pb-base-rc || \
-	  { test -f $(TOP_ECO)/6_0_eco_unclean.odb && \
-	    $(MAKE) --no-print-directory edremit_pb-eco-patch TOP_VARIANT=eco TOP_ECO_SOURCE=base \
-	      TOP_ECO_SIGNOFF=build/signoff/edremit_pb-base-rc; } || failed="$$failed edremit_pb-eco"; \
+	    TOP_ECO_SIGNOFF=build/signoff/edremit_pb-base-rc || failed="$$failed edremit_pb-eco"; \
 	fi; \
 	wait $$part || failed="$$failed pb_partition-signoff"; \
 	tail -n 60 build/signoff/pb_partition.log; \

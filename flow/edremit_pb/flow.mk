@@ -153,33 +153,6 @@ edremit_pb-eco: edremit_pb-views
 	$(TOP_ORFS_ECO) do-6_report do-gds
 	cp -p $(TOP_RESULTS)/6_1_fill.sdc $(TOP_RESULTS)/6_final.sdc
 
-# Metal patch of the ECO's route, for the last violations that the router's iterations left: from the ECO's
-# 6_0_eco_unclean.odb, each wire named in TOP_ECO_PATCH_FILE moves its points at one x onto another track
-# (route_patch.py), the detailed router's rule check runs around each moved wire, and the stage ends as the ECO
-# does (route_patch_finish.tcl), then ORFS's final report and GDS. The file holds release run 3's patch: its ECO
-# route stayed at two end-of-line keep-outs for 15 iterations, where the M4 end of u_link rdata[39] in link table 2
-# met two pins of the head table (runs/release-3.rst). Another layout needs its own patch, and this one then
-# stops with 'no point at x'.
-TOP_ECO_PATCH_FILE ?= $(TOP_ROOT)/flow/edremit_pb/eco_route_patch.txt
-TOP_ECO_PATCH_MARGIN ?= 2
-
-.PHONY: edremit_pb-eco-patch
-edremit_pb-eco-patch: edremit_pb-views
-	@test -f $(TOP_RESULTS)/6_0_eco_unclean.odb || { echo "edremit_pb-eco-patch: no $(TOP_RESULTS)/6_0_eco_unclean.odb"; exit 1; }
-	mkdir -p $(TOP_WORK)/logs/asap7/edremit_pb/$(TOP_VARIANT)
-	rm -f $(TOP_RESULTS)/6_0_eco_patched.odb $(TOP_RESULTS)/route_patch_points.txt
-	PATCH_ODB_IN=$(TOP_RESULTS)/6_0_eco_unclean.odb PATCH_FILE=$(TOP_ECO_PATCH_FILE) \
-	  PATCH_POINTS=$(TOP_RESULTS)/route_patch_points.txt PATCH_ODB_OUT=$(TOP_RESULTS)/6_0_eco_patched.odb \
-	  openroad -python -no_splash -exit $(TOP_ROOT)/flow/scripts/route_patch.py \
-	  > $(TOP_WORK)/logs/asap7/edremit_pb/$(TOP_VARIANT)/6_0_route_patch.log 2>&1; \
-	  rc=$$?; grep '^route_patch' $(TOP_WORK)/logs/asap7/edremit_pb/$(TOP_VARIANT)/6_0_route_patch.log; \
-	  test $$rc -eq 0 && test -f $(TOP_RESULTS)/6_0_eco_patched.odb
-	$(TOP_ORFS_ECO) run RUN_SCRIPT=$(TOP_ROOT)/flow/scripts/route_patch_finish.tcl RUN_LOG_NAME_STEM=6_0_route_patch_finish \
-	  PATCH_ODB=$(TOP_RESULTS)/6_0_eco_patched.odb PATCH_POINTS=$(TOP_RESULTS)/route_patch_points.txt \
-	  PATCH_CHECK_MARGIN=$(TOP_ECO_PATCH_MARGIN) PATCH_SPEF_SLOW=$(TOP_ECO_SPEF_SLOW) PATCH_SPEF_FAST=$(TOP_ECO_SPEF_FAST)
-	$(TOP_ORFS_ECO) do-6_report do-gds
-	cp -p $(TOP_RESULTS)/6_1_fill.sdc $(TOP_RESULTS)/6_final.sdc
-
 # Hold misses left after the ECO, from sign-off's extraction of TOP_VT_SOURCE: cells on the path take their
 # slower threshold flavour, which keeps the wiring (eco_vt.tcl). v19eco3 missed hold at FF by 0.03 ps on one
 # path after its reroute, and flat hold into the partitions by up to 1.0 ps, where its sign-off read 9.5 to

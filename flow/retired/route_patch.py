@@ -1,3 +1,5 @@
+# Not run by the build or CI: release run 3's metal patch of the top's ECO route, which its layout alone needed.
+# It runs at commit 16062a2 as 'make edremit_pb-eco-patch' (flow/edremit_pb/flow.mk there).
 # Metal patch on a routed database: for each line of PATCH_FILE ("net old_x new_x", in um), every point of the
 # net's wire at x = old_x moves to x = new_x, so that the vertical segments and the vias there move sideways onto
 # another track, and the detailed router's patch rectangles anchored at those points are dropped. The wire is

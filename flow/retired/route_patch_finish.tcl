@@ -1,3 +1,5 @@
+# Not run by the build or CI: release run 3's metal patch of the top's ECO route, which its layout alone needed.
+# It runs at commit 16062a2 as 'make edremit_pb-eco-patch' (flow/edremit_pb/flow.mk there).
 # After route_patch.py: the detailed router's design rule check around each patched net (the box of its pins and
 # moved points, and PATCH_CHECK_MARGIN um), then the ECO's own end (fill, supplies, SDC), written as the fill stage
 
