@@ -161,13 +161,16 @@ edremit_pb-eco: edremit_pb-views
 # after the swap. Flat timing counts the top's port budgets from the mean clock arrival over every register,
 # the partitions' included, which lay 6.8 ps later than the top's own on v19eco7 with pv3, so that
 # desc_in_data[5] met setup at +6.1 ps in the top's sign-off and missed by 0.7 ps flat; v19eco8 and v19eco9 ran
-# with a margin of 10 ps (runs/top-route-10.rst). Setup into a partition's pins keeps TOP_VT_BLOCK_SETUP_MARGIN,
+# with a margin of 10 ps (runs/top-route-10.rst). The shift follows the layout: in run r3s at 10 ps, the flat
+# run's reference register for the port budgets was clocked 14.1 ps after the top's at SS (592.1 against 578.0
+# ps), and rd_ready into rd_data[495] met by 13.7 ps in the top's timing and missed by 0.4 ps flat
+# (runs/release-3-slew.rst), so the margin is 16 ps. Setup into a partition's pins keeps TOP_VT_BLOCK_SETUP_MARGIN,
 # since the partition's view leaves out its OCV derates: in release run 2, cfg_inject_pattern[11] into u_part0
 # met by 41.6 ps through the final partition's view and missed by 5.7 ps flat (runs/release-2.rst, vt4).
 TOP_VT_BLOCK_SETUP_MARGIN ?= 55
 TOP_VT_SOURCE ?= eco
 TOP_VT_SIGNOFF ?=
-TOP_VT_SETUP_MARGIN ?= 10
+TOP_VT_SETUP_MARGIN ?= 16
 TOP_VT_HOLD_ROOM ?= 3
 TOP_VT_HOLD_MARGIN ?= 2
 TOP_VT_BLOCK_MARGIN ?= 20
