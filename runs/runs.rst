@@ -692,6 +692,27 @@ after synthesis, macros aside. A dash means the run did not reach the stage that
      - 0 after 9 extra rounds
      - 0 after the patch (sign-off)
      - 10,105 placed and routed
+   * - r3s (top, first vt)
+     - release run 3's base; eco and vt at 9dfa7dd, by hand with make signoff's commands
+     - edremit_pb
+     - eco with the slew split (32 buffers on 4 nets), route clean after 18 iterations; vt (setup margin 10 ps); sign-off (electrical passes, worst slew 317.5 ps; the stale pending row failed it); flat func at SS missed by 0.4 ps
+     - +10.2 (sign-off); flat -0.4
+     - 0
+     - +2.1 at FF (sign-off)
+     - 0 after 9 extra rounds (base)
+     - 0 (sign-off)
+     - 10,109 placed and routed
+   * - r3s (top)
+     - vt again at 4543532 (setup margin 16 ps), by hand
+     - edremit_pb
+     - vt, GDS; sign-off SIGNOFF OPEN (28 passed, open size); own checks
+     - +16.1 (sign-off); flat +2.9
+     - 0
+     - +2.1 at FF (sign-off); flat +2.1
+     - 0 after 9 extra rounds (base)
+     - 0 (sign-off)
+     - 10,109 placed and routed
+
 Records of the runs above: `part-synth.rst <part-synth.rst>`_, `part-place-1.rst <part-place-1.rst>`_,
 `top-place-1.rst <top-place-1.rst>`_, `part-route-1.rst <part-route-1.rst>`_, `part-route-2.rst <part-route-2.rst>`_ and
 `top-place-2.rst <top-place-2.rst>`_ (with run v4), `part-route-3.rst <part-route-3.rst>`_ and
@@ -699,5 +720,6 @@ Records of the runs above: `part-synth.rst <part-synth.rst>`_, `part-place-1.rst
 `part-route-6.rst <part-route-6.rst>`_, `part-clock-2.rst <part-clock-2.rst>`_, `top-route-8.rst <top-route-8.rst>`_,
 `part-clock-3.rst <part-clock-3.rst>`_, `top-route-9.rst <top-route-9.rst>`_, `part-eco-3.rst <part-eco-3.rst>`_,
 `part-eco-4.rst <part-eco-4.rst>`_, `top-route-10.rst <top-route-10.rst>`_ `release-2.rst <release-2.rst>`_, `flat-excerpt-release2.rst <flat-excerpt-release2.rst>`_, `flat-excerpt-vt4.rst <flat-excerpt-vt4.rst>`_,
-`release-3.rst <release-3.rst>`_ and `flat-excerpt-release3.rst <flat-excerpt-release3.rst>`_.
+`release-3.rst <release-3.rst>`_, `flat-excerpt-release3.rst <flat-excerpt-release3.rst>`_, `release-3-slew.rst <release-3-slew.rst>`_
+and `flat-excerpt-r3s.rst <flat-excerpt-r3s.rst>`_.
 The part-route-1 slack is the flow's own after global routing, and its DRC count is the detailed router's markers.

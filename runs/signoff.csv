@@ -2,19 +2,19 @@ name,figure,value
 edremit_pb,bench_read_latency_cycles,12
 edremit_pb,bench_read_pct,100
 edremit_pb,bench_write_pct,100
-edremit_pb,cell_area_um2,10105
+edremit_pb,cell_area_um2,10108.7
 edremit_pb,core_area_um2,116328
 edremit_pb,die_area_um2,119300
 edremit_pb,excepted_endpoints,3092
 edremit_pb,exceptions,7
-edremit_pb,hold_slack_ns,0.002102
+edremit_pb,hold_slack_ns,0.00213
 edremit_pb,max_delays_ns,0.833
 edremit_pb,period_ns,0.833
-edremit_pb,power_mw,291.178
-edremit_pb,setup_slack_ns,0.010349
+edremit_pb,power_mw,291.186
+edremit_pb,setup_slack_ns,0.016135
 edremit_pb,synth_cells,54490
 edremit_pb,timed_endpoints,67718
-edremit_pb,wire_length_um,883530
+edremit_pb,wire_length_um,883714
 pb_partition,bench_read_latency_cycles,12
 pb_partition,bench_read_pct,100
 pb_partition,bench_write_pct,100
