@@ -91,8 +91,12 @@ The threshold stage's session
 
 At its end the threshold stage prints setup at SS -692.2 ps and at FF -426.6 ps, at both vt runs. The database
 it writes reads +10.2 ps (first vt) and +16.6 ps (second) in ORFS's final report, and a fresh session that applies
-the 192 swaps of the second vt to eco reads +16.6 ps at SS and +159.6 ps at FF. The figure belongs to the
-session alone; swaps that the stage tries and undoes are the likeliest source, which was not tested.
+the 192 swaps of the second vt to eco reads +16.6 ps at SS and +159.6 ps at FF. A copy of the stage with a
+print after each pass (the second vt's settings, 4 threads) read -5,995.5 ps at SS after the setup pass, +16.6 ps
+after the hold pass and -692.2 ps after the slew pass, which swapped one gate. A fresh session on the written
+database reads +16.6 ps before and after ``report_check_types -max_slew -violators``. So the session's timer
+reads a wrong worst setup slack at points after swaps; the written database is right. Whether the passes took
+any decision on such a reading was not checked; the cause was not traced further.
 
 Sign-off and own checks of the second vt
 ----------------------------------------
