@@ -136,10 +136,21 @@ longest chain 917); four-state run pass; figures.sh pass (SLVT 43 cells, 0.07%; 
     shift SS  setup +187.7 ps, hold +4.4 ps
     shift FF  hold +2.1 ps
 
+Sign-off of the partition, again
+--------------------------------
+
+The partition's databases are release run 3's. Its sign-off ran again on them beside the top's record, without
+``--record`` (build/signoff/pb_partition-r3s, 6 jobs)::
+
+    PASS  record       17 of 17 items passed, 0 s
+    figures: ... synth_cells=16619 ... power_mw=45.803 period_ns=0.833 setup_slack_ns=0.001959 hold_slack_ns=0.000204 ...
+    SIGNOFF PASS pb_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The record check compared its figures with runs/signoff.csv's and found them equal.
+
 Not run
 =======
 
 - ``make signoff`` from a clean checkout of the commit that holds these changes. Its partition chain repeats
   release runs 2 and 3 line for line, and the top's base, ECO and threshold stages are those of this run at
   the same thread counts, but only that run shows it.
-- The partition's sign-off was not run again: its databases are release run 3's, whose sign-off passed.

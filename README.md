@@ -25,7 +25,8 @@ from a clean checkout; at the same thread counts its partition chain is expected
 top chain r3s's.
 
 - The partition signs off: SIGNOFF PASS at pb_partition, 28 passed (release run 3, release run 2's figures to the
-  last digit). The slew split changes none of its ECOs.
+  last digit); run again on the same databases beside r3s, 29 passed, its figures equal to the record. The slew
+  split changes none of its ECOs.
 - The top (r3s) gives SIGNOFF OPEN at edremit_pb, 28 passed, with only size open (50,927 cells against 48,000,
   pending): electrical passes (worst slew 317.5 ps at SS, none over at any corner), setup at SS +16.1 ps, hold at
   FF +2.1 ps.
