@@ -95,8 +95,20 @@ the 192 swaps of the second vt to eco reads +16.6 ps at SS and +159.6 ps at FF. 
 print after each pass (the second vt's settings, 4 threads) read -5,995.5 ps at SS after the setup pass, +16.6 ps
 after the hold pass and -692.2 ps after the slew pass, which swapped one gate. A fresh session on the written
 database reads +16.6 ps before and after ``report_check_types -max_slew -violators``. So the session's timer
-reads a wrong worst setup slack at points after swaps; the written database is right. Whether the passes took
-any decision on such a reading was not checked; the cause was not traced further.
+reads a wrong worst setup slack at points after swaps; the written database is right.
+
+A further copy at 61c823f (same settings, 1 thread; /tmp probe scripts, not kept) printed, at the start and after
+each pass, the session's cached worst slack (``sta::worst_slack_scene``, as the stage's last lines print it, and
+``report_worst_slack``) beside the worst path of a full search (``find_timing_paths -sort_by_slack``, one path
+per corner). At the start both read -21.2 ps at SS (``u_part3/wr_data[348]``). After the setup pass the cache
+read -5,995.5 ps at SS and -5,524.9 ps at FF, the search +16.643 ps (``u_queue_mgr.lookup_first[6]``) and
++159.554 ps; after the hold pass both +16.6 ps; after the slew pass the cache -692.2 ps, the search +16.643 ps.
+After the setup pass the ``slack_max`` of each of the 48,087 endpoints (register data and asynchronous pins,
+the partitions' pins and the output ports) was read one by one: the worst +16.643 ps, none below zero. So the
+wrong figure is the timer's cached worst slack alone. The passes decide by ``find_timing_paths`` and by the
+``slack_max`` and ``slack_min`` of single pins, which read right where checked; the cached figure is used only by
+the stage's last print (and the same print in flow/scripts/eco.tcl). Why the cache goes stale after
+``swapMaster`` was not traced inside OpenSTA.
 
 Sign-off and own checks of the second vt
 ----------------------------------------

@@ -155,8 +155,11 @@ What is open, by class (every open sign-off item is listed in signoff/pending wi
   split's 14% is below the 15% at which release run 3's partition would also have split a net (net3720, 272.0
   ps), so a partition layout with a slower net would change its chain. The threshold stage's session prints
   setup at SS -692.2 ps at its end (and -5,995.5 ps after its setup pass, in a copy with a print after each
-  pass) where its written database reads +16.6 ps (ORFS's final report and a fresh session with its swaps);
-  whether a pass acted on such a reading was not checked, and the cause is not traced. Hold into `u_part2/rst_n` is +14.9 ps through the partition's
+  pass) where its written database reads +16.6 ps (ORFS's final report and a fresh session with its swaps).
+  A copy with prints at 61c823f found the wrong figure in the timer's cached worst slack alone: a full path
+  search and every endpoint's own slack read +16.6 ps at the same points, and the passes decide by those
+  (runs/release-3-slew.rst). The stage's last print still uses the cache; why the cache goes stale after a
+  swap was not traced. Hold into `u_part2/rst_n` is +14.9 ps through the partition's
   view, under the stage's 20 ps block margin, where no gate had the setup room to swap; flat timing reads it at
   +8.4 ps at FF.
 - Hand-off: the top's Liberty model gives `clk` a max_clock_tree_path below its min_clock_tree_path (v19eco9's
