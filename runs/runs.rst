@@ -712,6 +712,26 @@ after synthesis, macros aside. A dash means the run did not reach the stage that
      - 0 after 9 extra rounds (base)
      - 0 (sign-off)
      - 10,109 placed and routed
+   * - release-4 (partition)
+     - 61c823f, make signoff from a clean clone
+     - pb_partition
+     - base, eco, vt1, eco2, vt (as release-3, line for line); sign-off SIGNOFF PASS (28 passed)
+     - +2.0 (sign-off)
+     - 0
+     - +0.2 at FF (sign-off)
+     - \-
+     - 0 (sign-off)
+     - 3,460.5 placed and routed
+   * - release-4 (top)
+     - 61c823f, make signoff from a clean clone, 4 h 58 min, exit 0
+     - edremit_pb
+     - base, eco with the slew split (route clean after 18 iterations), vt, GDS (as r3s, line for line); sign-off SIGNOFF OPEN (28 passed, open size); own checks pass
+     - +16.1 (sign-off); flat +2.9
+     - 0
+     - +2.1 at FF (sign-off); flat +2.1
+     - 0 after 9 extra rounds (base)
+     - 0 (sign-off)
+     - 10,109 placed and routed
 
 Records of the runs above: `part-synth.rst <part-synth.rst>`_, `part-place-1.rst <part-place-1.rst>`_,
 `top-place-1.rst <top-place-1.rst>`_, `part-route-1.rst <part-route-1.rst>`_, `part-route-2.rst <part-route-2.rst>`_ and
@@ -721,5 +741,6 @@ Records of the runs above: `part-synth.rst <part-synth.rst>`_, `part-place-1.rst
 `part-clock-3.rst <part-clock-3.rst>`_, `top-route-9.rst <top-route-9.rst>`_, `part-eco-3.rst <part-eco-3.rst>`_,
 `part-eco-4.rst <part-eco-4.rst>`_, `top-route-10.rst <top-route-10.rst>`_ `release-2.rst <release-2.rst>`_, `flat-excerpt-release2.rst <flat-excerpt-release2.rst>`_, `flat-excerpt-vt4.rst <flat-excerpt-vt4.rst>`_,
 `release-3.rst <release-3.rst>`_, `flat-excerpt-release3.rst <flat-excerpt-release3.rst>`_, `release-3-slew.rst <release-3-slew.rst>`_
-and `flat-excerpt-r3s.rst <flat-excerpt-r3s.rst>`_.
+`flat-excerpt-r3s.rst <flat-excerpt-r3s.rst>`_, `release-4.rst <release-4.rst>`_
+and `flat-excerpt-release4.rst <flat-excerpt-release4.rst>`_.
 The part-route-1 slack is the flow's own after global routing, and its DRC count is the detailed router's markers.
